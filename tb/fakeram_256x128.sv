@@ -1,0 +1,34 @@
+// Behavioural model of the fakeram_256x128 macro: writes replace, reads return the old word.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [127:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [127:0] mem [256];
+  string        stuck_name;
+  logic         stuck;
+
+  // +stuck_ram=PATH holds bit 0 of that instance's reads at zero, to test BIST
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("stuck_ram=%s", stuck_name)) begin
+      stuck = (stuck_name == $sformatf("%m"));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= {mem[addr_in][127:1], mem[addr_in][0] & ~stuck};
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
