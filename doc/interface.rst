@@ -30,8 +30,9 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - Scan test. Held low in functional operation. ``scan_out`` reads zero in the RTL.
 
-Both resets asserted together form the power-on reset. The chip must assert both at power-on, for at least four cycles
-of each clock. Each reset may also be asserted alone at any time; see `Resets`_.
+Both resets asserted together form the power-on reset. The chip asserts both only at power-on, while the AXI slave is
+reset or idle, for at least four cycles of each clock. Each reset may also be asserted alone at any time, for at least
+four cycles of its clock, with the clocks running; see `Resets`_.
 
 L1 request ports
 ----------------
@@ -135,8 +136,9 @@ Cycle 0 is the cycle in which a request is accepted.
    * - miss
      - after the walk, at least four AXI read latencies for a walk from the root
 
-"Without contention" means each bank is offered at most one request a cycle and no fill, promotion or shootdown takes a
-bank slot. A hit answer always leaves within six cycles of acceptance under these conditions.
+"Without contention" means each bank is offered at most one request a cycle, no fill, promotion or shootdown takes a
+bank slot, no earlier answer of the same port is waiting on its response channel, and the miss queue and the victim
+buffer's read queue have room. A hit answer always leaves within six cycles of acceptance under these conditions.
 
 Requests are sent to bank ``VPN[0]``. With two requests aimed at each bank in every cycle (for example, each port
 alternating banks), the block sustains two lookups per cycle on hits. With random ``VPN[0]`` the rate is lower, and is
@@ -273,6 +275,10 @@ Every read is a single 8-byte beat, so ``ARLEN``, ``ARSIZE``, ``ARBURST`` and ``
 not ports. At most one read per ID is outstanding, and up to eight walks run at once. The slave may return reads of
 different IDs in any order. ``axi_rready`` is high except while core reset or the bank clear after it runs.
 
+A core reset withdraws ``axi_arvalid`` even when the address has not been accepted, so the interconnect must tolerate a
+read address withdrawn at a core reset. An address accepted in the cycle in which the reset takes effect counts as
+issued.
+
 The AXI slave is not reset with the core. Reads issued before a core reset may still return afterwards: the block
 discards every beat of an ID that was outstanding at the reset before it issues a new read on that ID. The record of
 outstanding IDs is cleared only by the power-on reset.
@@ -313,7 +319,8 @@ shootdown covers the 4 KB translation of (ASID, VPN), any 2 MB translation of th
 pointer of that ASID on the path to it. An ASID shootdown covers everything of that ASID, and scope all covers
 everything.
 
-From the cycle in which a shootdown is first offered until its completion:
+A shootdown takes effect in the cycle after it is first offered while the ports are open. From then until its
+completion:
 
 * requests in its scope (for scope all, every request) are held in the block and looked up after completion;
   other requests run as usual, and their latency does not change for a page shootdown;
@@ -479,12 +486,13 @@ Resets
      - What the ports see
    * - core reset alone
      - All core-side state is lost, owed answers included. ``l1_req_ready``, ``l1_rsp_valid``, ``shootdown_ready``,
-       ``axi_arvalid`` and ``axi_rready`` are low from the third ``clk_core`` edge after ``core_rst_n`` falls until
+       ``axi_arvalid`` and ``axi_rready`` are low from the third or fourth ``clk_core`` edge after ``core_rst_n`` falls until
        the bank clear ends, 256 cycles after the synchronized reset is released. Registers return to reset values.
        AHB transfers during this time end with ERROR. Reads outstanding on AXI are discarded when they return.
    * - fabric reset alone
      - The AHB slave returns to idle; a transfer in progress is lost, and the next transfer starts normally in the
-       first cycle after the reset ends. Core-side state, registers included, is kept.
+       first cycle after the reset ends. Core-side state, registers included, is kept. A write whose request had
+       already crossed to the core may or may not take effect.
    * - both (power-on)
      - Both of the above, and the record of outstanding AXI reads is cleared.
 
