@@ -1,0 +1,411 @@
+Wallaby-TLB implementation plan
+===============================
+
+Wallaby-TLB is the shared L2 TLB and page-walk unit of one GPU compute cluster, and the die carries eight of them. It
+takes the misses of four L1 TLBs and answers each from two banks of a four-way L2 TLB, from a victim buffer beside
+them, or from a walk of four-level page tables (4 KB and 2 MB pages) over an AXI4 read port. What is seen at its ports
+and registers is given in the interface specification. We build it as one level, ``wallaby_tlb``, placed flat in ASAP7
+with ten SRAM macros and about 50,000 standard cells, on ``clk_core`` at 900 MHz (1111 ps), with full scan on four
+staggered shift clocks.
+
+Two reference documents shape the storage. The victim buffer follows the thesis "Hot Superpage Buffers to Reduce
+Translation Overhead for Long Term Reused Pages", chapter 3. The walk-type entries in the banks, their pressure-aware
+replacement and the parallel match of translations and walk prefixes follow the paper "V-PWC: Accelerating Page Table
+Walk for Multi-Chip-Module GPUs", section 5.
+
+Units
+-----
+
+======================  =========  ==========================================================================
+Module                  Cells      Function and storage
+======================  =========  ==========================================================================
+``request_frontend``    2,500      two-entry skid buffer per port, crossbar onto the banks by VPN[0],
+                                   round-robin per bank over every skid entry
+``tlb_bank`` (two)      9,500      lookup pipeline, compare as translation and as walk prefix, fill and sweep
+                        each       slots, SRRIP (four way macros, RRPV in flops)
+``victim_buffer``       8,800      bank victims, two CAM lookups a cycle, hotness, halving, promotion, read
+                                   queue (tags in flops at depth 32, translations in a 32x46 macro)
+``walk_cache``          5,100      32 upper-level entries, fully associative, longest match first, pressure
+                                   monitor (tags in flops, pointers in a 32x46 macro)
+``miss_queue``          5,400      16 entries, coalescing, fill hold, credit to the front end
+``page_walker``         3,000      8 threads, context lookup, AXI4 reads, PTE checks, fills
+``response_queue``      1,500      six answers per port, arbitration
+``shootdown_unit``      700        page, ASID and all scopes, sweep, walk fence, answer drain
+``register_file``       3,500      16 contexts, control, counters (core side)
+``ahb_slave``           600        AHB-Lite slave and the request/acknowledge crossing (fabric side)
+``memory_bist``         1,500      March C- over all ten macros, fail flag per macro
+wrappers                1,200      ``way_ram`` and ``small_ram`` (BIST muxes on 1,210 macro inputs),
+                                   ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
+======================  =========  ==========================================================================
+
+Banks
+~~~~~
+
+Each bank has four ways of 256 sets, one way per 256x128 macro, and takes the requests whose VPN[0] is its number. A row
+holds one way's entry (type, full VPN, ASID, PPN, permissions, a promoted bit and two parity bits), 97 of the 128 bits.
+Each way macro has its own address, which lets us find 4 KB translations and 2 MB-granular entries in one read:
+
+* Ways 0 and 1 are read at the page index VPN[8:1].
+* Ways 2 and 3 are read at the region index VPN[16:9], the low bits of the level-2 index, which is the remapping of the
+  paper's section 5.1.
+* A 4 KB translation can live in any way, and a 2 MB translation or a walk-type entry only in ways 2 and 3.
+
+Every way compares its row as a translation and as a walk prefix (ASID and VPN[35:9]) in the same cycle, and a
+translation hit wins, as in the paper's section 5.3. A row with bad parity never hits. Walk-type entries are level-2
+walk-cache victims. Victims of levels 3 and 4 are dropped, because their tags lack the index bits.
+
+Replacement is SRRIP with a 2-bit RRPV per entry, kept in flops so that a hit never writes a macro. The walk cache counts,
+over windows of 64 of its lookups, those without a level-2 match. While that count is above ``PRESSURE_THRESHOLD``,
+walk-type entries are protected as in the paper's section 5.2. They are inserted at RRPV 0, skipped as victims unless
+every candidate is one, and lowered by 2 on a hit.
+
+Victim buffer
+~~~~~~~~~~~~~
+
+The victim buffer keeps valid bank victims with a 4-bit hotness count, as the thesis describes in sections 3.2 to 3.5.
+Both banks' keys are searched in cycle 2, together with the two-entry write buffer that holds victims on their way in. A
+hit adds one to the hotness (saturating at 15), and an insertion takes an invalid entry, else the entry of least hotness
+(lowest index among equals). A hit that brings the hotness to ``PROMOTE_THRESHOLD`` sends the entry back to the bank of
+the lookup as a fill and invalidates it at once.
+
+We depart from the thesis in two places. Hotness is halved every 2^(8+``HALVING_SHIFT``) victim-buffer lookups instead of
+at a fixed cycle interval (section 3.3), because the unit sits behind a clock gate and no gated unit counts time. Every
+entry starts at hotness 0. The row keeps the promoted bit that section 3.6.3 would use to start a returning entry warmer,
+but the count does not use it.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+=======  ==============================================================================================================
+Cycle    Work
+=======  ==============================================================================================================
+0        the port's skid buffer captures the request
+1        each bank picks one skid entry aimed at it, round-robin, and its indices go straight to the four way macros
+2        macro access, four-way compare and hit vector, while the victim-buffer CAM compares both banks' keys and
+         its priority fold drives the data macro's address
+3        way select and parity check, a bank hit enters the port's response queue, the first victim-buffer read is out
+4        a bank hit is on ``l1_rsp_*``
+4 to 6   a second victim-buffer hit of the same cycle is read in cycle 4, and both are on ``l1_rsp_*`` by cycle 6
+=======  ==============================================================================================================
+
+Without contention a bank hit returns in four cycles and any hit within six. Bank-balanced traffic (two requests aimed at
+each bank in every cycle) sustains two lookups per cycle. Fills, promotions and sweeps take bank slots. A fill takes two
+slots, a read that runs the normal compare and drops a fill that already hits, then the write.
+
+A lookup that misses both the bank and the victim buffer enters the miss queue with any walk-prefix hit as its start. A
+request enters the bank pipeline only while the miss queue has a free entry for every lookup in flight, so a miss never
+retries. Misses on one ASID and VPN share a walk, and past level 2 a walk is shared by every miss of its ASID and
+VPN[35:9]. A walker thread starts from the deepest of the bank's walk prefix, the walk cache's longest match and the
+context root, and issues one 8-byte read per level with ARID equal to its number.
+
+Decisions taken for the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second review of the plan (cases S1 to S4 of the design review) and the detailed design of the units changed or
+sharpened five points of the first plan.
+
+* **Victim-buffer read queue.** A victim-buffer hit that cannot be read in its own cycle waits in a FIFO, and the macro
+  takes one read per cycle. Queued entries cannot be replaced until read. The buffer drives a registered admission
+  credit (``vb_admit``), and the front end issues no lookup while it is low, so the queue never overflows under
+  back-to-back double hits.
+* **Shootdown waits for answers to leave.** After the invalidation and the end of the fenced walks, the shootdown takes a
+  snapshot of each port's response-queue occupancy and completes only when that many answers have left each port. An
+  answer from the old tables therefore never reaches an L1 after the completion.
+* **Outstanding-read flags instead of the probe read.** Thread t always uses ARID t, and each ID has a flag that is set at
+  the AR handshake and cleared by an R beat of that ID. The core reset does not clear the flags, only the power-on reset
+  (both resets together) does. A thread never issues on a flagged ID, and beats for an ID with no thread waiting are
+  discarded. Every read is then a single beat, and a second core reset cannot confuse a probe.
+* **Fill hold.** A finished walk's leader stays in the miss queue, joinable, until three cycles after its fill's write
+  slot, or after the fill is dropped (three cycles after the answer when nothing is filled). A lookup that read the set
+  before the write therefore still joins it.
+* **One root-gate enable.** Every gated unit takes the same enable ``core_active``, a register loaded with the OR of every
+  unit's ``busy``, the input valids and the core reset. A unit must report busy whenever its state can change without a
+  new input. This is why halving and the pressure window count lookups and not cycles.
+
+Cell count and area
+-------------------
+
+The estimates above add up to about 52,800 cells at a victim-buffer depth of 32. The decisions above add a few hundred,
+within the accuracy of the estimate. ASAP7 has no enable flop, so every held bit costs a flop and a mux unless synthesis
+gates its group, and each victim-buffer entry costs about 275 cells. The depth is a parameter from 16 to 32, set at the
+first synthesis to the value that brings the total nearest to 50,000 cells. From the estimate that is 22 (about 50,050
+cells).
+
+=====================================================  ===============================================
+Figure                                                 Value
+=====================================================  ===============================================
+estimated total at depth 32                            52,800 cells
+estimated depth for 50,000 cells                       22
+**measured total and chosen depth**                    **measured at the first synthesis: see runs/**
+**cells per module after the tree and hold repair**    **measured at the first synthesis: see runs/**
+=====================================================  ===============================================
+
+The area estimate is about 9,500 um2 of standard cells after scan, the clock tree and repair (0.19 um2 a cell on
+average). The flops dominate it. We estimate about 20,000 of them at depth 22, of which 8,192 are RRPV bits, and as scan
+flops (about 0.36 um2) they alone take some 7,300 um2, so the estimate has little room.
+
+=====================================================  ==========
+Item                                                   um2
+=====================================================  ==========
+standard cells after scan, tree and repair (estimate)  9,500
+way macros, 8 x 16.72 x 84.0 um                        11,236
+small macros, 2 x 6.08 x 11.2 um                       136
+total placed area                                      20,872
+core at 53% utilization (20,872 / 0.53)                39,381
+=====================================================  ==========
+
+Utilization counts standard cells (taps, buffers and the tree included, fill and decap not) plus macros over the core
+area. A 3:2 rectangle of 39,381 um2 has a width of sqrt(1.5 x 39,381) = 243.1 um and a height of 162.0 um. Every 1,000
+um2 of extra cells adds about 1,890 um2 of core, 5.8 um of width and 3.9 um of height, so 10,500 um2 of cells would give
+249 x 166 um. The outline is fixed at RTL freeze from the first full pass's measured area.
+
+Floorplan
+---------
+
+::
+
+                        north: l1_* (port 0 west ... port 3 east)
+   +-----------------------------------------------------------------------+
+   | skid buffers, crossbar, response queues, RRPV arrays                  |
+   +-----------------------------------------------------------------------+
+   |[W0>|cmp|<W1][W2>|cmp|<W3]  VB macro, CAMs   [W0>|cmp|<W1][W2>|cmp|<W3]|
+   |        bank 0               WC macro              bank 1             |
+   +-----------------------------------------------------------------------+
+   | miss queue, walker, walk cache, shootdown, AXI                        |
+   +-----------------------------------------------------------------------+
+                        south: axi_*, shootdown_*
+   west: ahb_*, clk_core, clk_fabric, scan_clk*, *_rst_n, scan_*, test_mode
+
+The eight way macros stand upright (84.0 um tall) in one band across the middle, bank 0 west and bank 1 east. Each bank
+is two facing pairs around a compare channel. The macro west of a channel is MY with its pins east, the macro east of it
+is R0 with its pins west, and the inner macros of a bank stand back to back. The four-way merge crosses the backs on M5
+and above. The outer macros face the core edges with their backs and stand 6 um from them, which leaves a routing
+channel along the east and west edges.
+
+=====================================================  ==========
+Band width                                             um
+=====================================================  ==========
+one bank, 4 x 16.72 of macros and 2 x 18 of channel    102.9
+two banks                                              205.8
+two edge channels                                      12.0
+centre column                                          25.3
+core width                                             243.1
+=====================================================  ==========
+
+A compare channel (18 x 84 um, 1,512 um2) holds the read registers of two ways (194 flops), their translation and prefix
+compares, the BIST muxes of both macros and their hold buffers. That is about 200 um2 of cells, or 14% of the channel.
+The rest carries the wires of the 534 macro pins that face the channel, and lets the hold buffers sit within a few um of
+their pins.
+
+The centre column holds the victim-buffer macro toward the north, the walk-cache macro toward the south, the
+victim-buffer CAM and the walk-cache tags. Their cells (about 1,800 um2 at depth 22) would fill the 25 x 84 um column to
+85%, so the victim-buffer CAM spreads into the north band above the column and the walk-cache tags into the south band
+below it. The column falls under 20 um when the core is narrower than about 238 um, that is when the cells come to less
+than about 8,600 um2 at 53%, and the floorplan script stops below 10 um.
+
+The macro band leaves 78 um of height for the north and south bands, 39 um each. The north band is the denser, with the
+RRPV arrays above their banks (about 4,000 um2 of cells in 9,480 um2). If the measured areas confirm this, the macro band
+moves a few um south. The register file and the AHB slave sit at the west edge, and the clock roots and root gates at the
+centre. Pins follow the data flow: 440 L1 pins on the north edge (port 0 west to port 3 east), 124 AXI and 56 shootdown
+pins on the south edge, and 86 AHB pins, 6 clocks, 2 resets and 34 scan pins on the west edge. Signals use M1 to M7, and
+M8 and M9 carry power only.
+
+Timing budgets
+--------------
+
+The bank read is fixed at one cycle. All figures are for the slow corner (SS, 0.63 V, 100 C) against 1111 ps.
+
+=========================================================================  =====
+Bank read                                                                  ps
+=========================================================================  =====
+macro clock to output, 218 ps with the 10% derate for a typical-only view  240
+wire to the compare channel                                                20
+compare, type qualification and hit vector                                 200
+setup, uncertainty (30 ps) and 5% OCV                                      100
+total, leaving 551 ps                                                      560
+=========================================================================  =====
+
+The paths that we expect to bind are listed below. Each stays within one cycle at the slow corner with scan flops, clock
+gates, OCV and uncertainty, or gets a register stage in the RTL.
+
+==========  =========  ==========================================================================================
+Estimate    Left       Path
+==========  =========  ==========================================================================================
+700 ps      410 ps     victim-buffer CAM, two keys to 32 entries, fold and read-queue select into the data macro's
+                       address
+under 700   over 410   walk-cache CAM, one key to 32 entries, longest match, fold into its macro's address
+820 ps      290 ps     RRPV 256-to-1 read and victim choice
+960 ps      150 ps     macro address fan-out across a bank, with hold buffers (LVT only)
+open        own stage  miss-queue coalescing compare with allocation
+==========  =========  ==========================================================================================
+
+The address fan-out is why SLVT cells are allowed up to 25%. Every figure on an SRAM path is an estimate, because the
+macros have only a typical view.
+
+Port budgets count from the mean clock arrival at the registers. Every L1 input goes straight into a skid-buffer or
+handshake register, and every output leaves a register, so these paths carry only wire and buffers. The registers on
+port paths must also be clocked close to that mean arrival, so the ungated branches are padded to the insertion delay of
+the gated ones.
+
+==============================  ===================  ===============  =========  ==========
+Ports                           Clock                Delay in / out   Left in    Left out
+==============================  ===================  ===============  =========  ==========
+``l1_*``                        clk_core, 1111 ps    550 / 500 ps     531 ps     581 ps
+``axi_*``, ``shootdown_*``      clk_core, 1111 ps    390 / 390 ps     691 ps     691 ps
+``ahb_*``                       clk_fabric, 2000 ps  900 / 900 ps     1040 ps    1040 ps
+``scan_in``, ``scan_out``       own phase, 5000 ps   2.0 / 2.0 ns     2970 ps    2970 ps
+==============================  ===================  ===============  =========  ==========
+
+The figures left are the period less the delay and the setup uncertainty. Register timing (clock to output, setup) and
+OCV still come out of them.
+
+Clocks
+------
+
+==============================  ==========================================  ============  ==============
+Clock                           Period                                      Uncertainty   Modes
+                                                                            hold / setup
+==============================  ==========================================  ============  ==============
+``clk_core``                    1111 ps                                     10 / 30 ps    func, capture
+``clk_fabric``                  2000 ps, asynchronous to clk_core           10 / 60 ps    func, capture
+``scan_clk0`` to ``scan_clk3``  5000 ps, rising at 0, 1250, 2500, 3750 ps   10 / 30 ps    shift
+==============================  ==========================================  ============  ==============
+
+The modes are set by case analysis: func (``test_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture (1, 0).
+
+``clk_core`` enters at the west edge and runs on a buffered trunk to four phase roots at the centre. Each root is a
+``clock_mux``, a plain AND-OR that passes clk_core in func and capture and its shift clock in shift. The chip's test
+controller holds every clock low while ``scan_en`` changes, so the mux cannot cut a runt pulse. ``clk_fabric`` has its
+own mux, which takes ``scan_clk0`` in shift.
+
+The roots drive the root clock gates (ICG cells with SE on ``scan_en``) that sit beside them. Their enable
+``core_active`` is a register at the centre, because an input cannot reach the centre and open a gate in the same cycle.
+It rises in the cycle after a valid appears, which is the cycle in which the first lookup reaches the banks. The
+registers that capture the L1 ports and drive the response handshakes, the register file and the BIST sit on ungated
+branches. Synthesis adds clock gates below the root gates for groups of held bits.
+
+Each phase root gets one tree, built in one run through all of its gates, so that gated branches are balanced against
+each other. After the tree, delay cells pad the early gates and roots to one insertion delay. In functional mode the four
+trees must balance as one, with clk_core skew under 80 ps at the slow and fast corners. The macros' clock pins hang on
+the register tree of their bank, to keep hold on the macro inputs small.
+
+Shift phases
+~~~~~~~~~~~~
+
+Each shift phase clocks a quarter of the flops, to spread the shift current. The first plan gave phase k the flops of
+placement region k (four regions by median cuts). With regions, every flop near one bump sits in one region and switches
+on one edge, so the current under that bump peaks as high as with one phase. We assign phases per placement tile
+instead.
+
+* The core is cut into tiles of 20 x 20 um, so every bump's 50 um square holds about six tiles (about 100 tiles in all,
+  some 200 flops a tile on average).
+* Within a tile, the flops are taken in clock-gate groups and dealt to the four phases, a quarter of the tile each, so
+  that a group stays whole where it can. The fabric flops can shift only on phase 0, and count toward its quarter.
+* A clock gate whose flops end up on several phases is copied onto each of those roots, with the same enable, and the
+  flops move to the copy of their phase.
+
+Each bump's area then switches in four steps of about a quarter of its flops, 1250 ps apart. In functional mode all four
+roots carry clk_core, so the assignment changes nothing there.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched after global placement. Every phase gets four chains, cut
+from its flops by location into four lists of equal length, which gives 16 chains with chain c on phase c/4,
+``scan_in[c]`` and ``scan_out[c]``. The stitch prefers chain neighbours under the same clock gate, to keep shift hold
+repair small. With about 20,000 flops a chain is about 1,250 flops long, and 5% is 62 flops, so an equal cut leaves a
+wide margin. One pattern shifts in about 6.3 us at 200 MHz.
+
+A lockup latch goes wherever a chain crosses a phase or a clock. Chains stay on one phase by construction, so the
+latches sit where a phase-0 chain passes between clk_core and clk_fabric flops (the hundred or so AHB flops). The chain
+description handed over lists each chain's order, length, phase and lockups.
+
+Power grid and IR drop
+----------------------
+
+M1 and M2 carry the rails. M5, M6 and M7 carry straps with signal tracks between them, and M5 straps cross the macros'
+M4 pins. M8 and M9 carry power only and are fed from C4 bumps on a 50 um grid over the block, VDD and VSS alternating as
+a checkerboard. The core holds about 16 bump sites, eight per rail. The analysis feeds each rail at its own bumps, and
+the strap widths and pitches follow from it.
+
+The limit at the workload's own power is 2.4% of 0.7 V, 17 mV. With the 16.8 mW of the macros and some 30 mW of cells
+(estimate), the block draws about 70 mA, so each of the eight VDD bumps feeds about 9 mA.
+
+==========  ==========================================================================  ==========================
+Case        Power                                                                       Limit
+==========  ==========================================================================  ==========================
+functional  1.25 times the worst workload (all ports hitting both banks every cycle,    3% per rail, so 2.4% at
+            eight walks in flight, the R channel busy, fills and promotions in their    1.0 times in the sign-off
+            slots), macros at 2.0 mW per 256x128 and 0.4 mW per 32x46 (16.8 mW in all)  limits
+shift       50% flop toggle at 200 MHz, every clock gate open                           3% per rail, by our own
+                                                                                        script
+==========  ==========================================================================  ==========================
+
+The drop scales with the current, so 3% at 1.25 times the power is 2.4% at the power itself. The worst-workload power
+comes from a window of the testbench's workload run, and the idle power (ports quiet, no walks) from another. Static IR
+in shift rests on the average current, which the phases do not change. The phases lower the peak per edge, so the shift
+script also reports each phase's share of the flops under every bump, which should be near 25%.
+
+The idle target (standard-cell power at most 15% of full load) rests on the gating. With the ports quiet and no walks,
+only the trunk, the roots and the ungated branches run, and synthesis gates the data flops of the skid and response
+queues per entry.
+
+Memories
+--------
+
+=====  ===========================  =============  ==============================================================
+Count  Use                          Wrapper        Macro
+=====  ===========================  =============  ==============================================================
+8      bank b, way w                ``way_ram``    ``fakeram_256x128``, 16.72 x 84.0 um, pins on one long edge,
+                                                   M1 to M4 blocked
+1      victim-buffer translations   ``small_ram``  ``fakeram_32x46``, 6.08 x 11.2 um
+1      walk-cache pointers          ``small_ram``  ``fakeram_32x46``
+=====  ===========================  =============  ==============================================================
+
+The kit's Liberty is typical only (218 ps clock to output, 50 ps setup and hold), so sign-off derates the macros by 10%,
+and every figure on an SRAM path is an estimate. Hold on the macro inputs needs three to five buffers a pin at the fast
+corner. Over 1,210 inputs that is about 265 to 440 um2, up to 58% of the hold-buffer budget (8% of 9,500 um2 is 760 um2),
+so the macro pins face short, direct logic. The kit's simulation model ORs writes, so the testbench uses a model of our
+own with the same ports.
+
+Each wrapper muxes the BIST onto its macro. The BIST runs on clk_core and is started over AHB. It closes the L1 and
+shootdown ports, waits until lookups, walks and fills have drained, and runs March C- on all ten macros at once. It then
+runs the same invalidation as a core reset (bank sweep, victim-buffer and walk-cache valid bits, RRPV) before the ports
+reopen, because the macros no longer hold what the tags in flops point to.
+
+Verification
+------------
+
+The interface specification and a reference model come before the RTL. The self-checking testbench is written from the
+specification by someone other than the RTL's author, and its runs are chosen with a plusarg (``test=NAME``). We plan at
+most 12 runs, under 40 s together.
+
+======================  ============================================================================================
+Run                     Checks
+======================  ============================================================================================
+``test=basic``          hits, misses, 4 KB and 2 MB walks, walk-type entries, every port
+``test=faults``         every fault cause, ``FAULT_INFO`` and ``FAULT_VPN``
+``test=registers``      register map, ERROR responses, counters, context changes
+``test=coalesce``       many pages of one 2 MB page from four ports, fill hold
+``test=vb_hits``        insertion, hotness, halving, promotion, double and back-to-back hits, with and without fills
+``test=shootdown``      all three scopes under traffic and walks, state in transit, answer drain, latency outside
+                        the scope
+``test=reset``          core reset alone in mid-traffic with a slow AXI slave, twice in a row, and an access in the
+                        first cycle after
+``test=fabric_reset``   fabric reset alone at the acknowledge edge, and an access in the first cycle after
+``test=bist``           BIST under four-port traffic, and a stuck macro bit
+``test=workload``       sustained bank-balanced hits (``FIGURE lookups_per_cycle``, at least 1.99),
+                        ``FIGURE hit_latency_max`` (at most 6), the random-VPN[0] rate, the worst-workload window
+                        and the idle window
+======================  ============================================================================================
+
+Two small Murphi models check the ordering rules before their RTL is written, and ``make model`` runs them outside CI.
+The first has the messages of lookup, miss, walk, fill and shootdown at the smallest size at which requests collide (two
+requests on one 2 MB region, one walker thread, one shootdown). A message that a state does not expect is an error. The
+second steps the bank pipeline cycle by cycle with its tables and the fill, promotion, sweep and read-queue slots. Both
+check that no answer after a shootdown comes from older state, that every request is answered once, and that nothing
+deadlocks. Each counterexample becomes a case in the nearest bench run.
+
+On the final netlist we run the shift simulation through every chain, a shift, capture and shift sequence with the
+unloaded chains compared, the BIST, and a four-state simulation in which no control output is unknown after reset.
+Every netlist is also proved equal to the RTL.
