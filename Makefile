@@ -10,3 +10,8 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module wallaby_tlb \
 	  $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk

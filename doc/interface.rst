@@ -436,7 +436,8 @@ Register map
      - RO
      - reads zero
 
-The contexts reset to invalid. Every register returns to its reset value on a core reset.
+The contexts reset to invalid, and their ASID and root fields read undefined until written. Every other register returns
+to its reset value on a core reset.
 
 .. list-table:: Counters
    :header-rows: 1

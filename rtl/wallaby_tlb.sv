@@ -229,6 +229,7 @@ module wallaby_tlb
   logic [3:0]              promote_threshold;
   logic [3:0]              halving_shift;
   logic [EVENTS-1:0]       events;
+  logic [EVENTS-1:0]       events_second;
 
   logic                    bist_start;
   logic                    bist_busy;
@@ -247,14 +248,18 @@ module wallaby_tlb
   logic                    drained;
 
   // PORT STATE
-  // The ports stay closed through reset, the bank clear that follows it, and BIST
+  // The core opens once the clear after reset ends; BIST's own clear leaves it open
+  logic core_open_next;
+
+  assign core_open_next = core_open | ~|bank_clear_busy;
+
   always_ff @(posedge clk_phase[0]) begin
     if (core_reset) begin
       core_open  <= 1'b0;
       ports_open <= 1'b0;
     end else begin
-      core_open  <= ~|bank_clear_busy;
-      ports_open <= ~|bank_clear_busy & ~bist_close;
+      core_open  <= core_open_next;
+      ports_open <= core_open_next & ~bist_close;
     end
   end
 
@@ -590,14 +595,24 @@ module wallaby_tlb
   );
 
   // REGISTERS (ungated: the crossing's synchronizers must always run)
-  assign events[EVENT_LOOKUP]    = |lookup_valid;
-  assign events[EVENT_BANK_HIT]  = |s3_hit;
+  assign events[EVENT_LOOKUP]    = lookup_valid[0];
+  assign events[EVENT_BANK_HIT]  = s3_hit[0];
   assign events[EVENT_VB_HIT]    = vb_hit_event;
   assign events[EVENT_WALK]      = walk_event;
   assign events[EVENT_FAULT]     = fault_event;
   assign events[EVENT_SHOOTDOWN] = sd_event;
   assign events[EVENT_PROMOTE]   = vb_promote_event;
-  assign events[EVENT_PARITY]    = |s3_parity_error;
+  assign events[EVENT_PARITY]    = s3_parity_error[0];
+
+  // Both banks can count in one cycle
+  assign events_second[EVENT_LOOKUP]    = lookup_valid[1];
+  assign events_second[EVENT_BANK_HIT]  = s3_hit[1];
+  assign events_second[EVENT_VB_HIT]    = 1'b0;
+  assign events_second[EVENT_WALK]      = 1'b0;
+  assign events_second[EVENT_FAULT]     = 1'b0;
+  assign events_second[EVENT_SHOOTDOWN] = 1'b0;
+  assign events_second[EVENT_PROMOTE]   = 1'b0;
+  assign events_second[EVENT_PARITY]    = s3_parity_error[1];
 
   register_file u_registers (
     .clk                (clk_phase[3]),
@@ -623,6 +638,7 @@ module wallaby_tlb
     .shootdown_busy     (sd_busy),
     .walks_active       (walker_busy),
     .events             (events),
+    .events_second      (events_second),
     .fault_valid        (fault_event),
     .fault_cause        (fault_cause),
     .fault_level        (fault_level),
