@@ -9,7 +9,7 @@ MACRO_MODELS := tb/fakeram_256x128.sv tb/fakeram_32x46.sv
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module wallaby_tlb \
-	  $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
+	  scripts/lint.vlt $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
 include tools/tools.mk
 include flow/flow.mk

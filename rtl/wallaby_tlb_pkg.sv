@@ -4,21 +4,11 @@ package wallaby_tlb_pkg;
   // SIZES
   localparam int PORTS       = 4;
   localparam int BANKS       = 2;
-  localparam int WAYS        = 4;
-  localparam int SETS        = 256;
   localparam int THREADS     = 8;
   localparam int MQ_DEPTH    = 16;
   localparam int RSP_DEPTH   = 6;
   localparam int WC_DEPTH    = 32;
   localparam int CONTEXTS    = 16;
-  localparam int MACROS      = 10;
-  localparam int VPN_W       = 36;
-  localparam int ASID_W      = 16;
-  localparam int TAG_W       = 6;
-  localparam int PPN_W       = 36;
-  localparam int PA_W        = 48;
-  localparam int ROW_W       = 128;
-  localparam int SMALL_ROW_W = 46;
 
   // ENTRY TYPES
   typedef enum logic [1:0] {

@@ -1,0 +1,3 @@
+`verilator_config
+// Kit cell models are not ours to lint
+lint_off -file "/opt/*"
