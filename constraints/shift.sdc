@@ -1,0 +1,56 @@
+# CLOCKS
+# Four shift phases a quarter period apart; each reaches its phase root through the root's clock mux, and phase 0
+# also reaches the fabric root
+for {set phase 0} {$phase < 4} {incr phase} {
+  set rise [expr {$phase * 1250}]
+  create_clock -name scan_clk$phase -period 5000 -waveform [list $rise [expr {$rise + 2500}]] [get_ports scan_clk$phase]
+  set_clock_uncertainty -setup 30 [get_clocks scan_clk$phase]
+  set_clock_uncertainty -hold 10 [get_clocks scan_clk$phase]
+}
+
+# MODE
+# Shift mode: every root passes its shift clock and every clock gate is held open by scan_en
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their own delays get 10% either way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SCAN PORTS
+# Chain c shifts on phase c/4
+for {set chain 0} {$chain < 16} {incr chain} {
+  set phase [at_mean_arrival scan_clk[expr {$chain / 4}]]
+  set_input_delay {*}$phase -max 2000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$phase -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$phase -max 2000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$phase -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# FUNCTIONAL PORTS
+# The tester holds the functional inputs and masks the functional outputs while the chains shift. They are
+# timed against phase 0 with a quarter period less a margin, so that every phase's first edge still fits.
+set shift [at_mean_arrival scan_clk0]
+set functional_inputs [get_ports {l1_req_valid* l1_req_vpn* l1_req_asid* l1_req_tag* l1_rsp_ready* axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* shootdown_valid shootdown_scope* shootdown_asid* shootdown_vpn* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set functional_outputs [get_ports {l1_req_ready* l1_rsp_valid* l1_rsp_tag* l1_rsp_ppn* l1_rsp_perm* l1_rsp_page_2m* l1_rsp_fault* axi_arvalid axi_arid* axi_araddr* axi_rready shootdown_ready ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$shift -max 500 $functional_inputs
+set_input_delay {*}$shift -min 0 $functional_inputs
+set_output_delay {*}$shift -max 500 $functional_outputs
+set_output_delay {*}$shift -min 0 $functional_outputs
+
+# The roots select the shift clocks, so the functional clock inputs reach no register while the chains shift
+set_case_analysis 0 [get_ports {clk_core clk_fabric}]
+
+# Both resets are held inactive while the chains shift, and their synchronizers shift like any other flop
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
