@@ -15,3 +15,4 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include scripts/checks.mk
