@@ -121,6 +121,7 @@ module miss_queue
   logic [N-1:0][1:0]      hold_q;       // hold cycles left
   logic [N-1:0]           pend_q;       // leader: its own answer is owed
   logic [N-1:0]           trusted_q;    // waiting: start valid, walking: level-2 pointer may seed followers
+  logic [1:0]             key_in_scope; // allocated key inside the running shootdown
   logic [N-1:0][3:0]      link_q;       // leader of a follower, own index for a leader
   logic [N-1:0][1:0]      port_q;
   logic [N-1:0][5:0]      tag_q;
@@ -470,7 +471,7 @@ module miss_queue
           asid_q[i]    <= a_key[b].asid;
           vpn_q[i]     <= a_key[b].vpn;
           link_q[i]    <= join_new[b] ? 4'(i) : join_link[b];
-          trusted_q[i] <= a_walk_hit[b];
+          trusted_q[i] <= a_walk_hit[b] && !(sd_scope.active && key_in_scope[b]);
           ppn_q[i]     <= a_walk_ppn[b];
         end
       end
@@ -480,7 +481,6 @@ module miss_queue
   // Scope of each entry, a cycle ahead of the pulse
   // The compare is registered, with the keys being allocated compared on their own. The scope itself is
   // held for the whole drain before the pulse, so its value of the cycle before is the one in force.
-  logic [1:0] key_in_scope;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
