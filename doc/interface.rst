@@ -228,7 +228,8 @@ context read, with these sources:
 
 The victim buffer holds bank victims, each with a 4-bit hotness count that rises on each of its hits, halves every
 2^(8+``HALVING_SHIFT``) victim-buffer lookups, and chooses the entry replaced (the coldest). An entry whose hotness
-reaches ``PROMOTE_THRESHOLD`` is moved back into its bank (counted in the promotions counter). While the walk cache's
+reaches ``PROMOTE_THRESHOLD`` is moved back into its bank (counted in the promotions counter). A threshold of 0 turns
+promotion off. While the walk cache's
 share of walks that miss at level 2 over a window of 64 walk-cache lookups is above ``PRESSURE_THRESHOLD``, walk-type
 entries in the banks are protected from replacement.
 
