@@ -1,3 +1,7 @@
+# CONTINUOUS INTEGRATION
+# Sign-off checks that CI runs on the sources before the layout
+CI_CHECKS = lock,design,bench
+
 # LAYOUT
 # OpenROAD-flow-scripts runs the stages with the hooks and settings of flow/; a stage reruns when its own
 # script or the netlist changes, and each stage's database stays in the results folder.
@@ -86,19 +90,94 @@ PLACED_DEF = $(LAYOUT_BUILD)/wallaby_tlb.placed.def
 $(PLACED_DEF): $(PLACED_DB) flow/write_def.tcl
 	@$(LAYOUT_ENV) LAYOUT_DB=$(PLACED_DB) LAYOUT_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(LAYOUT_BUILD)/write_def.log 2>&1
 
+# The full-size drawing is scaled to 900 pixels across and 64 colours, which keeps the picture under 200 KB
 $(LAYOUT_BUILD)/placed.png: $(PLACED_DEF) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< IMAGE_FILE=$@ \
-	  openroad -no_init -exit flow/image.tcl > $(LAYOUT_BUILD)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$< IMAGE_FILE=$(LAYOUT_BUILD)/placed_full.png \
+	  openroad -threads $(TOOL_THREADS) -no_init -exit flow/image.tcl > $(LAYOUT_BUILD)/image.log 2>&1 \
+	  || (tail -20 $(LAYOUT_BUILD)/image.log; exit 1)
+	convert $(LAYOUT_BUILD)/placed_full.png -resize 900x -colors 64 PNG8:$@
+	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; test $$size -lt 204800
 
-.PHONY: picture
+.PHONY: picture picture-doc
 picture: $(LAYOUT_BUILD)/placed.png
+
+# Copied into the documents by hand once the picture has been looked at
+picture-doc: $(LAYOUT_BUILD)/placed.png
+	cp $< doc/layout_placed.png
+
+# PLACED NETLIST
+LAYOUT_NETLIST = $(LAYOUT_BUILD)/wallaby_tlb.placed.v
+
+$(LAYOUT_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
+	@$(LAYOUT_ENV) LAYOUT_DB=$(PLACED_DB) LAYOUT_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_BUILD)/write_netlist.log 2>&1 \
+	  || (tail -20 $(LAYOUT_BUILD)/write_netlist.log; exit 1)
+
+equivalence: $(LAYOUT_NETLIST)
+
+# PLACEMENT CHECKS
+# Each constraint file in a session of its own: the layout's copy and every mode. A pattern that matches nothing
+# is only a warning of the reader, so the log is searched for it.
+CHECK_DIR = $(LAYOUT_BUILD)/checks
+
+.PHONY: check-placed
+check-placed: $(PLACED_DB) $(LAYOUT_BUILD)/flow.sdc
+	@mkdir -p $(CHECK_DIR)
+	@for sdc in $(LAYOUT_BUILD)/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc; do \
+	  name=$$(basename $$sdc .sdc); log=$(CHECK_DIR)/$$name.log; \
+	  $(LAYOUT_ENV) LAYOUT_DB=$(PLACED_DB) CHECK_SDC=$$sdc CHECK_DIR=$(CHECK_DIR)/$$name \
+	    $(LAYOUT_RUN) flow/check_placed.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^MISS|not found|does nothing|names nothing|^Error|ERROR" $$log | head -20; \
+	  if grep -q -E "not found|does nothing|names nothing" $$log; then status=1; fi; \
+	  echo "check-placed: $$name exit $$status"; \
+	  if [ $$status != 0 ]; then exit 1; fi; \
+	done
+
+# EARLY SIGN-OFF
+.PHONY: signoff-early
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/wallaby_tlb.toml -j $(TOOL_THREADS) --early $(PLACED_DEF) --out $(LAYOUT_BUILD)/signoff_early
 
 # FLOORPLAN AND SCAN TARGETS
 CHAIN_FILE   = $(LAYOUT_RESULTS)/wallaby_tlb.chains
 CHECK_CONFIG = flow/config.mk
 
-.PHONY: check-layout
+.PHONY: check-layout check-layout-bad
 check-layout: $(PLACED_DB)
 	@$(LAYOUT_ENV) LAYOUT_DB=$(PLACED_DB) CHAIN_FILE=$(CHAIN_FILE) FLOW_CONFIG=$(CHECK_CONFIG) \
 	  $(LAYOUT_RUN) scripts/check_layout.tcl > $(LAYOUT_BUILD)/check_layout.log 2>&1; status=$$?; \
-	  grep -E "^(MISS|utilization|chain|layout)" $(LAYOUT_BUILD)/check_layout.log; exit $$status
+	  grep -E "^(MISS|utilization|chain|layout)|Error" $(LAYOUT_BUILD)/check_layout.log; exit $$status
+
+# The layout check on settings broken on purpose (signals up to M8, a looser halo) must fail
+check-layout-bad: $(PLACED_DB)
+	@mkdir -p $(LAYOUT_BUILD)/bad
+	sed -e 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' \
+	  -e 's/^export MACRO_PLACE_HALO .*/export MACRO_PLACE_HALO     = 0.5 0.5/' flow/config.mk > $(LAYOUT_BUILD)/bad/config.mk
+	@if $(MAKE) --no-print-directory check-layout CHECK_CONFIG=$(LAYOUT_BUILD)/bad/config.mk; then \
+	  echo "check-layout-bad: the broken settings passed"; exit 1; \
+	else \
+	  echo "check-layout-bad: the broken settings failed, as they should"; \
+	fi
+
+# CI
+# From a clean build folder of its own: sign-off checks on the sources, synthesis and layout through placement
+# with its checks, the equivalence proof, the early sign-off and the layout check. Each step is timed.
+CI_BUILD = $(CURDIR)/build/ci
+CI_MAKE  = $(MAKE) --no-print-directory LAYOUT_BUILD=$(CI_BUILD) SYNTH_DIR=$(CI_BUILD)/synth
+
+define ci_step
+	@echo "ci: $(1)"; start=$$(date +%s); $(2) || { echo "ci: $(1) failed"; exit 1; }; \
+	echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: ci
+ci:
+	$(call ci_step,tools,$(MAKE) --no-print-directory tools-check)
+	$(call ci_step,sign-off checks,signoff run signoff/wallaby_tlb.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff_ci)
+	rm -rf $(CI_BUILD)
+	$(call ci_step,synthesis,$(CI_MAKE) synth)
+	$(call ci_step,floorplan and placement,$(CI_MAKE) place > $(CI_BUILD)/place.log 2>&1 || { tail -30 $(CI_BUILD)/place.log; false; })
+	$(call ci_step,placement checks,$(CI_MAKE) check-placed)
+	$(call ci_step,equivalence,$(CI_MAKE) equivalence)
+	$(call ci_step,early sign-off,$(CI_MAKE) signoff-early)
+	$(call ci_step,layout check,$(CI_MAKE) check-layout)
+	@echo "ci: passed"

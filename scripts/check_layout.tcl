@@ -42,7 +42,6 @@ puts [format "utilization %.3f" $utilization]
 if {$utilization > 0.53 + 0.01} { miss [format "utilization %.3f above 0.53" $utilization] }
 
 # MACROS
-set halo [dict get $settings MACRO_ROWS_HALO_X]
 set ways {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -65,14 +64,16 @@ foreach bank {0 1} {
 }
 
 # KEEP-OUTS: no standard cell within the row halo of a macro
-set margin [expr {round($halo * $dbu) - 1}]
+if {[dict get $settings MACRO_PLACE_HALO] ne "1.0 1.0"} { miss "macro halo [dict get $settings MACRO_PLACE_HALO], not 1.0 1.0" }
+set margin_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu) - 1}]
+set margin_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu) - 1}]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
+  set x0 [expr {[$box xMin] - $margin_x}]
+  set x1 [expr {[$box xMax] + $margin_x}]
+  set y0 [expr {[$box yMin] - $margin_y}]
+  set y1 [expr {[$box yMax] + $margin_y}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set cell [$inst getBBox]
@@ -110,10 +111,16 @@ foreach bterm [$block getBTerms] {
 set file [open $::env(CHAIN_FILE)]
 set lengths {}
 set seen {}
+set chains {}
+set phases {}
 set chain -1
 foreach line [split [read $file] "\n"] {
   if {[regexp {^chain (\d+) (\d) (\S+) (\S+) (\S+) (\d+)} $line -> chain phase clock input output length]} {
     if {$phase != $chain / 4} { miss "chain $chain on phase $phase" }
+    if {$clock ne "scan_clk$phase"} { miss "chain $chain shifts on $clock" }
+    if {$chain in $chains} { miss "chain $chain listed twice" }
+    lappend chains $chain
+    dict incr phases $phase
     lappend lengths $length
   } elseif {[regexp {^\s+(\S+) flop} $line -> name]} {
     if {[dict exists $seen $name]} { miss "$name in two chains" }
@@ -122,6 +129,9 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {[llength $lengths] != 16} { miss "[llength $lengths] chains, not 16" }
+foreach phase {0 1 2 3} {
+  if {![dict exists $phases $phase] || [dict get $phases $phase] != 4} { miss "phase $phase does not have four chains" }
+}
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "chain lengths $shortest to $longest"

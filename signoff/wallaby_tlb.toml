@@ -9,10 +9,92 @@ model = ["tb/fakeram_256x128.sv"]
 name = "fakeram_32x46"
 model = ["tb/fakeram_32x46.sv"]
 
+# The layout's build folder; another one is named with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/wallaby_tlb.final.def"
-gds = "build/flow/wallaby_tlb.gds"
+def = "$layout/wallaby_tlb.final.def"
+gds = "$layout/wallaby_tlb.gds"
+
+# SUPPLY
+# C4 bumps on a 50 um checkerboard centred on the die, VDD and VSS alternating; each feeds the M9 straps of its
+# own net under its 16 um pad (points written by flow/backend_bumps.tcl)
+[power]
+sources.VDD = [
+  ["M9", 36.360, 86.340],
+  ["M9", 36.360, 92.340],
+  ["M9", 36.360, 98.340],
+  ["M9", 86.280, 36.340],
+  ["M9", 86.280, 42.340],
+  ["M9", 86.280, 48.340],
+  ["M9", 86.280, 136.340],
+  ["M9", 86.280, 142.340],
+  ["M9", 86.280, 148.340],
+  ["M9", 136.200, 86.340],
+  ["M9", 136.200, 92.340],
+  ["M9", 136.200, 98.340],
+  ["M9", 186.120, 36.340],
+  ["M9", 186.120, 42.340],
+  ["M9", 186.120, 48.340],
+  ["M9", 186.120, 136.340],
+  ["M9", 186.120, 142.340],
+  ["M9", 186.120, 148.340],
+  ["M9", 236.040, 86.340],
+  ["M9", 236.040, 92.340],
+  ["M9", 236.040, 98.340],
+]
+sources.VSS = [
+  ["M9", 42.600, 36.340],
+  ["M9", 42.600, 42.340],
+  ["M9", 42.600, 48.340],
+  ["M9", 30.120, 36.340],
+  ["M9", 30.120, 42.340],
+  ["M9", 30.120, 48.340],
+  ["M9", 42.600, 136.340],
+  ["M9", 42.600, 142.340],
+  ["M9", 42.600, 148.340],
+  ["M9", 30.120, 136.340],
+  ["M9", 30.120, 142.340],
+  ["M9", 30.120, 148.340],
+  ["M9", 92.520, 86.340],
+  ["M9", 92.520, 92.340],
+  ["M9", 92.520, 98.340],
+  ["M9", 80.040, 86.340],
+  ["M9", 80.040, 92.340],
+  ["M9", 80.040, 98.340],
+  ["M9", 142.440, 36.340],
+  ["M9", 142.440, 42.340],
+  ["M9", 142.440, 48.340],
+  ["M9", 129.960, 36.340],
+  ["M9", 129.960, 42.340],
+  ["M9", 129.960, 48.340],
+  ["M9", 142.440, 136.340],
+  ["M9", 142.440, 142.340],
+  ["M9", 142.440, 148.340],
+  ["M9", 129.960, 136.340],
+  ["M9", 129.960, 142.340],
+  ["M9", 129.960, 148.340],
+  ["M9", 192.360, 86.340],
+  ["M9", 192.360, 92.340],
+  ["M9", 192.360, 98.340],
+  ["M9", 179.880, 86.340],
+  ["M9", 179.880, 92.340],
+  ["M9", 179.880, 98.340],
+  ["M9", 242.280, 36.340],
+  ["M9", 242.280, 42.340],
+  ["M9", 242.280, 48.340],
+  ["M9", 229.800, 36.340],
+  ["M9", 229.800, 42.340],
+  ["M9", 229.800, 48.340],
+  ["M9", 242.280, 136.340],
+  ["M9", 242.280, 142.340],
+  ["M9", 242.280, 148.340],
+  ["M9", 229.800, 136.340],
+  ["M9", 229.800, 142.340],
+  ["M9", 229.800, 148.340],
+]
 
 # MODES
 [[mode]]
@@ -27,6 +109,44 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# TEST-MODE PORT BUDGETS
+# The specification budgets the scan pins in shift and the functional pins in the other modes. Outside their own
+# modes the chain pins stand still and the tester holds the functional pins. The constraints give these 0.5 ns
+# against clk_core, or against scan_clk0 in shift, and the entries below hold them to that.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "l1_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "shootdown_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -38,3 +158,41 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a chain passes between clk_core and clk_fabric flops"
+
+# CROSSINGS
+# Placed before the handshake's entries, so that it takes the AHB slave's flops that end phase-0 chains
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.*"]
+to = ["scan_out*"]
+reason = "the scan outputs show the last flop of each chain in every mode, but the tester reads them only in shift, and in the other modes nothing samples them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.reg_req"]
+reason = "request of the register handshake, raised and dropped by the fabric. A two-flop synchroniser in the register file brings it to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.reg_ack"]
+reason = "acknowledge of the register handshake, raised and dropped by the core. A two-flop synchroniser in the AHB slave brings it to clk_fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_open"]
+reason = "level that rises once the banks are cleared after reset. A two-flop synchroniser in the AHB slave brings it to clk_fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata"]
+reason = "held by the fabric from before the request rises until the acknowledge is seen. The register file reads them only while the synchronised request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.reg_rdata", "u_registers.reg_error"]
+reason = "held by the core while the acknowledge is up. The AHB slave takes them only when the synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "both resets are asserted asynchronously and reach only the two-flop reset synchronisers of the domains that use them"
