@@ -16,3 +16,5 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include tools/backend.mk
+include flow/backend.mk
