@@ -37,3 +37,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
      - 88,712 placed
      - -
+   * - `003 <003_first_route.rst>`_
+     - 76d8dc6 RTL, 3d5b52a flow
+     - GDS, sign-off slack/electrical/routing
+     - +37.5
+     - 0
+     - +5.5 (FF)
+     - 47 edges at +1 track
+     - 0
+     - 93,459
+     - 13,879
