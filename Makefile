@@ -18,3 +18,15 @@ include model/model.mk
 include scripts/checks.mk
 include tools/backend.mk
 include flow/backend.mk
+
+# SIGN-OFF
+# Everything from a clean checkout: synthesis to GDS, the ECO round, a whole sign-off run and the own checks
+.PHONY: signoff
+signoff: eco
+	signoff run signoff/wallaby_tlb.toml -j 8
+	$(MAKE) own-checks OWN_STAGE=final
+
+# The README's picture, made from the routed layout's
+.PHONY: picture-readme
+picture-readme: routed-picture
+	convert $(BACKEND_DIR)/routed.png -resize 640x -colors 96 PNG8:doc/layout.png
