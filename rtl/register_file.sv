@@ -6,7 +6,7 @@ module register_file
   input  logic                    reset,
   input  logic                    core_open,
   // CROSSING FROM THE AHB SLAVE
-  input  logic                    reg_req,        // fabric flop, synchronized here
+  input  logic                    reg_req,        // synchronized on an ungated clock beside the gates
   input  logic [11:0]             reg_addr,       // stable while reg_req is high
   input  logic                    reg_write,
   input  logic [31:0]             reg_wdata,
@@ -52,18 +52,10 @@ module register_file
   // CROSSING
   // The address and data come from fabric flops that hold still while the request is high,
   // so they are sampled directly once the synchronized request is seen.
-  logic request_seen;
   logic access;
   logic write_strobe;
 
-  sync_cell u_request_sync (
-    .clk   (clk),
-    .reset (reset),
-    .d     (reg_req),
-    .q     (request_seen)
-  );
-
-  assign access       = request_seen & ~reg_ack;
+  assign access       = reg_req & ~reg_ack;
   assign write_strobe = access & reg_write & core_open;
 
   always_ff @(posedge clk) begin
@@ -73,7 +65,7 @@ module register_file
     end else if (access) begin
       reg_ack   <= 1'b1;
       reg_error <= ~core_open;
-    end else if (~request_seen) begin
+    end else if (~reg_req) begin
       reg_ack   <= 1'b0;
     end
   end

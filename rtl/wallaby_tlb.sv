@@ -266,20 +266,49 @@ module wallaby_tlb
   assign drained = ~frontend_busy & ~|bank_busy & ~vb_busy & ~wc_busy & ~mq_busy & ~walker_busy & ~sd_busy;
 
   // ROOT CLOCK GATES
-  // The enable is a register, because an input cannot reach the centre in the same cycle
+  // Enables come only from registers, because an input cannot reach the centre in the same cycle
   logic core_active;
+  logic answer_active;
+  logic control_active;
+  logic control_enable;
   logic wake;
+  logic answer_wake;
+  logic control_wake;
+  logic request_seen;
   logic clk_bank0;
   logic clk_bank1;
   logic clk_lookup;
   logic clk_walk;
+  logic clk_answer;
+  logic clk_control;
 
   assign wake = core_reset | ~core_open | |l1_req_valid | frontend_busy | shootdown_valid | axi_rvalid
               | |bank_busy | vb_busy | wc_busy | mq_busy | walker_busy | sd_busy | bist_busy;
 
+  // Answers are pushed only by the gated units, so the queues run while those run or an answer waits
+  assign answer_wake = wake | |s3_hit | vb_rsp_valid | mq_rsp_valid | |rsp_occupancy;
+
+  // Counter events come only from the gated units, and an access runs until the request and acknowledge fall
+  assign control_wake = wake | request_seen | reg_ack;
+
   always_ff @(posedge clk_phase[0]) begin
-    core_active <= wake;
+    core_active   <= wake;
+    answer_active <= answer_wake;
   end
+
+  always_ff @(posedge clk_phase[3]) begin
+    control_active <= control_wake;
+  end
+
+  // The request synchronizer stays on the root, and its output also opens the gate, so the access keeps its cycle
+  sync_cell u_request_sync (
+    .clk   (clk_phase[3]),
+    .reset (core_reset),
+    .d     (reg_req),
+    .q     (request_seen)
+  );
+
+  assign control_enable = control_active | request_seen;
 
   clock_gate u_gate_bank0 (
     .clk         (clk_phase[0]),
@@ -307,6 +336,20 @@ module wallaby_tlb
     .enable      (core_active),
     .test_enable (scan_en),
     .gated_clk   (clk_walk)
+  );
+
+  clock_gate u_gate_answer (
+    .clk         (clk_phase[0]),
+    .enable      (answer_active),
+    .test_enable (scan_en),
+    .gated_clk   (clk_answer)
+  );
+
+  clock_gate u_gate_control (
+    .clk         (clk_phase[3]),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
   );
 
   // FRONT END (ungated: it captures the L1 ports)
@@ -550,9 +593,9 @@ module wallaby_tlb
     .busy              (walker_busy)
   );
 
-  // ANSWERS (ungated: they drive the L1 response handshakes)
+  // ANSWERS
   response_queue u_response_queue (
-    .clk            (clk_phase[0]),
+    .clk            (clk_answer),
     .reset          (core_reset),
     .bank_valid     (s3_hit),
     .bank_port      (s3_port),
@@ -594,7 +637,7 @@ module wallaby_tlb
     .busy               (sd_busy)
   );
 
-  // REGISTERS (ungated: the crossing's synchronizers must always run)
+  // REGISTERS
   assign events[EVENT_LOOKUP]    = lookup_valid[0];
   assign events[EVENT_BANK_HIT]  = s3_hit[0];
   assign events[EVENT_VB_HIT]    = vb_hit_event;
@@ -615,10 +658,10 @@ module wallaby_tlb
   assign events_second[EVENT_PARITY]    = s3_parity_error[1];
 
   register_file u_registers (
-    .clk                (clk_phase[3]),
+    .clk                (clk_control),
     .reset              (core_reset),
     .core_open          (core_open),
-    .reg_req            (reg_req),
+    .reg_req            (request_seen),
     .reg_addr           (reg_addr),
     .reg_write          (reg_write),
     .reg_wdata          (reg_wdata),
@@ -669,9 +712,9 @@ module wallaby_tlb
     .core_open     (core_open)
   );
 
-  // MEMORY BIST (ungated: it takes the start from the registers)
+  // MEMORY BIST
   memory_bist u_bist (
-    .clk           (clk_phase[3]),
+    .clk           (clk_control),
     .reset         (core_reset),
     .start         (bist_start),
     .busy          (bist_busy),

@@ -170,7 +170,7 @@ reason = "the scan outputs show the last flop of each chain in every mode, but t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.reg_req"]
-reason = "request of the register handshake, raised and dropped by the fabric. A two-flop synchroniser in the register file brings it to clk_core"
+reason = "request of the register handshake, raised and dropped by the fabric. A two-flop synchroniser at the top, on the ungated core clock, brings it to clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
