@@ -2,7 +2,7 @@
 module wallaby_tlb
   import wallaby_tlb_pkg::*;
 #(
-  parameter int VB_DEPTH = 32
+  parameter int VB_DEPTH = 16
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,
