@@ -7,6 +7,9 @@ review. S1 to S4 come from the second review of the revised plan, and two of the
 R1, S4 for the shift phases of the clock plan). Severity is serious where a wrong translation, a lost answer or a
 missed sign-off target follows, and moderate where a stated figure or bound is missed.
 
+The results are those of the first synthesis, placement and route (runs 001 to 003) and of the testbench on the
+current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cases they cover are open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 27 9 29 20 10
@@ -18,122 +21,126 @@ missed sign-off target follows, and moderate where a stated figure or bound is m
      - Covered by
      - Result
    * - R1
-     - After a core reset alone the AXI slave returns a PTE read issued before it on the same ARID, and a new walk
-       takes that beat as its own.
+     - After a core reset alone the AXI slave returns a PTE read issued before it on the same ARID, and a new walk takes
+       that beat as its own.
      - serious
      - Each ARID has an outstanding-read flag that only the power-on reset clears. A thread never issues on a flagged
        ID, and beats for an ID with no thread waiting are discarded. The first fix, a two-beat probe read, was replaced
        after S2.
      - bench run ``test=reset``
-     - not yet run
+     - fails (under diagnosis)
    * - R2
-     - A shootdown completes while matching state is in transit, either a walk start pointer held in the miss queue or
-       a fill that evicts an in-scope entry into the victim buffer after it was cleared.
+     - A shootdown completes while matching state is in transit, either a walk start pointer held in the miss queue or a
+       fill that evicts an in-scope entry into the victim buffer after it was cleared.
      - serious
-     - While a shootdown runs it clears the matching start pointers in the miss queue and drops every fill, victim
-       move and promotion inside its scope.
-     - bench run ``test=shootdown``, Murphi pipeline model
-     - not yet run
+     - While a shootdown runs it clears the matching start pointers in the miss queue and drops every fill, victim move
+       and promotion inside its scope.
+     - bench run ``test=shootdown``, Murphi message and pipeline models
+     - models pass, bench run fails (under diagnosis)
    * - R3
      - BIST leaves valid victim-buffer tags in flops over a zeroed data macro, and an L1 receives PPN 0.
      - serious
      - BIST starts only with the ports closed and the work drained, and ends with the invalidation of a core reset.
      - bench run ``test=bist``
-     - not yet run
+     - passes
    * - R4
      - A one-cycle fabric reset at the acknowledge edge leaves a stale acknowledge, and every later AHB transfer is one
        acknowledge behind.
      - serious
-     - Four-phase handshake, and the fabric side raises a request only once the synchronized acknowledge reads low.
-     - bench run ``test=fabric_reset``
-     - not yet run
+     - Four-phase handshake. After every reset, abort and completion the fabric side raises a request only after four
+       fabric cycles with request and acknowledge both low.
+     - bench run ``test=registers``
+     - fails (under diagnosis)
    * - R5
      - With free-running clocks a change of ``scan_en`` cuts a runt pulse on two phase roots.
      - moderate
      - The test controller holds every clock low while ``scan_en`` changes (integration notes), and the root mux is a
        plain AND-OR.
-     - gate-level shift, capture and shift on the final netlist, unloaded chains compared
-     - not yet run
+     - own shift, capture and shift script on the routed netlist, unloaded chains compared (run 003)
+     - passes
    * - R6
      - Sixteen 4 KB pages of a new 2 MB page, from four ports, start sixteen walks and fill duplicate copies.
      - serious
-     - Coalescing on ASID and VPN[35:9] past level 2, leaders held three cycles past their fill, and a fill that
+     - Coalescing on ASID and VPN[35:9] past level 2, leaders held four cycles past their fill's retire, and a fill that
        already hits is dropped.
-     - bench run ``test=coalesce``
-     - not yet run
+     - bench run ``test=walks``, Murphi message model
+     - model passes, bench run fails (under diagnosis)
    * - R7
      - Two victim-buffer hits in one cycle miss the six-cycle bound, because the data macro has one port.
      - moderate
-     - The CAM's priority fold drives the macro address in the compare cycle, so the two reads are out in cycles 3 and
-       4. Victims wait in a two-entry write buffer that the CAM also searches.
-     - bench run ``test=vb_hits``, timing into the macro address pins
-     - not yet run
+     - The CAM's priority fold drives the macro address in the compare cycle and a read queue takes the second hit. Both
+       are on ``l1_rsp_*`` by cycle 6, also when a victim write delays them a cycle.
+     - bench run ``test=victim``
+     - fails (under diagnosis)
    * - R8
      - Arbitration on the skid heads alone gives 1.75 lookups per cycle on random traffic.
      - moderate
      - Each bank arbitrates over every skid entry. The figure is measured on bank-balanced traffic and the random rate
        is reported beside it.
      - bench run ``test=workload``
-     - not yet run
+     - passes: 2.000 lookups per cycle bank-balanced, 1.827 random, hit latency at most 6
    * - R9
      - A shootdown parks every port for a whole walk time.
      - moderate
      - Only requests inside its scope wait, and they look up again after it completes.
      - bench run ``test=shootdown``
-     - not yet run
+     - fails (under diagnosis)
    * - R10
      - Gated subtrees built apart give about 120 ps of skew (a 2,000-sink gate against a 100-sink gate).
      - serious
      - One tree per phase root through all its gates, delay padding of early gates and roots after the tree, and chain
        neighbours under one gate.
-     - clock tree run, latency per gate and skew at SS and FF, hold-buffer count
-     - not yet run
+     - clock tree of run 003
+     - skew 37.2 ps at SS and 25.2 ps at FF, ten gates padded, 2,659 hold buffers (1.6% of cell area)
    * - R11
      - An L1 input cannot open a root clock gate in the same cycle (gating slack of -8 to -58 ps).
      - serious
-     - The root-gate enable is a register (``core_active``), and the L1 capture registers sit on an ungated branch.
-     - gating setup at the root gates at SS after the tree
-     - not yet run
+     - Every root-gate enable is a register (``core_active``, ``answer_active``, ``control_active``), and the L1 capture
+       registers sit on an ungated root.
+     - gating setup at the root gates at SS after the tree (run 003)
+     - +436 ps worst
    * - R12
      - The cell count is about 53,000 at a victim-buffer depth of 32, not 47,000, and the first core about 243 x 162 um.
      - moderate
-     - Restated in the plan, and the depth is set at the first synthesis to come nearest 50,000 cells.
-     - cell count per module after the first synthesis and after the tree and hold repair
-     - not yet run
+     - Restated in the plan, and the depth set at the first synthesis to come nearest 50,000 cells.
+     - cell count per module at the first synthesis (run 001), after the tree and hold repair (run 003)
+     - 82,413 cells at depth 16, 93,459 after repair, core 270.4 x 180.4 um
    * - R13
      - The power run behind the IR limit had no fills or walks, so 2.4% no longer stood for 3% at 1.25 times the worst
        workload.
      - moderate
      - A separate worst-workload window with eight walks in flight, the R channel busy, fills and promotions.
-     - bench run ``test=workload`` (power window), IR run on its activity
-     - not yet run
+     - IR run on the worst-workload window of ``test=workload`` (run 003)
+     - 2.24% VDD, 1.80% VSS
    * - S1
      - A shootdown completes while an answer from the old tables still waits in a response queue, and the L1 receives
        the old translation after the completion.
      - serious
-     - After the invalidation and the fenced walks, the shootdown completes only once every answer queued at that point
-       has left. The L1s must accept answers without waiting for a shootdown (integration notes).
+     - After the invalidation, the fenced walks and an 18-cycle settle, the shootdown completes only once every answer
+       queued at that point has left. The L1s must accept answers without waiting for a shootdown (integration notes).
      - bench run ``test=shootdown``, Murphi message model
-     - not yet run
+     - model passes, bench run fails (under diagnosis)
    * - S2
      - A second core reset while a probe read is outstanding sends a second probe. The thread ends its discard at the
        first probe's last beat and takes the second probe's beats as PTE data.
      - serious
      - The probe read was dropped for outstanding-read flags per ID, cleared only at power-on (see R1).
      - bench run ``test=reset``, two core resets in a row
-     - not yet run
+     - fails (under diagnosis)
    * - S3
-     - Two victim-buffer hits in each of two back-to-back cycles need two reads of the one-port data macro in one
-       cycle, and an answer is lost.
+     - Two victim-buffer hits in each of two back-to-back cycles need two reads of the one-port data macro in one cycle,
+       and an answer is lost.
      - serious
-     - A read queue takes the hits that cannot be read at once, one read per cycle. Queued entries are not replaced,
-       and a registered admission credit stops the front end before the queue can overflow.
-     - bench run ``test=vb_hits``, Murphi pipeline model
-     - not yet run
+     - A three-entry read queue takes the hits that cannot be read at once, one read per cycle. Queued entries are not
+       replaced, and the registered credit admits lookups only while the next queue count plus the lookups issued in the
+       cycle is at most 3.
+     - bench run ``test=victim``, Murphi pipeline model
+     - model passes, bench run fails (under diagnosis)
    * - S4
-     - With shift phases by placement region, every flop near one bump switches on one edge, so the local current
-       peak is as high as with one phase.
+     - With shift phases by placement region, every flop near one bump switches on one edge, so the local current peak
+       is as high as with one phase.
      - moderate
-     - Phases are dealt per 20 um placement tile by clock-gate group, so each bump's area switches in four steps.
-     - shift IR run with each phase's share of flops per bump
-     - not yet run
+     - Phases are dealt per 20 um placement tile by clock-gate group in the scan script (521 gate copies), so each
+       bump's area switches in four steps.
+     - shift IR run (run 003)
+     - 0.83% VDD, 0.56% VSS. This is static IR, which cannot show the local peak per edge that the case is about

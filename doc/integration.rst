@@ -1,8 +1,9 @@
 Wallaby-TLB integration notes
 =============================
 
-Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the GPU die. Its outline is a 3:2 rectangle of
-about 243 x 162 um (fixed at RTL freeze, see the implementation plan), with pins on the north, south and west edges. It
+Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the GPU die. Its core is a 3:2 rectangle of
+270.4 x 180.4 um, sized from the measured cell area (see the implementation plan), inside a die of 274.8 x 184.7 um,
+with pins on the north, south and west edges. It
 runs on ``clk_core`` at 900 MHz, with an AHB-Lite slave on ``clk_fabric`` and full scan on four shift clocks. What is
 seen at its ports and registers is given in the interface specification. These notes give what the chip must provide
 around it.
@@ -32,9 +33,9 @@ must keep to this protocol:
 
 With free-running clocks a change of ``scan_en`` would cut a runt pulse on two roots, which is why rule 2 stands.
 
-The 16 chains have equal lengths within 5% (about 1,250 flops each, the chain description gives the figures). Chain c
-runs from ``scan_in[c]`` to ``scan_out[c]`` on shift clock ``scan_clk`` c/4, and chains 0 to 3 also hold the clk_fabric
-flops behind lockup latches. ``scan_in[c]`` is sampled and ``scan_out[c]`` changes on the phase of chain c, so the tester
+The 16 chains hold 985 to 1,010 flops each (the chain description gives the figures). Chain c runs from ``scan_in[c]``
+to ``scan_out[c]`` on shift clock ``scan_clk`` c/4, and the phase-0 chains also hold the clk_fabric flops behind three
+lockup latches. ``scan_in[c]`` is sampled and ``scan_out[c]`` changes on the phase of chain c, so the tester
 drives and strobes each chain on its own phase. ``scan_out`` reads zero in functional mode.
 
 Resets
@@ -56,7 +57,8 @@ power-on                  Both ``core_rst_n`` and ``fabric_rst_n`` are asserted 
                           it. AHB transfers in that time end with ERROR. ``axi_arvalid`` may fall without a
                           handshake.
 ``fabric_rst_n`` alone    The AHB slave returns to idle and a transfer in progress is lost. Core-side state is
-                          kept.
+                          kept. The first transfer after it waits at least four more clk_fabric cycles, because
+                          the slave raises a request only after four quiet cycles.
 ========================  ====================================================================================
 
 The AXI slave (the L2 cache slice) is not reset with the block. Reads that the block issued before a core reset can
@@ -74,7 +76,7 @@ Power and bumps
 The block takes power only from C4 bumps over it, on a 50 um grid with VDD and VSS alternating as a checkerboard. The
 bumps land on M9, and M9 and M8 carry the block's VDD and VSS straps. These two layers carry nothing else, and signals
 stay on M1 to M7, so no chip wire may cross the block. The chip's bumps must fall on the sites shown in the block's IR
-maps (about 16 of them, eight per rail).
+maps (15 of them).
 
 The IR figures are measured from those bumps. Our limit is 3% per rail at 1.25 times the worst functional workload, and
 3% in scan shift (50% toggle at 200 MHz, every clock gate open). The drop in the package and the bumps adds to ours and

@@ -226,7 +226,7 @@ context read, with these sources:
 * the pointers read at levels 4, 3 and 2 of a successful walk, in the walk cache;
 * level-2 pointers evicted from the walk cache, kept in the banks as walk-type entries.
 
-The victim buffer holds bank victims, each with a 4-bit hotness count that rises on each of its hits, halves every
+The victim buffer holds bank victims, each with a 4-bit hotness count that rises on each hit answered from it, halves every
 2^(8+``HALVING_SHIFT``) victim-buffer lookups, and chooses the entry replaced (the coldest). An entry whose hotness
 reaches ``PROMOTE_THRESHOLD`` is moved back into its bank (counted in the promotions counter). A threshold of 0 turns
 promotion off. While the walk cache's
@@ -493,7 +493,8 @@ Resets
        AHB transfers during this time end with ERROR. Reads outstanding on AXI are discarded when they return.
    * - fabric reset alone
      - The AHB slave returns to idle; a transfer in progress is lost, and the next transfer starts normally in the
-       first cycle after the reset ends. Core-side state, registers included, is kept. A write whose request had
+       first cycle after the reset ends, although its request crosses to the core only after four quiet fabric cycles.
+       Core-side state, registers included, is kept. A write whose request had
        already crossed to the core may or may not take effect.
    * - both (power-on)
      - Both of the above, and the record of outstanding AXI reads is cleared.
@@ -513,7 +514,8 @@ Where requests meet
      - one walk; both are answered from it, in either order
    * - requests for several pages of one 2 MB page miss together
      - one walk when the leaf is at level 2, and the walk answers every one of them; if the level-2 PTE points to a
-       table, each page continues from that table with one further read
+       table, each page continues from that table with one further read (from the root, if a shootdown of their ASID
+       ran during the walk)
    * - a lookup meets a fill or promotion of its set
      - the lookup sees either the old or the new set; if it misses it joins the walk that is filling, and never starts a
        second walk for the same page within three cycles of the fill

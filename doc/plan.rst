@@ -5,8 +5,8 @@ Wallaby-TLB is the shared L2 TLB and page-walk unit of one GPU compute cluster, 
 takes the misses of four L1 TLBs and answers each from two banks of a four-way L2 TLB, from a victim buffer beside
 them, or from a walk of four-level page tables (4 KB and 2 MB pages) over an AXI4 read port. What is seen at its ports
 and registers is given in the interface specification. We build it as one level, ``wallaby_tlb``, placed flat in ASAP7
-with ten SRAM macros and about 50,000 standard cells, on ``clk_core`` at 900 MHz (1111 ps), with full scan on four
-staggered shift clocks.
+with ten SRAM macros and about 82,000 standard cells, on ``clk_core`` at 900 MHz (1111 ps), with full scan on four
+staggered shift clocks. The core is 270.4 x 180.4 um.
 
 Two reference documents shape the storage. The victim buffer follows the thesis "Hot Superpage Buffers to Reduce
 Translation Overhead for Long Term Reused Pages", chapter 3. The walk-type entries in the banks, their pressure-aware
@@ -16,27 +16,34 @@ Walk for Multi-Chip-Module GPUs", section 5.
 Units
 -----
 
-======================  =========  ==========================================================================
-Module                  Cells      Function and storage
-======================  =========  ==========================================================================
-``request_frontend``    2,500      two-entry skid buffer per port, crossbar onto the banks by VPN[0],
-                                   round-robin per bank over every skid entry
-``tlb_bank`` (two)      9,500      lookup pipeline, compare as translation and as walk prefix, fill and sweep
-                        each       slots, SRRIP (four way macros, RRPV in flops)
-``victim_buffer``       8,800      bank victims, two CAM lookups a cycle, hotness, halving, promotion, read
-                                   queue (tags in flops at depth 32, translations in a 32x46 macro)
-``walk_cache``          5,100      32 upper-level entries, fully associative, longest match first, pressure
-                                   monitor (tags in flops, pointers in a 32x46 macro)
-``miss_queue``          5,400      16 entries, coalescing, fill hold, credit to the front end
-``page_walker``         3,000      8 threads, context lookup, AXI4 reads, PTE checks, fills
-``response_queue``      1,500      six answers per port, arbitration
-``shootdown_unit``      700        page, ASID and all scopes, sweep, walk fence, answer drain
-``register_file``       3,500      16 contexts, control, counters (core side)
-``ahb_slave``           600        AHB-Lite slave and the request/acknowledge crossing (fabric side)
-``memory_bist``         1,500      March C- over all ten macros, fail flag per macro
-wrappers                1,200      ``way_ram`` and ``small_ram`` (BIST muxes on 1,210 macro inputs),
-                                   ``clock_gate``, ``clock_mux``, ``sync_cell``, ``reset_sync``
-======================  =========  ==========================================================================
+======================  ========  ===========  ===============================================================
+Module                  Estimate  Synthesized  Function and storage
+======================  ========  ===========  ===============================================================
+``request_frontend``    2,500     3,116        two-entry skid buffer per port, crossbar onto the banks by
+                                               VPN[0], round-robin per bank over every skid entry
+``tlb_bank`` (two)      9,500     13,047 and   lookup pipeline, compare as translation and as walk prefix,
+                        each      12,984       fill, invalidation and clear slots, SRRIP (four way macros,
+                                               RRPV in flops)
+``victim_buffer``       8,800 at  8,878        bank victims, two CAM lookups a cycle, hotness, halving,
+                        depth 32               promotion, three-entry read queue (tags in flops at depth 16,
+                                               translations in a 32x46 macro)
+``walk_cache``          5,100     8,919        32 upper-level entries, fully associative, longest match first,
+                                               pressure monitor (tags in flops, pointers in a 32x46 macro)
+``miss_queue``          5,400     14,119       16 entries, coalescing, fill hold, credit to the front end
+``page_walker``         3,000     5,857        8 threads, context lookup, AXI4 reads, PTE checks, fills
+``response_queue``      1,500     8,059        six answers per port, arbitration
+``shootdown_unit``      700       323          page, ASID and all scopes, drain, walk fence, answer drain
+``register_file``       3,500     5,515        16 contexts, control, counters (core side)
+``ahb_slave``           600       233          AHB-Lite slave and the request/acknowledge crossing (fabric
+                                               side)
+``memory_bist``         1,500     1,213        March C- over all ten macros, fail flag per macro
+wrappers and top        1,200     150          ``way_ram`` and ``small_ram`` (BIST muxes on 1,210 macro
+                                               inputs), ``clock_gate``, ``clock_mux``, ``sync_cell``,
+                                               ``reset_sync``
+======================  ========  ===========  ===============================================================
+
+The synthesized counts are those of the first synthesis at victim-buffer depth 16 (run 001), with the wrappers counted
+in the units that hold them. The miss queue has been reworked since (see Miss queue and walker).
 
 Banks
 ~~~~~
@@ -57,7 +64,20 @@ walk-cache victims. Victims of levels 3 and 4 are dropped, because their tags la
 Replacement is SRRIP with a 2-bit RRPV per entry, kept in flops so that a hit never writes a macro. The walk cache counts,
 over windows of 64 of its lookups, those without a level-2 match. While that count is above ``PRESSURE_THRESHOLD``,
 walk-type entries are protected as in the paper's section 5.2. They are inserted at RRPV 0, skipped as victims unless
-every candidate is one, and lowered by 2 on a hit.
+every candidate is one, and lowered by 2 on a hit. Aging raises the RRPV of eligible candidates only. A row with bad
+parity counts as a free victim, and it is never moved to the victim buffer.
+
+A bank has one macro access per cycle, and its slot goes to the first of these that wants it: the clear, a fill write,
+an invalidation, a fill read, a lookup. A fill is read two or more cycles after the bank accepts it, and is written
+exactly three cycles after its read, so a sweep or a clear starts only while no fill sits between the two.
+
+===============================  ================================================================
+Work                             Bank time
+===============================  ================================================================
+page invalidation                busy for 6 cycles
+ASID or all sweep                about 520 cycles, every other slot left to lookups
+clear after reset or BIST        256 cycles
+===============================  ================================================================
 
 Victim buffer
 ~~~~~~~~~~~~~
@@ -66,10 +86,23 @@ The victim buffer keeps valid bank victims with a 4-bit hotness count, as the th
 Both banks' keys are searched in cycle 2, together with the two-entry write buffer that holds victims on their way in. A
 hit adds one to the hotness (saturating at 15), and an insertion takes an invalid entry, else the entry of least hotness
 (lowest index among equals). A hit that brings the hotness to ``PROMOTE_THRESHOLD`` sends the entry back to the bank of
-the lookup as a fill and invalidates it at once.
+the lookup as a fill and invalidates it at once. Only macro hits that are answered change the hotness or promote, and a
+threshold of 0 turns promotion off. One held promotion serves both banks, and a hit that finds it busy leaves its entry
+for a later hit.
+
+Hits that cannot be read in their own cycle wait in a three-entry read queue. The buffer admits new lookups while the
+next cycle's queue count plus the lookups issued in this cycle is at most 3, and the front end issues none while the
+registered ``vb_admit`` is low. A victim is written into the macro only while the read queue is empty, and never in the
+cycle after another write. The write is decided from registers, to keep the CAM off the tag write enables, so it wins
+over the hits of its cycle. Those hits wait one cycle in the queue and are still answered by cycle 5 of the lookup. A
+read with bad parity drops its entry, but the answer has already gone out, because the hit was reported in cycle 3.
+A shootdown invalidates entries through CAM port 0 in a cycle without a bank 0 lookup, and is done within 2 cycles of
+the pulse.
 
 We depart from the thesis in two places. Hotness is halved every 2^(8+``HALVING_SHIFT``) victim-buffer lookups instead of
-at a fixed cycle interval (section 3.3), because the unit sits behind a clock gate and no gated unit counts time. Every
+at a fixed cycle interval (section 3.3), because the unit sits behind a clock gate and no gated unit counts time. The
+halving takes effect in the cycle after the lookup that completes the interval, to keep the count off the hotness
+update. Every
 entry starts at hotness 0. The row keeps the promoted bit that section 3.6.3 would use to start a returning entry warmer,
 but the count does not use it.
 
@@ -85,18 +118,62 @@ Cycle    Work
          its priority fold drives the data macro's address
 3        way select and parity check, a bank hit enters the port's response queue, the first victim-buffer read is out
 4        a bank hit is on ``l1_rsp_*``
-4 to 6   a second victim-buffer hit of the same cycle is read in cycle 4, and both are on ``l1_rsp_*`` by cycle 6
+4 to 6   a second victim-buffer hit of the same cycle is read in cycle 4, or both wait a cycle behind a victim write,
+         and both are on ``l1_rsp_*`` by cycle 6
 =======  ==============================================================================================================
 
 Without contention a bank hit returns in four cycles and any hit within six. Bank-balanced traffic (two requests aimed at
 each bank in every cycle) sustains two lookups per cycle. Fills, promotions and sweeps take bank slots. A fill takes two
 slots, a read that runs the normal compare and drops a fill that already hits, then the write.
 
+Walk cache
+~~~~~~~~~~
+
+The walk cache holds the level-4, level-3 and level-2 pointers of clean walks. Its fills use cycles in which the
+walker does not look it up, three for each fill (tag check, read-out of the victim, write). A lookup in the cycle of a
+shootdown pulse misses, and the pulse empties the fill buffer. A pointer with bad parity is a miss and drops its entry.
+The clear after reset or BIST also restarts the pressure window.
+
+Miss queue and walker
+~~~~~~~~~~~~~~~~~~~~~
+
 A lookup that misses both the bank and the victim buffer enters the miss queue with any walk-prefix hit as its start. A
 request enters the bank pipeline only while the miss queue has a free entry for every lookup in flight, so a miss never
-retries. Misses on one ASID and VPN share a walk, and past level 2 a walk is shared by every miss of its ASID and
-VPN[35:9]. A walker thread starts from the deepest of the bank's walk prefix, the walk cache's longest match and the
-context root, and issues one 8-byte read per level with ARID equal to its number.
+retries. An allocation shows in the free count one cycle earlier than this credit rule needs. Misses on one ASID and VPN
+share a walk, and past level 2 a walk is shared by every miss of its ASID and VPN[35:9]. A follower keeps only its
+leader's index and reads the leader's result when it is answered, so a leader stays in the queue until its followers
+have been answered.
+
+A walker thread starts from the deepest of the bank's walk prefix, the walk cache's longest match and the context root,
+and issues one 8-byte read per level with ARID equal to its number. The pointers that a walk reads wait in a four-entry
+buffer and go to the walk cache only once the walk has ended without a fault or a fence.
+
+Shootdown
+~~~~~~~~~
+
+A shootdown runs in fixed steps:
+
+#. a drain of 12 cycles, after which no lookup issued before the shootdown is left in the bank pipeline, the miss
+   queue's stages or the victim-buffer read queue
+#. the invalidation pulse to every store
+#. a wait for the banks' invalidation and for the fenced walks to end
+#. a settle of 18 cycles, in which the miss queue's answers for the fenced walks reach the response queues
+#. the answer drain, which takes a snapshot of each port's occupancy and counts the pops against it
+#. ``shootdown_ready`` for one cycle
+
+The message model (see the model checking notes) found five rules that the design needs, and all five are built in:
+
+* The pulse ends the hold of every in-scope miss-queue entry, and the leader of a fenced walk is not held.
+* While a shootdown runs, every in-scope fill, promotion, walk-cache victim and walk-cache write is dropped wherever it
+  waits, and a dropped walker fill still retires.
+* The answer drain starts only once the miss queue holds no in-scope answer (the settle above).
+* A fenced walk hands no level-2 pointer to its region followers, which then wait as leaders without a start.
+* While a shootdown runs the miss queue stores no in-scope start, and a walk start taken from a bank is dropped when
+  its allocation falls in the scope. The bank's invalidation stays busy until every lookup that read before its last
+  write has left cycle 3 and the miss-queue allocation register.
+
+For a page shootdown the miss queue clears starts and the walker fences walks on the ASID alone. That is wider than the
+page needs, and safe.
 
 Decisions taken for the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,10 +181,9 @@ Decisions taken for the RTL
 The second review of the plan (cases S1 to S4 of the design review) and the detailed design of the units changed or
 sharpened five points of the first plan.
 
-* **Victim-buffer read queue.** A victim-buffer hit that cannot be read in its own cycle waits in a FIFO, and the macro
-  takes one read per cycle. Queued entries cannot be replaced until read. The buffer drives a registered admission
-  credit (``vb_admit``), and the front end issues no lookup while it is low, so the queue never overflows under
-  back-to-back double hits.
+* **Victim-buffer read queue.** A victim-buffer hit that cannot be read in its own cycle waits in a three-entry FIFO,
+  and the macro takes one read per cycle. Queued entries cannot be replaced until read. The registered admission
+  credit (``vb_admit``) keeps the queue from overflowing under back-to-back double hits.
 * **Shootdown waits for answers to leave.** After the invalidation and the end of the fenced walks, the shootdown takes a
   snapshot of each port's response-queue occupancy and completes only when that many answers have left each port. An
   answer from the old tables therefore never reaches an L1 after the completion.
@@ -115,49 +191,57 @@ sharpened five points of the first plan.
   the AR handshake and cleared by an R beat of that ID. The core reset does not clear the flags, only the power-on reset
   (both resets together) does. A thread never issues on a flagged ID, and beats for an ID with no thread waiting are
   discarded. Every read is then a single beat, and a second core reset cannot confuse a probe.
-* **Fill hold.** A finished walk's leader stays in the miss queue, joinable, until three cycles after its fill's write
-  slot, or after the fill is dropped (three cycles after the answer when nothing is filled). A lookup that read the set
-  before the write therefore still joins it.
-* **One root-gate enable.** Every gated unit takes the same enable ``core_active``, a register loaded with the OR of every
-  unit's ``busy``, the input valids and the core reset. A unit must report busy whenever its state can change without a
-  new input. This is why halving and the pressure window count lookups and not cycles.
+* **Fill hold.** A finished walk's leader stays in the miss queue, joinable, until four cycles after its fill retires
+  (the write, or the drop of the fill). A lookup that read the set before the write therefore still joins it.
+* **Root-gate enables from registers.** The root gates open on registered enables built from every unit's ``busy`` and
+  the input valids (see Clocks). A unit must report busy whenever its state can change without a new input. This is
+  why halving and the pressure window count lookups and not cycles.
 
 Cell count and area
 -------------------
 
-The estimates above add up to about 52,800 cells at a victim-buffer depth of 32. The decisions above add a few hundred,
-within the accuracy of the estimate. ASAP7 has no enable flop, so every held bit costs a flop and a mux unless synthesis
-gates its group, and each victim-buffer entry costs about 275 cells. The depth is a parameter from 16 to 32, set at the
-first synthesis to the value that brings the total nearest to 50,000 cells. From the estimate that is 22 (about 50,050
-cells).
+The first estimate came to about 52,800 cells at a victim-buffer depth of 32, and the depth is a parameter from 16 to
+32, set at the first synthesis to the value that brings the total nearest to 50,000 cells. The first synthesis (run 001)
+gave 82,413 cells at depth 16 and 84,628 at depth 22, about 370 cells an entry against the estimated 275. Depth 16 is
+the nearest to 50,000 that the range allows, so it is set, and the block stays under the ceiling of 100,000 cells.
 
 =====================================================  ===============================================
 Figure                                                 Value
 =====================================================  ===============================================
 estimated total at depth 32                            52,800 cells
-estimated depth for 50,000 cells                       22
-**measured total and chosen depth**                    **measured at the first synthesis: see runs/**
-**cells per module after the tree and hold repair**    **measured at the first synthesis: see runs/**
+synthesized total, depth 16 (chosen)                   82,413 cells, 15,889 flops
+synthesized total, depth 22                            84,628 cells
+placed with scan (run 002)                             88,712 cells
+after the tree and hold repair (run 003)               93,459 cells, 13,879 um2
 =====================================================  ===============================================
 
-The area estimate is about 9,500 um2 of standard cells after scan, the clock tree and repair (0.19 um2 a cell on
-average). The flops dominate it. We estimate about 20,000 of them at depth 22, of which 8,192 are RRPV bits, and as scan
-flops (about 0.36 um2) they alone take some 7,300 um2, so the estimate has little room.
+The excess over the estimate comes from three places:
+
+* ASAP7 has no enable flop, so a held bit costs a flop, an output inverter and a hold mux unless synthesis gates its
+  group. Synthesis left 8,413 register bits ungated, because their enables come late or are decided per bit.
+* The RRPV array (2,048 two-bit entries per bank) is the largest of these.
+* The miss queue, at 2.6 times its estimate, copied its leader's result into every follower through a 16-to-1 mux. It
+  also held the 20 worst endpoints before placement. The copy has since been removed, and a follower keeps only its
+  leader's index.
+
+The outline is fixed from the measured area. The synthesized cell area of 11,411 um2, plus 1,158 um2 for the swap to
+scan flops and 15% growth for the tree, repair and taps, and 11,372 um2 of macros, give 48,728 um2 at 53%. A 3:2
+rectangle of that area is 270.4 x 180.4 um on the site grid. The routed block fills 52.2% of it (run 003).
 
 =====================================================  ==========
 Item                                                   um2
 =====================================================  ==========
-standard cells after scan, tree and repair (estimate)  9,500
+standard cells, synthesized                            11,411
+scan swap                                              1,158
+growth for tree, repair and taps (15%)                 1,885
 way macros, 8 x 16.72 x 84.0 um                        11,236
 small macros, 2 x 6.08 x 11.2 um                       136
-total placed area                                      20,872
-core at 53% utilization (20,872 / 0.53)                39,381
+total planned area                                     25,826
+core at 53% utilization (25,826 / 0.53)                48,728
 =====================================================  ==========
 
 Utilization counts standard cells (taps, buffers and the tree included, fill and decap not) plus macros over the core
-area. A 3:2 rectangle of 39,381 um2 has a width of sqrt(1.5 x 39,381) = 243.1 um and a height of 162.0 um. Every 1,000
-um2 of extra cells adds about 1,890 um2 of core, 5.8 um of width and 3.9 um of height, so 10,500 um2 of cells would give
-249 x 166 um. The outline is fixed at RTL freeze from the first full pass's measured area.
+area.
 
 Floorplan
 ---------
@@ -185,11 +269,11 @@ channel along the east and west edges.
 =====================================================  ==========
 Band width                                             um
 =====================================================  ==========
-one bank, 4 x 16.72 of macros and 2 x 18 of channel    102.9
-two banks                                              205.8
+one bank, 4 x 16.72 + 2 x 18 + 0.86 (inner gap)        103.7
+two banks                                              207.5
 two edge channels                                      12.0
-centre column                                          25.3
-core width                                             243.1
+centre column                                          50.9
+core width                                             270.4
 =====================================================  ==========
 
 A compare channel (18 x 84 um, 1,512 um2) holds the read registers of two ways (194 flops), their translation and prefix
@@ -198,17 +282,14 @@ The rest carries the wires of the 534 macro pins that face the channel, and lets
 their pins.
 
 The centre column holds the victim-buffer macro toward the north, the walk-cache macro toward the south, the
-victim-buffer CAM and the walk-cache tags. Their cells (about 1,800 um2 at depth 22) would fill the 25 x 84 um column to
-85%, so the victim-buffer CAM spreads into the north band above the column and the walk-cache tags into the south band
-below it. The column falls under 20 um when the core is narrower than about 238 um, that is when the cells come to less
-than about 8,600 um2 at 53%, and the floorplan script stops below 10 um.
+victim-buffer CAM and the walk-cache tags. At 50.9 um it gives them about 4,300 um2, and the floorplan script stops if
+the column falls below 10 um.
 
-The macro band leaves 78 um of height for the north and south bands, 39 um each. The north band is the denser, with the
-RRPV arrays above their banks (about 4,000 um2 of cells in 9,480 um2). If the measured areas confirm this, the macro band
-moves a few um south. The register file and the AHB slave sit at the west edge, and the clock roots and root gates at the
-centre. Pins follow the data flow: 440 L1 pins on the north edge (port 0 west to port 3 east), 124 AXI and 56 shootdown
-pins on the south edge, and 86 AHB pins, 6 clocks, 2 resets and 34 scan pins on the west edge. Signals use M1 to M7, and
-M8 and M9 carry power only.
+The macro band is centred and leaves 96.4 um of height for the north and south bands, 48.2 um each. The north band
+holds the skid buffers, the crossbar, the response queues and the RRPV arrays above their banks. The register file and
+the AHB slave sit at the west edge, and the clock roots and root gates at the centre. Pins follow the data flow: 440 L1
+pins on the north edge (port 0 west to port 3 east), 124 AXI and 56 shootdown pins on the south edge, and 86 AHB pins,
+6 clocks, 2 resets and 34 scan pins on the west edge. Signals use M1 to M7, and M8 and M9 carry power only.
 
 Timing budgets
 --------------
@@ -278,16 +359,56 @@ The modes are set by case analysis: func (``test_mode`` 0, ``scan_en`` 0), shift
 controller holds every clock low while ``scan_en`` changes, so the mux cannot cut a runt pulse. ``clk_fabric`` has its
 own mux, which takes ``scan_clk0`` in shift.
 
-The roots drive the root clock gates (ICG cells with SE on ``scan_en``) that sit beside them. Their enable
-``core_active`` is a register at the centre, because an input cannot reach the centre and open a gate in the same cycle.
-It rises in the cycle after a valid appears, which is the cycle in which the first lookup reaches the banks. The
-registers that capture the L1 ports and drive the response handshakes, the register file and the BIST sit on ungated
-branches. Synthesis adds clock gates below the root gates for groups of held bits.
+The roots drive six root clock gates (ICG cells with SE on ``scan_en``) that sit beside them. Every enable is a register
+at the centre, because an input cannot reach the centre and open a gate in the same cycle. ``core_active`` rises in the
+cycle after a valid appears, which is the cycle in which the first lookup reaches the banks.
+
+==================  ====  ==================================  ============================================================
+Gate                Root  Units                               Enable, registered from
+==================  ====  ==================================  ============================================================
+``u_gate_bank0``    0     bank 0                              ``core_active``: the core reset, ports not yet open, any L1
+                                                              request valid, the front end busy, ``shootdown_valid``,
+                                                              ``axi_rvalid``, any unit busy, BIST busy
+``u_gate_bank1``    1     bank 1                              ``core_active``
+``u_gate_lookup``   2     victim buffer, walk cache           ``core_active``
+``u_gate_walk``     3     miss queue, walker, shootdown unit  ``core_active``
+``u_gate_answer``   0     response queues                     ``answer_active``: the terms of ``core_active``, any push
+                                                              into a response queue, any occupancy
+``u_gate_control``  3     register file, BIST                 ``control_active`` (the terms of ``core_active``, the
+                                                              synchronized AHB request, the acknowledge) OR the
+                                                              synchronized request
+==================  ====  ==================================  ============================================================
+
+The AHB request synchronizer (``u_request_sync``) sits at the top on the ungated root 3. Its output opens the control
+gate directly as well, so an access does not lose a cycle to the enable register. Only the front end's capture flops
+and ``l1_req_ready`` stay on an ungated root. Synthesis adds clock gates below the root gates for groups of held bits.
 
 Each phase root gets one tree, built in one run through all of its gates, so that gated branches are balanced against
 each other. After the tree, delay cells pad the early gates and roots to one insertion delay. In functional mode the four
 trees must balance as one, with clk_core skew under 80 ps at the slow and fast corners. The macros' clock pins hang on
 the register tree of their bank, to keep hold on the macro inputs small.
+
+==================================================  =======================================
+Clock tree of run 003 (SS unless noted)             Value
+==================================================  =======================================
+phase-root outputs                                  121 to 146 ps
+unit root gates                                     198 to 247 ps
+padding                                             one delay buffer on each of ten gates
+                                                    that were 15 to 19 ps early
+clk_core skew over the registers                    37.2 ps (SS), 25.2 ps (FF)
+hold buffers                                        2,659, 1.6% of cell area
+==================================================  =======================================
+
+Register access across the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AHB transfer crosses to the register file as a four-phase request and acknowledge. The AHB slave checks the address
+map on the fabric side and answers a bad access with ERROR without raising a request. After every reset, abort and
+completion it raises a request only once it has seen request and acknowledge both low for four fabric cycles in a row.
+Waiting only for the synchronized acknowledge to read low was not enough: a unit test with a fabric reset at each of 38
+points returned the data of the cut read to the first read after the release. With the quiet time the synchronizers
+can take the fabric reset. When the synchronized ``core_open`` is low before or during a transfer, the slave drops the
+request and answers ERROR.
 
 Shift phases
 ~~~~~~~~~~~~
@@ -305,7 +426,8 @@ instead.
   flops move to the copy of their phase.
 
 Each bump's area then switches in four steps of about a quarter of its flops, 1250 ps apart. In functional mode all four
-roots carry clk_core, so the assignment changes nothing there.
+roots carry clk_core, so the assignment changes nothing there. On the layout of run 002 the assignment moved 12,126
+flops to another root and took 521 gate copies.
 
 Scan
 ----
@@ -313,23 +435,23 @@ Scan
 Scan flops are swapped in after the floorplan and stitched after global placement. Every phase gets four chains, cut
 from its flops by location into four lists of equal length, which gives 16 chains with chain c on phase c/4,
 ``scan_in[c]`` and ``scan_out[c]``. The stitch prefers chain neighbours under the same clock gate, to keep shift hold
-repair small. With about 20,000 flops a chain is about 1,250 flops long, and 5% is 62 flops, so an equal cut leaves a
-wide margin. One pattern shifts in about 6.3 us at 200 MHz.
+repair small. The 15,889 flops give chains of 985 to 1,010 flops (2.5% apart, within the 5% allowed), and one
+pattern shifts in about 5.1 us at 200 MHz.
 
 A lockup latch goes wherever a chain crosses a phase or a clock. Chains stay on one phase by construction, so the
-latches sit where a phase-0 chain passes between clk_core and clk_fabric flops (the hundred or so AHB flops). The chain
-description handed over lists each chain's order, length, phase and lockups.
+latches sit where a phase-0 chain passes between clk_core and clk_fabric flops (the 88 AHB flops), three in all. The
+chain description handed over lists each chain's order, length, phase and lockups.
 
 Power grid and IR drop
 ----------------------
 
 M1 and M2 carry the rails. M5, M6 and M7 carry straps with signal tracks between them, and M5 straps cross the macros'
 M4 pins. M8 and M9 carry power only and are fed from C4 bumps on a 50 um grid over the block, VDD and VSS alternating as
-a checkerboard. The core holds about 16 bump sites, eight per rail. The analysis feeds each rail at its own bumps, and
+a checkerboard. The core holds 15 bump sites. The analysis feeds each rail at its own bumps, and
 the strap widths and pitches follow from it.
 
 The limit at the workload's own power is 2.4% of 0.7 V, 17 mV. With the 16.8 mW of the macros and some 30 mW of cells
-(estimate), the block draws about 70 mA, so each of the eight VDD bumps feeds about 9 mA.
+(estimate), the block draws about 70 mA, so each VDD bump feeds about 9 mA.
 
 ==========  ==========================================================================  ==========================
 Case        Power                                                                       Limit
@@ -346,9 +468,18 @@ comes from a window of the testbench's workload run, and the idle power (ports q
 in shift rests on the average current, which the phases do not change. The phases lower the peak per edge, so the shift
 script also reports each phase's share of the flops under every bump, which should be near 25%.
 
+============================================  ===============  ===============
+Static IR drop, run 003                       VDD              VSS
+============================================  ===============  ===============
+1.25 times the worst workload                 2.24%            1.80%
+shift                                         0.83%            0.56%
+============================================  ===============  ===============
+
 The idle target (standard-cell power at most 15% of full load) rests on the gating. With the ports quiet and no walks,
 only the trunk, the roots and the ungated branches run, and synthesis gates the data flops of the skid and response
-queues per entry.
+queues per entry. The first routed layout (run 003) drew 17.9% of full-load power when idle, because about 2,900 flops
+of the register file, the response queues and the BIST were on ungated roots. With their own root gates (see Clocks)
+we estimate 4 to 5.4%, which has not yet been measured on a layout.
 
 Memories
 --------
@@ -377,29 +508,30 @@ Verification
 ------------
 
 The interface specification and a reference model come before the RTL. The self-checking testbench is written from the
-specification by someone other than the RTL's author, and its runs are chosen with a plusarg (``test=NAME``). We plan at
-most 12 runs, under 40 s together.
+specification by someone other than the RTL's author, and its runs are chosen with a plusarg (``test=NAME``). The
+bench has nine runs.
 
 ======================  ============================================================================================
 Run                     Checks
 ======================  ============================================================================================
-``test=basic``          hits, misses, 4 KB and 2 MB walks, walk-type entries, every port
-``test=faults``         every fault cause, ``FAULT_INFO`` and ``FAULT_VPN``
-``test=registers``      register map, ERROR responses, counters, context changes
-``test=coalesce``       many pages of one 2 MB page from four ports, fill hold
-``test=vb_hits``        insertion, hotness, halving, promotion, double and back-to-back hits, with and without fills
-``test=shootdown``      all three scopes under traffic and walks, state in transit, answer drain, latency outside
-                        the scope
-``test=reset``          core reset alone in mid-traffic with a slow AXI slave, twice in a row, and an access in the
-                        first cycle after
-``test=fabric_reset``   fabric reset alone at the acknowledge edge, and an access in the first cycle after
-``test=bist``           BIST under four-port traffic, and a stuck macro bit
 ``test=workload``       sustained bank-balanced hits (``FIGURE lookups_per_cycle``, at least 1.99),
                         ``FIGURE hit_latency_max`` (at most 6), the random-VPN[0] rate, the worst-workload window
                         and the idle window
+``test=walks``          4 KB and 2 MB walks, walk-type entries, many pages of one 2 MB page from four ports, AXI reads
+                        out of order and stalled
+``test=faults``         every fault cause, ``FAULT_INFO`` and ``FAULT_VPN``, AXI error responses
+``test=shootdown``      all three scopes under traffic and walks, state in transit, answer drain, latency outside
+                        the scope
+``test=victim``         insertion, hotness, halving, promotion, double and back-to-back hits, with and without fills
+``test=registers``      register map, ERROR responses, counters, context changes, a fabric reset at every point of
+                        a transfer
+``test=reset``          core reset alone in mid-traffic with a slow AXI slave, twice in a row, and an access in the
+                        first cycle after
+``test=bist``           BIST under four-port traffic, and a stuck macro bit
+``test=random``         random traffic on every port against the reference model
 ======================  ============================================================================================
 
-Two small Murphi models check the ordering rules before their RTL is written, and ``make model`` runs them outside CI.
+Two small Murphi models checked the ordering rules before their RTL was written, and ``make model`` runs them outside CI.
 The first has the messages of lookup, miss, walk, fill and shootdown at the smallest size at which requests collide (two
 requests on one 2 MB region, one walker thread, one shootdown). A message that a state does not expect is an error. The
 second steps the bank pipeline cycle by cycle with its tables and the fill, promotion, sweep and read-queue slots. Both
