@@ -153,8 +153,15 @@ check-reset-sim: $(OWN_CELLS) $(OWN_NETLIST_DEP) $(MACRO_MODELS) scripts/checks/
 	@$(OWN_SIM_FOUR) --top reset_tb $(OWN_CELLS) $(MACRO_MODELS) $(OWN_NETLIST) scripts/checks/reset_tb.sv \
 	  > $(OWN_DIR)/reset_sim.log 2>&1; s=$$?; $(call verdict,$(OWN_DIR)/reset_sim.log,$$s)
 
+# 10. SHIFT PHASE BALANCE
+.PHONY: check-phase-balance
+check-phase-balance: $(OWN_DEF_DEP) $(OWN_DIR)/chains.stamp scripts/checks/phase_balance.py scripts/checks/layout_cells.py
+	@mkdir -p $(OWN_DIR)
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" python3 scripts/checks/phase_balance.py $(OWN_DEF) $(OWN_CHAINS) \
+	  > $(OWN_DIR)/phase_balance.log 2>&1; s=$$?; $(call verdict,$(OWN_DIR)/phase_balance.log,$$s)
+
 # ALL
-OWN_CHECKS = skew utilization slvt hold-buffers idle-power ir chains scan-sim bist-sim reset-sim
+OWN_CHECKS = skew utilization slvt hold-buffers idle-power ir chains scan-sim bist-sim reset-sim phase-balance
 
 .PHONY: own-checks
 own-checks:
@@ -249,6 +256,16 @@ check-reset-sim-bad: $(OWN_CELLS) $(OWN_NETLIST_DEP)
 	@python3 scripts/checks/bad_inputs.py reset $(OWN_NETLIST) $(BAD_DIR)/reset.v; \
 	  $(OWN_SIM_FOUR) --top reset_tb $(OWN_CELLS) $(MACRO_MODELS) $(BAD_DIR)/reset.v scripts/checks/reset_tb.sv \
 	    > $(BAD_DIR)/reset_sim.log 2>&1; s=$$?; $(call expect_fail,$(BAD_DIR)/reset_sim.log,$$s,control outputs unknown after reset)
+
+# Phases by four vertical strips of equal flop count, as placement regions would give them
+.PHONY: check-phase-balance-bad
+check-phase-balance-bad: $(OWN_DEF_DEP) $(OWN_DIR)/chains.stamp
+	@mkdir -p $(BAD_DIR)
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" python3 scripts/checks/phase_balance.py $(OWN_DEF) $(OWN_CHAINS) \
+	  --write-strips $(BAD_DIR)/strips.chains > $(BAD_DIR)/strips.log 2>&1 || { tail -3 $(BAD_DIR)/strips.log; exit 1; }; \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" python3 scripts/checks/phase_balance.py $(OWN_DEF) $(BAD_DIR)/strips.chains \
+	    > $(BAD_DIR)/phase_balance.log 2>&1; s=$$?; grep "^FIGURE phase_share_worst" $(BAD_DIR)/phase_balance.log; \
+	  $(call expect_fail,$(BAD_DIR)/phase_balance.log,$$s,FAIL: shift phase share)
 
 .PHONY: own-checks-bad
 own-checks-bad:
