@@ -1,0 +1,891 @@
+`timescale 1ns/1ps
+
+module wallaby_tlb_tb;
+  import wallaby_tlb_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  realtime core_period   = 1.111;
+  realtime fabric_period = 2.0;
+  real     period_arg    = 0.0;
+
+  logic clk_core     = 1'b0;
+  logic clk_fabric   = 1'b0;
+  logic core_rst_n   = 1'b0;            // power-on reset from time zero
+  logic fabric_rst_n = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
+  end
+
+  always #(core_period / 2.0) clk_core = ~clk_core;
+
+  initial begin
+    #(0.37);
+    forever #(fabric_period / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // DUT PORTS
+  logic [3:0]   l1_req_valid  = '0;
+  logic [3:0]   l1_req_ready;
+  logic [143:0] l1_req_vpn    = '0;
+  logic [63:0]  l1_req_asid   = '0;
+  logic [23:0]  l1_req_tag    = '0;
+  logic [3:0]   l1_rsp_valid;
+  logic [3:0]   l1_rsp_ready  = '0;
+  logic [23:0]  l1_rsp_tag;
+  logic [143:0] l1_rsp_ppn;
+  logic [15:0]  l1_rsp_perm;
+  logic [3:0]   l1_rsp_page_2m;
+  logic [3:0]   l1_rsp_fault;
+
+  logic         axi_arvalid;
+  logic         axi_arready   = 1'b0;
+  logic [2:0]   axi_arid;
+  logic [47:0]  axi_araddr;
+  logic         axi_rvalid    = 1'b0;
+  logic         axi_rready;
+  logic [2:0]   axi_rid       = '0;
+  logic [63:0]  axi_rdata     = '0;
+  logic [1:0]   axi_rresp     = '0;
+
+  logic         shootdown_valid = 1'b0;
+  logic         shootdown_ready;
+  logic [1:0]   shootdown_scope = '0;
+  logic [15:0]  shootdown_asid  = '0;
+  logic [35:0]  shootdown_vpn   = '0;
+
+  logic         ahb_hsel   = 1'b0;
+  logic [11:0]  ahb_haddr  = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize  = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [15:0]  scan_out;
+
+  // one slave on the bus, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  wallaby_tlb dut (
+    .clk_core        (clk_core),
+    .clk_fabric      (clk_fabric),
+    .scan_clk0       (1'b0),
+    .scan_clk1       (1'b0),
+    .scan_clk2       (1'b0),
+    .scan_clk3       (1'b0),
+    .core_rst_n      (core_rst_n),
+    .fabric_rst_n    (fabric_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'd0),
+    .scan_out        (scan_out),
+    .l1_req_valid    (l1_req_valid),
+    .l1_req_ready    (l1_req_ready),
+    .l1_req_vpn      (l1_req_vpn),
+    .l1_req_asid     (l1_req_asid),
+    .l1_req_tag      (l1_req_tag),
+    .l1_rsp_valid    (l1_rsp_valid),
+    .l1_rsp_ready    (l1_rsp_ready),
+    .l1_rsp_tag      (l1_rsp_tag),
+    .l1_rsp_ppn      (l1_rsp_ppn),
+    .l1_rsp_perm     (l1_rsp_perm),
+    .l1_rsp_page_2m  (l1_rsp_page_2m),
+    .l1_rsp_fault    (l1_rsp_fault),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .shootdown_valid (shootdown_valid),
+    .shootdown_ready (shootdown_ready),
+    .shootdown_scope (shootdown_scope),
+    .shootdown_asid  (shootdown_asid),
+    .shootdown_vpn   (shootdown_vpn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp)
+  );
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_STATUS        = 12'h004;
+  localparam logic [11:0] REG_CONTROL       = 12'h008;
+  localparam logic [11:0] REG_BIST_CONTROL  = 12'h00C;
+  localparam logic [11:0] REG_BIST_STATUS   = 12'h010;
+  localparam logic [11:0] REG_FAULT_INFO    = 12'h014;
+  localparam logic [11:0] REG_FAULT_VPN     = 12'h018;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h01C;
+  localparam logic [11:0] REG_COUNTERS      = 12'h020;
+  localparam logic [11:0] REG_CONTEXTS      = 12'h100;
+  localparam logic [31:0] ID_VALUE          = 32'h5754_4C42;
+
+  localparam int CNT_LOOKUP    = 0;
+  localparam int CNT_BANK_HIT  = 1;
+  localparam int CNT_VB_HIT    = 2;
+  localparam int CNT_WALK      = 3;
+  localparam int CNT_FAULT     = 4;
+  localparam int CNT_SHOOTDOWN = 5;
+  localparam int CNT_PROMOTE   = 6;
+  localparam int CNT_PARITY    = 7;
+
+  localparam int MAX_OWED = 6;
+
+  // BENCH STATE
+  ref_model model = new();
+  longint   cycle = 0;                  // clk_core edges since time zero
+  longint   fabric_cycle = 0;
+  string    test_name = "workload";
+  int       seed = 1;
+  int       errors = 0;
+  string    case_name = "power-on";
+  int       case_errors [string];
+  string    case_order [$];
+  bit       checks_on = 1'b0;           // outputs are judged only once reset has acted
+  bit       trace = 1'b0;
+  bit       fabric_checks_on = 1'b0;
+  int       core_epoch = 0;
+
+  function automatic void begin_case(string name);
+    case_name = name;
+    if (!case_errors.exists(name)) begin
+      case_errors[name] = 0;
+      case_order.push_back(name);
+    end
+    $display("[%0t] CASE %s", $realtime, name);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (!case_errors.exists(case_name)) begin
+      case_errors[case_name] = 0;
+      case_order.push_back(case_name);
+    end
+    case_errors[case_name]++;
+    if (case_errors[case_name] <= 12) $display("[%0t] ERROR (%s): %s", $realtime, case_name, message);
+  endfunction
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+  always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
+
+  // RESET CONTROL
+  longint core_fall_edge = -1;          // first edge after core_rst_n fell
+  longint core_rise_edge = -1;          // first edge after core_rst_n rose
+  bit     core_quiet = 1'b0;            // outputs must be low
+  bit     core_reopen_due = 1'b0;
+  longint accepted_at_reset = 0;
+
+  // L1 PORTS
+  typedef struct {
+    logic [35:0] vpn;
+    logic [15:0] asid;
+  } request_t;
+
+  typedef struct {
+    logic [35:0] vpn;
+    logic [15:0] asid;
+    longint      accepted;
+    int          window;
+    int          epoch;
+  } owed_t;
+
+  request_t request_queue [4][$];
+  owed_t    owed [4][64];
+  bit       owed_valid [4][64];
+  int       owed_count [4];
+  bit       tag_offered [4][64];
+  int       next_tag [4];
+  bit       request_taken [4];
+  int       response_stall [4];         // percent of cycles with l1_rsp_ready low
+  int       request_gap [4];            // idle cycles between requests
+  int       gap_left [4];
+  longint   accepted_total = 0;
+  longint   answered_total = 0;
+  longint   port_accepted [4];
+  longint   answer_limit = 20000;       // edges an owed answer may take
+
+  // latency windows
+  int       latency_window = -1;
+  int       window_max [16];
+  int       window_answers [16];
+  longint   window_accepts = 0;
+  bit       count_accepts = 1'b0;
+
+  typedef struct {
+    int          port;
+    logic [5:0]  tag;
+    logic [35:0] vpn;
+    logic [15:0] asid;
+    answer_t     answer;
+    longint      accepted;
+    longint      answered;
+  } answer_record_t;
+  answer_record_t answer_log [$];
+  bit             keep_answer_log = 1'b0;
+
+  // SHOOTDOWN LOG
+  typedef struct {
+    int          scope;
+    logic [15:0] asid;
+    logic [35:0] vpn;
+    longint      offered;
+    longint      completed;
+  } shootdown_record_t;
+  shootdown_record_t shootdown_log [$];
+  bit               shootdown_taken = 1'b0;
+  longint           shootdown_completed_edge = -1;
+
+  // AXI SLAVE
+  typedef struct {
+    logic [2:0]  id;
+    logic [47:0] address;
+    longint      due;
+    int          epoch;
+  } axi_read_t;
+  axi_read_t axi_pending [$];
+  bit        axi_id_busy [8];
+  int        axi_latency_min = 4;
+  int        axi_latency_max = 12;
+  int        axi_ar_stall = 0;          // percent of cycles with arready low
+  bit        axi_in_order = 1'b0;
+  bit        axi_r_taken = 1'b0;
+  longint    axi_reads = 0;
+  longint    axi_beats = 0;
+  int        axi_read_count [logic [47:0]];
+  typedef struct {
+    logic [2:0]  id;
+    logic [47:0] address;
+    longint      edge_number;
+  } axi_log_t;
+  axi_log_t  axi_log [$];
+  int        axi_max_outstanding = 0;
+  bit        axi_hold = 1'b0;           // stop returning beats
+
+  // AHB MASTER
+  int        ahb_max_wait = 400;
+  bit        ahb_last_error = 1'b0;
+
+  // PER-PORT FIELD ACCESS
+  function automatic logic [35:0] rsp_ppn(int p);
+    return l1_rsp_ppn[36*p +: 36];
+  endfunction
+
+  function automatic answer_t rsp_answer(int p);
+    answer_t a;
+    a.ppn     = l1_rsp_ppn[36*p +: 36];
+    a.perm    = l1_rsp_perm[4*p +: 4];
+    a.page_2m = l1_rsp_page_2m[p];
+    a.fault   = l1_rsp_fault[p];
+    return a;
+  endfunction
+
+  // SCOREBOARD
+  function automatic bit request_in_scope(shootdown_record_t s, logic [15:0] asid, logic [35:0] vpn);
+    if (s.scope == 0) return asid == s.asid && vpn == s.vpn;
+    if (s.scope == 1) return asid == s.asid;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_answer(int p, logic [5:0] tag, answer_t got, longint edge_number);
+    owed_t   o;
+    answer_t expected;
+    int      latency;
+    if (!owed_valid[p][tag]) begin
+      fail($sformatf("port %0d answered tag %0d, which is not owed", p, tag));
+      return;
+    end
+    o = owed[p][tag];
+    owed_valid[p][tag] = 1'b0;
+    owed_count[p]--;
+    answered_total++;
+    latency = int'(edge_number - o.accepted);
+    expected = model.translate(o.asid, o.vpn);
+    if (got != expected && !model.old_allowed(o.asid, o.vpn, got, edge_number)) begin
+      fail($sformatf("port %0d tag %0d ASID %h VPN %h: got %s, expected %s", p, tag, o.asid, o.vpn, show(got),
+                     show(expected)));
+    end
+    foreach (shootdown_log[i]) begin
+      if (request_in_scope(shootdown_log[i], o.asid, o.vpn) && o.accepted >= shootdown_log[i].offered &&
+          edge_number <= shootdown_log[i].completed) begin
+        fail($sformatf("port %0d ASID %h VPN %h accepted at %0d during a shootdown (offered %0d) answered at %0d, before completion",
+                       p, o.asid, o.vpn, o.accepted, shootdown_log[i].offered, edge_number));
+      end
+    end
+    if (o.window >= 0) begin
+      if (latency > window_max[o.window]) window_max[o.window] = latency;
+      window_answers[o.window]++;
+    end
+    if (keep_answer_log) begin
+      answer_record_t r;
+      r.port     = p;
+      r.tag      = tag;
+      r.vpn      = o.vpn;
+      r.asid     = o.asid;
+      r.answer   = got;
+      r.accepted = o.accepted;
+      r.answered = edge_number;
+      answer_log.push_back(r);
+    end
+  endfunction
+
+  function automatic void forget_owed();
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 64; t++) owed_valid[p][t] = 1'b0;
+      owed_count[p] = 0;
+    end
+  endfunction
+
+  // CORE-SIDE MONITOR
+  logic [3:0]   last_rsp_valid = '0;
+  logic [3:0]   last_rsp_ready = '0;
+  logic [23:0]  last_rsp_tag;
+  logic [143:0] last_rsp_ppn;
+  logic [15:0]  last_rsp_perm;
+  logic [3:0]   last_rsp_page_2m;
+  logic [3:0]   last_rsp_fault;
+
+  always @(posedge clk_core) begin
+    longint e;
+    e = cycle;
+
+    // reset window: outputs are low from the third edge that sees core_rst_n low
+    if (core_fall_edge >= 0 && e == core_fall_edge + 3) begin
+      forget_owed();
+      model.clear_contexts();
+      model.forget_old(e);
+      accepted_at_reset = accepted_total;
+      core_quiet = 1'b1;
+    end
+    if (checks_on && core_quiet) begin
+      if (l1_req_ready != 4'd0) fail("l1_req_ready high during core reset or the bank clear");
+      if (l1_rsp_valid != 4'd0) fail("l1_rsp_valid high during core reset or the bank clear");
+      if (shootdown_ready) fail("shootdown_ready high during core reset or the bank clear");
+      if (axi_arvalid) fail("axi_arvalid high during core reset or the bank clear");
+      if (axi_rready) fail("axi_rready high during core reset or the bank clear");
+    end
+    if (core_quiet && core_rise_edge >= 0 && e >= core_rise_edge + 256) begin
+      core_quiet = 1'b0;
+      core_reopen_due = 1'b1;
+    end
+    if (core_reopen_due && core_rise_edge >= 0 && e > core_rise_edge + 256 + 16) begin
+      core_reopen_due = 1'b0;
+      fail($sformatf("ports still closed %0d edges after core_rst_n rose", e - core_rise_edge));
+    end
+    if (core_reopen_due && l1_req_ready == 4'hf && axi_rready) core_reopen_due = 1'b0;
+
+    if (checks_on && !core_quiet) begin
+      if ($isunknown({l1_req_ready, l1_rsp_valid, shootdown_ready, axi_arvalid, axi_rready})) begin
+        fail($sformatf("unknown control output: req_ready %b rsp_valid %b shootdown_ready %b arvalid %b rready %b",
+                       l1_req_ready, l1_rsp_valid, shootdown_ready, axi_arvalid, axi_rready));
+      end
+    end
+
+    if (checks_on && !core_quiet) begin
+      // L1 requests
+      for (int p = 0; p < 4; p++) begin
+        if (l1_req_valid[p] && l1_req_ready[p]) begin
+          logic [5:0] tag;
+          tag = l1_req_tag[6*p +: 6];
+          if (owed_count[p] >= MAX_OWED) fail($sformatf("port %0d accepted a request while %0d answers are owed", p, owed_count[p]));
+          if (owed_valid[p][tag]) fail($sformatf("port %0d bench reused tag %0d", p, tag));
+          owed[p][tag].vpn      = l1_req_vpn[36*p +: 36];
+          owed[p][tag].asid     = l1_req_asid[16*p +: 16];
+          owed[p][tag].accepted = e;
+          owed[p][tag].window   = latency_window;
+          owed[p][tag].epoch    = core_epoch;
+          owed_valid[p][tag]    = 1'b1;
+          owed_count[p]++;
+          request_taken[p]      = 1'b1;
+          accepted_total++;
+          port_accepted[p]++;
+          if (count_accepts) window_accepts++;
+          if (trace) $display("[%0d] port %0d accepts tag %0d ASID %h VPN %h", e, p, tag, owed[p][tag].asid, owed[p][tag].vpn);
+        end
+      end
+
+      // L1 answers
+      for (int p = 0; p < 4; p++) begin
+        if (last_rsp_valid[p] && !last_rsp_ready[p]) begin
+          if (!l1_rsp_valid[p] || l1_rsp_tag[6*p +: 6] != last_rsp_tag[6*p +: 6] ||
+              l1_rsp_ppn[36*p +: 36] != last_rsp_ppn[36*p +: 36] || l1_rsp_perm[4*p +: 4] != last_rsp_perm[4*p +: 4] ||
+              l1_rsp_page_2m[p] != last_rsp_page_2m[p] || l1_rsp_fault[p] != last_rsp_fault[p]) begin
+            fail($sformatf("port %0d answer changed or dropped before it was accepted", p));
+          end
+        end
+        if (l1_rsp_valid[p] && l1_rsp_ready[p]) begin
+          if (trace) $display("[%0d] port %0d answers tag %0d: %s", e, p, l1_rsp_tag[6*p +: 6], show(rsp_answer(p)));
+          check_answer(p, l1_rsp_tag[6*p +: 6], rsp_answer(p), e);
+        end
+      end
+
+      // AXI read address
+      if (axi_arvalid && axi_arready) begin
+        axi_read_t r;
+        if (axi_araddr[2:0] != 3'b000) fail($sformatf("AXI read address %h not 8-byte aligned", axi_araddr));
+        if (axi_id_busy[axi_arid]) fail($sformatf("AXI read on ID %0d while a read of that ID is outstanding", axi_arid));
+        if (!model.table_frame.exists(axi_araddr[47:12])) fail($sformatf("AXI read of %h, outside every page table", axi_araddr));
+        if (model.freed.exists(axi_araddr[47:12]) && e >= model.freed[axi_araddr[47:12]]) begin
+          fail($sformatf("AXI read of %h, in a table freed after its shootdown", axi_araddr));
+        end
+        r.id      = axi_arid;
+        r.address = axi_araddr;
+        r.due     = e + $urandom_range(axi_latency_max, axi_latency_min);
+        r.epoch   = core_epoch;
+        axi_pending.push_back(r);
+        axi_id_busy[axi_arid] = 1'b1;
+        axi_reads++;
+        if (axi_read_count.exists(axi_araddr)) axi_read_count[axi_araddr]++;
+        else axi_read_count[axi_araddr] = 1;
+        axi_log.push_back('{axi_arid, axi_araddr, e});
+        if (trace) $display("[%0d] AR id %0d address %h", e, axi_arid, axi_araddr);
+        if (axi_pending.size() > axi_max_outstanding) axi_max_outstanding = axi_pending.size();
+      end
+
+      // shootdown completion
+      if (shootdown_valid && shootdown_ready) begin
+        shootdown_taken = 1'b1;
+        shootdown_completed_edge = e;
+      end
+    end
+
+    // AXI read data, also while the core is in reset
+    if (axi_rvalid && axi_rready) begin
+      int k;
+      k = -1;
+      foreach (axi_pending[i]) begin
+        if (k < 0 && axi_pending[i].id == axi_rid) k = i;
+      end
+      if (k >= 0) begin
+        axi_id_busy[axi_rid] = 1'b0;
+        axi_pending.delete(k);
+      end
+      axi_r_taken = 1'b1;
+      axi_beats++;
+      if (trace) $display("[%0d] R id %0d data %h resp %0d", e, axi_rid, axi_rdata, axi_rresp);
+    end
+
+    last_rsp_valid   = l1_rsp_valid;
+    last_rsp_ready   = l1_rsp_ready;
+    last_rsp_tag     = l1_rsp_tag;
+    last_rsp_ppn     = l1_rsp_ppn;
+    last_rsp_perm    = l1_rsp_perm;
+    last_rsp_page_2m = l1_rsp_page_2m;
+    last_rsp_fault   = l1_rsp_fault;
+    if (core_quiet) last_rsp_valid = '0;
+
+    // owed answers must come
+    if (e % 256 == 0) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int t = 0; t < 64; t++) begin
+          if (owed_valid[p][t] && e - owed[p][t].accepted > answer_limit) begin
+            fail($sformatf("port %0d tag %0d (VPN %h) unanswered for %0d edges", p, t, owed[p][t].vpn,
+                           e - owed[p][t].accepted));
+            owed_valid[p][t] = 1'b0;
+            owed_count[p]--;
+          end
+        end
+      end
+    end
+  end
+
+  // DRIVERS, half a cycle after the sampling edge
+  always @(negedge clk_core) begin
+    // L1 requests
+    for (int p = 0; p < 4; p++) begin
+      if (request_taken[p]) begin
+        request_taken[p] = 1'b0;
+        tag_offered[p][l1_req_tag[6*p +: 6]] = 1'b0;
+        l1_req_valid[p] = 1'b0;
+        gap_left[p] = request_gap[p];
+      end
+      if (!l1_req_valid[p]) begin
+        if (gap_left[p] > 0) begin
+          gap_left[p]--;
+        end else if (request_queue[p].size() > 0) begin
+          request_t r;
+          int t;
+          r = request_queue[p].pop_front();
+          t = next_tag[p];
+          while (owed_valid[p][t] || tag_offered[p][t]) t = (t + 1) % 64;
+          next_tag[p] = (t + 1) % 64;
+          tag_offered[p][t] = 1'b1;
+          l1_req_valid[p] = 1'b1;
+          l1_req_vpn[36*p +: 36] = r.vpn;
+          l1_req_asid[16*p +: 16] = r.asid;
+          l1_req_tag[6*p +: 6] = t[5:0];
+        end
+      end
+      l1_rsp_ready[p] = ($urandom_range(99) >= response_stall[p]);
+    end
+
+    // AXI read address
+    axi_arready = ($urandom_range(99) >= axi_ar_stall);
+
+    // AXI read data: one ID returns in order, IDs may pass each other
+    if (axi_r_taken) begin
+      axi_r_taken = 1'b0;
+      axi_rvalid = 1'b0;
+    end
+    if (!axi_rvalid && !axi_hold) begin
+      int candidates [$];
+      bit seen [8];
+      candidates.delete();
+      for (int i = 0; i < 8; i++) seen[i] = 1'b0;
+      foreach (axi_pending[i]) begin
+        if (!seen[axi_pending[i].id]) begin
+          seen[axi_pending[i].id] = 1'b1;
+          if (axi_pending[i].due <= cycle) candidates.push_back(i);
+        end
+      end
+      if (candidates.size() > 0) begin
+        int k;
+        k = axi_in_order ? candidates[0] : candidates[$urandom_range(candidates.size() - 1)];
+        axi_rvalid = 1'b1;
+        axi_rid    = axi_pending[k].id;
+        axi_rdata  = model.read(axi_pending[k].address);
+        axi_rresp  = model.response(axi_pending[k].address);
+      end
+    end
+
+    // shootdown
+    if (shootdown_taken) begin
+      shootdown_taken = 1'b0;
+      shootdown_valid = 1'b0;
+    end
+  end
+
+  // FABRIC-SIDE MONITOR
+  logic last_hresp = 1'b0;
+  logic last_hreadyout = 1'b1;
+
+  always @(posedge clk_fabric) begin
+    if (fabric_checks_on && fabric_rst_n) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) fail($sformatf("unknown AHB output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      if (ahb_hresp && ahb_hreadyout && !(last_hresp && !last_hreadyout)) fail("AHB ERROR without its first cycle");
+      if (last_hresp && !last_hreadyout && !(ahb_hresp && ahb_hreadyout)) fail("AHB ERROR first cycle not followed by its second");
+    end
+    last_hresp     = ahb_hresp;
+    last_hreadyout = ahb_hreadyout;
+  end
+
+  // WAITS
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic fabric_cycles(int n);
+    repeat (n) @(negedge clk_fabric);
+  endtask
+
+  function automatic int owed_total();
+    return owed_count[0] + owed_count[1] + owed_count[2] + owed_count[3];
+  endfunction
+
+  function automatic int queued_total();
+    return request_queue[0].size() + request_queue[1].size() + request_queue[2].size() + request_queue[3].size() +
+           l1_req_valid[0] + l1_req_valid[1] + l1_req_valid[2] + l1_req_valid[3];
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int n;
+    n = 0;
+    while ((queued_total() > 0 || owed_total() > 0) && n < limit) begin
+      @(negedge clk_core);
+      n++;
+    end
+    if (n >= limit) fail($sformatf("traffic did not drain: %0d queued, %0d owed", queued_total(), owed_total()));
+    core_cycles(2);
+  endtask
+
+  task automatic drain_axi(int limit = 20000);
+    int n;
+    n = 0;
+    while (axi_pending.size() > 0 && n < limit) begin
+      @(negedge clk_core);
+      n++;
+    end
+    if (n >= limit) fail("AXI reads did not drain");
+  endtask
+
+  function automatic void send(int p, logic [15:0] asid, logic [35:0] vpn);
+    request_t r;
+    r.vpn  = vpn;
+    r.asid = asid;
+    request_queue[p].push_back(r);
+  endfunction
+
+  // AHB-LITE MASTER
+  // Each transfer is driven after a falling edge and judged at rising edges; a fabric reset abandons it.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error, output bit lost);
+    int n;
+    error = 1'b0;
+    lost  = 1'b0;
+    rdata = '0;
+    @(negedge clk_fabric);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    n = 0;
+    do begin
+      @(posedge clk_fabric);
+      n++;
+      if (!fabric_rst_n) lost = 1'b1;
+    end while (!ahb_hreadyout && !lost && n < ahb_max_wait);
+    #0.1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    if (lost || n >= ahb_max_wait) begin
+      if (!lost) fail($sformatf("AHB address phase at %h never accepted", address));
+      lost = 1'b1;
+      return;
+    end
+    @(negedge clk_fabric);
+    if (write) ahb_hwdata = wdata;
+    n = 0;
+    do begin
+      @(posedge clk_fabric);
+      n++;
+      if (!fabric_rst_n) lost = 1'b1;
+    end while (!ahb_hreadyout && !lost && n < ahb_max_wait);
+    if (lost) return;
+    if (n >= ahb_max_wait) begin
+      fail($sformatf("AHB transfer at %h never completed", address));
+      lost = 1'b1;
+      return;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit error;
+    bit lost;
+    ahb_transfer(1'b1, address, value, 3'd2, rdata, error, lost);
+    ahb_last_error = error || lost;
+    if (!lost && error != expect_error) fail($sformatf("AHB write %h: response %s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+    bit error;
+    bit lost;
+    ahb_transfer(1'b0, address, '0, 3'd2, value, error, lost);
+    if (!lost && error != expect_error) fail($sformatf("AHB read %h: response %s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if ((value & mask) !== (expected & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic read_counters(output logic [31:0] counts [8]);
+    for (int i = 0; i < 8; i++) ahb_read(REG_COUNTERS + 12'(4 * i), counts[i]);
+  endtask
+
+  task automatic set_control(int pressure, int promote, int halving);
+    ahb_write(REG_CONTROL, {16'd0, 4'(halving), 4'(promote), 8'(pressure)});
+  endtask
+
+  // CONTEXTS
+  task automatic set_context(int n, logic [15:0] asid, logic [35:0] root, bit valid = 1'b1);
+    logic [11:0] base;
+    base = REG_CONTEXTS + 12'(16 * n);
+    ahb_write(base + 12'h4, root[31:0]);
+    ahb_write(base + 12'h8, {28'd0, root[35:32]});
+    ahb_write(base, {valid, 15'd0, asid});
+    if (ahb_last_error) return;
+    model.ctx_valid[n] = valid;
+    model.ctx_asid[n]  = asid;
+    model.ctx_root[n]  = root;
+  endtask
+
+  // SHOOTDOWN REQUESTER
+  task automatic shootdown(int scope, logic [15:0] asid, logic [35:0] vpn, output longint completed);
+    shootdown_record_t s;
+    int k;
+    @(negedge clk_core);
+    shootdown_valid = 1'b1;
+    shootdown_scope = 2'(scope);
+    shootdown_asid  = asid;
+    shootdown_vpn   = vpn;
+    s.scope     = scope;
+    s.asid      = asid;
+    s.vpn       = vpn;
+    s.offered   = cycle;
+    s.completed = NEVER;
+    shootdown_log.push_back(s);
+    k = shootdown_log.size() - 1;
+    shootdown_completed_edge = -1;
+    fork
+      begin
+        wait (shootdown_completed_edge >= 0);
+      end
+      begin
+        repeat (30000) @(posedge clk_core);
+        fail($sformatf("shootdown scope %0d ASID %h VPN %h never completed", scope, asid, vpn));
+        shootdown_completed_edge = cycle;
+      end
+    join_any
+    disable fork;
+    completed = shootdown_completed_edge;
+    shootdown_log[k].completed = completed;
+    model.shootdown_done(scope == 3 ? 2 : scope, asid, vpn, completed);
+    @(negedge clk_core);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int low_cycles);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    core_fall_edge = cycle;
+    core_rise_edge = -1;
+    core_epoch++;
+    repeat (low_cycles) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    core_rise_edge = cycle;
+    while (cycle <= core_fall_edge + 3) @(negedge clk_core);
+  endtask
+
+  task automatic wait_ports_open(int limit = 2000);
+    int n;
+    n = 0;
+    while (!(l1_req_ready == 4'hf && !core_quiet) && n < limit) begin
+      @(negedge clk_core);
+      n++;
+    end
+    if (n >= limit) fail("L1 ports did not open");
+  endtask
+
+  // LOOKUP HELPERS
+  // One request on its own: waits for its answer and returns the AXI reads made for it.
+  task automatic lookup(int p, logic [15:0] asid, logic [35:0] vpn, output int reads, output int latency,
+                        output logic [47:0] addresses [$]);
+    longint start_reads;
+    int     start_log;
+    int     start_answers;
+    start_reads = axi_reads;
+    start_log = axi_log.size();
+    keep_answer_log = 1'b1;
+    start_answers = answer_log.size();
+    send(p, asid, vpn);
+    drain();
+    reads = int'(axi_reads - start_reads);
+    addresses.delete();
+    for (int i = start_log; i < axi_log.size(); i++) addresses.push_back(axi_log[i].address);
+    latency = -1;
+    for (int i = start_answers; i < answer_log.size(); i++) begin
+      if (answer_log[i].vpn == vpn && answer_log[i].asid == asid) latency = int'(answer_log[i].answered - answer_log[i].accepted);
+    end
+  endtask
+
+  // Checks the number of PTE reads, and that they are the last levels of the walk from the root.
+  task automatic lookup_expect(int p, logic [15:0] asid, logic [35:0] vpn, int expect_reads, string what);
+    int reads;
+    int latency;
+    logic [47:0] addresses [$];
+    walk_t w;
+    lookup(p, asid, vpn, reads, latency, addresses);
+    w = model.walk(asid, vpn);
+    if (expect_reads >= 0 && reads != expect_reads) begin
+      fail($sformatf("%s: ASID %h VPN %h took %0d PTE reads, expected %0d", what, asid, vpn, reads, expect_reads));
+    end else if (expect_reads > 0) begin
+      int start;
+      start = w.level + expect_reads - 1;
+      for (int i = 0; i < reads; i++) begin
+        if (start - i < 1 || start - i > 4 || addresses[i] != w.address[start - i]) begin
+          fail($sformatf("%s: read %0d at %h, expected the level-%0d PTE at %h", what, i, addresses[i], start - i,
+                         (start - i >= 1 && start - i <= 4) ? w.address[start - i] : 48'd0));
+        end
+      end
+    end
+    if (expect_reads == 0 && latency > 6) fail($sformatf("%s: hit answered in cycle %0d", what, latency));
+  endtask
+
+  task automatic expect_counter_delta(logic [31:0] earlier [8], int index, int expected, string what);
+    logic [31:0] value;
+    ahb_read(REG_COUNTERS + 12'(4 * index), value);
+    if (value - earlier[index] != expected) fail($sformatf("%s: counter %0d moved by %0d, expected %0d", what, index,
+                                                          value - earlier[index], expected));
+  endtask
+
+  `include "wallaby_tlb_tb_cases.svh"
+
+  // MAIN
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      owed_count[p] = 0;
+      next_tag[p] = 0;
+      request_taken[p] = 1'b0;
+      response_stall[p] = 0;
+      request_gap[p] = 0;
+      gap_left[p] = 0;
+      port_accepted[p] = 0;
+      for (int t = 0; t < 64; t++) begin
+        owed_valid[p][t] = 1'b0;
+        tag_offered[p][t] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 8; i++) axi_id_busy[i] = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      window_max[i] = 0;
+      window_answers[i] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+
+    // power-on reset: both resets from time zero, released together
+    repeat (16) @(negedge clk_core);
+    checks_on = 1'b1;
+    fabric_checks_on = 1'b1;
+    core_quiet = 1'b1;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    core_rise_edge = cycle;
+    wait_ports_open();
+
+    run_test();
+
+    core_cycles(20);
+    foreach (case_order[i]) $display("CASE %-40s %s", case_order[i], case_errors[case_order[i]] == 0 ? "PASS" :
+                                     $sformatf("FAIL (%0d errors)", case_errors[case_order[i]]));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog=%d", limit));
+    #(limit * core_period);
+    $display("watchdog: test %s stopped after %0d cycles in case %s", test_name, limit, case_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

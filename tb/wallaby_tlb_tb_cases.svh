@@ -1,0 +1,1469 @@
+  // ADDRESS SPACES
+  localparam logic [15:0] ASID_A = 16'h0005;
+  localparam logic [15:0] ASID_B = 16'h0009;
+  localparam logic [15:0] ASID_C = 16'h0007;
+  localparam logic [15:0] ASID_NONE = 16'h0bad;
+
+  logic [35:0] root_a;
+  logic [35:0] root_b;
+  logic [35:0] root_c;
+
+  function automatic logic [35:0] vpn_at(int i4, int i3, int i2, int i1);
+    return {9'(i4), 9'(i3), 9'(i2), 9'(i1)};
+  endfunction
+
+  function automatic logic [7:0] random_flags();
+    logic [7:0] choices [5] = '{PTE_R, PTE_R | PTE_W, PTE_R | PTE_X, PTE_R | PTE_W | PTE_X, PTE_X};
+    return choices[$urandom_range(4)] | ($urandom_range(1) ? PTE_U : 8'h00);
+  endfunction
+
+  function automatic logic [63:0] random_ignored();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  function automatic void map_page(logic [35:0] root, logic [35:0] vpn);
+    model.map_4k(root, vpn, model.new_page(1'b0), random_flags(), random_ignored());
+  endfunction
+
+  function automatic void map_large(logic [35:0] root, logic [35:0] vpn);
+    model.map_2m(root, vpn, model.new_page(1'b1), random_flags(), random_ignored());
+  endfunction
+
+  task automatic setup_contexts();
+    root_a = model.new_table();
+    root_b = model.new_table();
+    root_c = model.new_table();
+    set_context(0, ASID_A, root_a);
+    set_context(1, ASID_B, root_b);
+    set_context(2, ASID_C, root_c);
+  endtask
+
+  task automatic set_axi(int latency_min, int latency_max, int ar_stall = 0, bit in_order = 1'b0);
+    axi_latency_min = latency_min;
+    axi_latency_max = latency_max;
+    axi_ar_stall = ar_stall;
+    axi_in_order = in_order;
+  endtask
+
+  task automatic set_stalls(int percent);
+    for (int p = 0; p < 4; p++) response_stall[p] = percent;
+  endtask
+
+  function automatic int leaf_reads(logic [15:0] asid, logic [35:0] vpn);
+    walk_t w;
+    w = model.walk(asid, vpn);
+    if (w.level == 0 || !axi_read_count.exists(w.address[w.level])) return 0;
+    return axi_read_count[w.address[w.level]];
+  endfunction
+
+  // Sends every page once, spread over the ports, and waits for the answers.
+  task automatic touch(logic [15:0] asid, logic [35:0] pages [$]);
+    foreach (pages[i]) send(i % 4, asid, pages[i]);
+    drain();
+  endtask
+
+  // pages that share VPN[16:0] and so meet in all four ways of one bank set
+  function automatic void colliding_pages(int i4, int first_i3, int count, int i2, int i1, ref logic [35:0] pages [$]);
+    pages.delete();
+    for (int j = 0; j < count; j++) pages.push_back(vpn_at(i4, first_i3 + j, i2, i1));
+  endfunction
+
+  // Hit or victim-buffer hit of one page, read from the counters.
+  task automatic probe(int p, logic [15:0] asid, logic [35:0] vpn, output int where, output int latency);
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    int reads;
+    logic [47:0] addresses [$];
+    read_counters(earlier);
+    lookup(p, asid, vpn, reads, latency, addresses);
+    read_counters(later);
+    if (reads != 0) where = 0;
+    else if (later[CNT_VB_HIT] - earlier[CNT_VB_HIT] == 1) where = 2;
+    else if (later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT] == 1) where = 1;
+    else where = -1;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    logic [35:0] hot [2][$];
+    logic [35:0] group [2][$];
+    logic [35:0] fresh [$];
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    longint start_accepts;
+    longint start_edge;
+    real rate;
+    real rate_random;
+    realtime worst_start;
+    realtime worst_end;
+    realtime idle_start;
+    int max_walks;
+
+    begin_case("workload setup");
+    setup_contexts();
+    set_axi(6, 10);
+    for (int k = 0; k < 128; k++) begin
+      logic [35:0] v;
+      v = vpn_at(1, 1, 1, k);
+      map_page(root_a, v);
+      hot[k % 2].push_back(v);
+    end
+    for (int b = 0; b < 2; b++) begin
+      logic [35:0] pages [$];
+      colliding_pages(2, 0, 8, 8'h80, 9'h1f0 + b, pages);
+      foreach (pages[i]) begin
+        map_page(root_a, pages[i]);
+        group[b].push_back(pages[i]);
+      end
+    end
+    for (int k = 0; k < 320; k++) begin
+      logic [35:0] v;
+      v = vpn_at(3, k / 64, k % 64, $urandom_range(511));
+      map_page(root_a, v);
+      fresh.push_back(v);
+    end
+    touch(ASID_A, hot[0]);
+    touch(ASID_A, hot[1]);
+    for (int b = 0; b < 2; b++) begin
+      foreach (group[b][i]) begin
+        send(b, ASID_A, group[b][i]);
+        drain();
+      end
+    end
+
+    // bank-balanced: every port alternates banks, so two requests meet at each bank in every cycle
+    begin_case("workload bank-balanced rate");
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 1400; j++) begin
+        int b;
+        b = (p + j) % 2;
+        send(p, ASID_A, hot[b][$urandom_range(63)]);
+      end
+    end
+    core_cycles(60);
+    start_accepts = accepted_total;
+    start_edge = cycle;
+    core_cycles(2000);
+    rate = real'(accepted_total - start_accepts) / real'(cycle - start_edge);
+    for (int p = 0; p < 4; p++) request_queue[p].delete();
+    drain();
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    if (rate < 1.99) fail($sformatf("bank-balanced hits sustain %0.3f lookups per cycle, below two", rate));
+
+    begin_case("workload random VPN[0] rate");
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 1400; j++) send(p, ASID_A, hot[$urandom_range(1)][$urandom_range(63)]);
+    end
+    core_cycles(60);
+    start_accepts = accepted_total;
+    start_edge = cycle;
+    core_cycles(2000);
+    rate_random = real'(accepted_total - start_accepts) / real'(cycle - start_edge);
+    for (int p = 0; p < 4; p++) request_queue[p].delete();
+    drain();
+    $display("FIGURE lookups_per_cycle_random %0.3f", rate_random);
+
+    // one request a cycle into each bank: bank hits, and victim-buffer hits of the colliding groups, some in one cycle
+    begin_case("workload hit latency");
+    read_counters(earlier);
+    latency_window = 0;
+    for (int j = 0; j < 400; j++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (j % 8 == 4 && j / 8 < 48) send(b, ASID_A, group[b][(j / 8) % 8]);
+        else send(b, ASID_A, hot[b][$urandom_range(63)]);
+      end
+    end
+    drain();
+    latency_window = -1;
+    read_counters(later);
+    $display("FIGURE hit_latency_max %0d", window_max[0]);
+    $display("FIGURE hit_latency_vb_hits %0d", later[CNT_VB_HIT] - earlier[CNT_VB_HIT]);
+    if (window_max[0] > 6) fail($sformatf("hit answered in cycle %0d without contention", window_max[0]));
+    if (later[CNT_VB_HIT] - earlier[CNT_VB_HIT] == 0) fail("no victim-buffer hit among the colliding pages");
+    if (later[CNT_WALK] != earlier[CNT_WALK]) fail("walks during the hit window");
+
+    // worst workload: all ports into both banks, walks on every thread, R channel busy, fills and promotions
+    begin_case("workload worst window");
+    set_control(16, 4, 4);
+    set_axi(7, 9);
+    for (int p = 0; p < 4; p++) begin
+      for (int j = 0; j < 1100; j++) begin
+        int b;
+        b = (p + j) % 2;
+        if (j % 5 == 2 && (p * 1100 + j) / 5 < fresh.size()) send(p, ASID_A, fresh[(p * 1100 + j) / 5]);
+        else if (j % 7 == 3) send(p, ASID_A, group[b][$urandom_range(7)]);
+        else send(p, ASID_A, hot[b][$urandom_range(63)]);
+      end
+    end
+    core_cycles(100);
+    read_counters(earlier);
+    worst_start = $realtime;
+    axi_max_outstanding = 0;
+    core_cycles(1000);
+    worst_end = $realtime;
+    max_walks = axi_max_outstanding;
+    read_counters(later);
+    for (int p = 0; p < 4; p++) request_queue[p].delete();
+    drain();
+    drain_axi();
+    $display("FIGURE worst_start_ns %0.1f", worst_start);
+    $display("FIGURE worst_end_ns %0.1f", worst_end);
+    $display("FIGURE worst_reads_in_flight %0d", max_walks);
+    $display("FIGURE worst_walks %0d", later[CNT_WALK] - earlier[CNT_WALK]);
+    $display("FIGURE worst_promotions %0d", later[CNT_PROMOTE] - earlier[CNT_PROMOTE]);
+    $display("FIGURE worst_lookups %0d", later[CNT_LOOKUP] - earlier[CNT_LOOKUP]);
+
+    // idle: clocks running, ports quiet, no walks
+    begin_case("workload idle window");
+    core_cycles(200);
+    idle_start = $realtime;
+    core_cycles(1000);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (axi_reads != axi_beats) fail("AXI reads outstanding in the idle window");
+  endtask
+
+  // WALKS
+  task automatic test_walks();
+    logic [35:0] pages [$];
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    logic [35:0] root_a2;
+    walk_t w;
+    int reads;
+    int latency;
+    logic [47:0] addresses [$];
+
+    setup_contexts();
+    set_axi(4, 12);
+
+    begin_case("walk from each level");
+    map_page(root_a, vpn_at(1, 1, 1, 2));
+    map_page(root_a, vpn_at(1, 1, 1, 4));
+    map_page(root_a, vpn_at(1, 1, 2, 2));
+    map_page(root_a, vpn_at(1, 2, 1, 2));
+    map_page(root_a, vpn_at(2, 1, 1, 2));
+    map_page(root_a, vpn_at(1, 2, 1, 6));
+    map_page(root_a, vpn_at(1, 2, 5, 0));
+    lookup_expect(0, ASID_A, vpn_at(1, 1, 1, 2), 4, "walk from the root");
+    lookup_expect(1, ASID_A, vpn_at(1, 1, 1, 4), 1, "walk from a level-2 pointer");
+    lookup_expect(2, ASID_A, vpn_at(1, 1, 2, 2), 2, "walk from a level-3 pointer");
+    lookup_expect(3, ASID_A, vpn_at(1, 2, 1, 2), 3, "walk from a level-4 pointer");
+    lookup_expect(0, ASID_A, vpn_at(2, 1, 1, 2), 4, "walk from the root, second region");
+    lookup_expect(1, ASID_A, vpn_at(1, 2, 1, 6), 1, "walk cache longest match");
+    lookup_expect(2, ASID_A, vpn_at(1, 2, 5, 0), 2, "walk cache longest match at level 3");
+
+    begin_case("bank hit");
+    lookup(0, ASID_A, vpn_at(1, 1, 1, 2), reads, latency, addresses);
+    if (reads != 0 || latency != 4) fail($sformatf("repeated page: %0d reads, answer in cycle %0d", reads, latency));
+    lookup(3, ASID_A, vpn_at(1, 1, 2, 2), reads, latency, addresses);
+    if (reads != 0 || latency != 4) fail($sformatf("repeated page: %0d reads, answer in cycle %0d", reads, latency));
+
+    begin_case("2 MB pages");
+    map_large(root_a, vpn_at(1, 1, 3, 6));
+    lookup_expect(0, ASID_A, vpn_at(1, 1, 3, 6), 1, "2 MB leaf below a cached level-3 pointer");
+    lookup_expect(1, ASID_A, vpn_at(1, 1, 3, 8), 0, "2 MB page, same bank");
+    lookup_expect(2, ASID_A, vpn_at(1, 1, 3, 9), 1, "2 MB page, other bank");
+    lookup_expect(3, ASID_A, vpn_at(1, 1, 3, 9), 0, "2 MB page, other bank again");
+    map_large(root_a, vpn_at(4, 0, 0, 0));
+    lookup_expect(0, ASID_A, vpn_at(4, 0, 0, 511), 3, "2 MB leaf from the root");
+
+    begin_case("ignored PTE fields");
+    for (int i = 0; i < 16; i++) begin
+      logic [35:0] v;
+      v = vpn_at(5, 1, i, 3 * i);
+      map_page(root_b, v);
+      pages.push_back(v);
+    end
+    touch(ASID_B, pages);
+    touch(ASID_B, pages);
+
+    begin_case("coalescing on one page");
+    map_page(root_a, vpn_at(6, 0, 0, 10));
+    read_counters(earlier);
+    set_axi(20, 20);
+    for (int p = 0; p < 4; p++) send(p, ASID_A, vpn_at(6, 0, 0, 10));
+    send(0, ASID_A, vpn_at(6, 0, 0, 10));
+    drain();
+    read_counters(later);
+    if (leaf_reads(ASID_A, vpn_at(6, 0, 0, 10)) != 1) fail($sformatf("five misses on one page read its PTE %0d times",
+                                                                      leaf_reads(ASID_A, vpn_at(6, 0, 0, 10))));
+    if (later[CNT_WALK] - earlier[CNT_WALK] != 1) fail($sformatf("five misses on one page started %0d walks",
+                                                               later[CNT_WALK] - earlier[CNT_WALK]));
+    if (later[CNT_LOOKUP] - earlier[CNT_LOOKUP] != 5) fail($sformatf("lookup counter moved by %0d for 5 requests",
+                                                                   later[CNT_LOOKUP] - earlier[CNT_LOOKUP]));
+
+    // R6: sixteen pages of a fresh 2 MB page from four ports make one walk
+    begin_case("R6 one walk for a fresh 2 MB page");
+    map_large(root_a, vpn_at(7, 1, 1, 0));
+    read_counters(earlier);
+    for (int i = 0; i < 16; i++) send(i % 4, ASID_A, vpn_at(7, 1, 1, 32 * i + i % 2));
+    drain();
+    read_counters(later);
+    w = model.walk(ASID_A, vpn_at(7, 1, 1, 0));
+    for (int level = 4; level >= 2; level--) begin
+      int n;
+      n = axi_read_count.exists(w.address[level]) ? axi_read_count[w.address[level]] : 0;
+      if (n != 1) fail($sformatf("level-%0d PTE of the 2 MB page read %0d times", level, n));
+    end
+    if (later[CNT_WALK] - earlier[CNT_WALK] != 1) fail($sformatf("%0d walks for one 2 MB page", later[CNT_WALK] - earlier[CNT_WALK]));
+    // the walk fills one bank; a repeat may fill the other, and no copy is ever in the victim buffer
+    read_counters(earlier);
+    for (int i = 0; i < 16; i++) send(i % 4, ASID_A, vpn_at(7, 1, 1, 32 * i + i % 2));
+    drain();
+    for (int i = 0; i < 16; i++) send(i % 4, ASID_A, vpn_at(7, 1, 1, 32 * i + i % 2));
+    drain();
+    read_counters(later);
+    if (later[CNT_WALK] - earlier[CNT_WALK] > 1) fail($sformatf("2 MB page repeated: %0d more walks", later[CNT_WALK] - earlier[CNT_WALK]));
+    if (later[CNT_VB_HIT] != earlier[CNT_VB_HIT]) fail("2 MB page repeated: a copy was in the victim buffer");
+    read_counters(earlier);
+    for (int i = 0; i < 16; i++) send(i % 4, ASID_A, vpn_at(7, 1, 1, 32 * i + i % 2));
+    drain();
+    read_counters(later);
+    if (later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT] != 16) fail($sformatf("2 MB page in both banks: %0d bank hits of 16",
+                                                                        later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT]));
+
+    begin_case("pages of a 2 MB region below one pointer");
+    for (int i = 0; i < 16; i++) map_page(root_a, vpn_at(7, 1, 2, 32 * i + i % 2));
+    for (int i = 0; i < 16; i++) send(i % 4, ASID_A, vpn_at(7, 1, 2, 32 * i + i % 2));
+    drain();
+    w = model.walk(ASID_A, vpn_at(7, 1, 2, 0));
+    if (!axi_read_count.exists(w.address[2]) || axi_read_count[w.address[2]] != 1) begin
+      fail($sformatf("level-2 pointer of a region read %0d times by 16 pages that missed together",
+                     axi_read_count.exists(w.address[2]) ? axi_read_count[w.address[2]] : 0));
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (leaf_reads(ASID_A, vpn_at(7, 1, 2, 32 * i + i % 2)) != 1) fail("a page of the region was not read exactly once");
+    end
+    set_axi(4, 12);
+
+    // AXI reads returned out of order across IDs, slow and stalled
+    begin_case("walks with reordered AXI reads");
+    pages.delete();
+    for (int i = 0; i < 96; i++) begin
+      logic [35:0] v;
+      v = vpn_at(8, i % 3, i % 8, i);
+      map_page(root_c, v);
+      pages.push_back(v);
+    end
+    set_axi(2, 40, 30);
+    set_stalls(30);
+    touch(ASID_C, pages);
+    touch(ASID_C, pages);
+    set_stalls(0);
+    set_axi(4, 12);
+
+    begin_case("lowest-numbered context wins");
+    root_a2 = model.new_table();
+    model.map_4k(root_a2, vpn_at(9, 0, 0, 1), model.new_page(1'b0), PTE_R | PTE_W);
+    model.map_4k(root_a, vpn_at(9, 0, 0, 1), model.new_page(1'b0), PTE_R);
+    set_context(5, ASID_A, root_a2);
+    lookup_expect(0, ASID_A, vpn_at(9, 0, 0, 1), 4, "context 0 before context 5");
+    model.keep_old(ASID_A, vpn_at(9, 0, 0, 1));
+    set_context(0, ASID_A, root_a, 1'b0);
+    begin
+      longint done;
+      shootdown(1, ASID_A, '0, done);
+    end
+    lookup_expect(1, ASID_A, vpn_at(9, 0, 0, 1), 4, "context 5 after context 0 is cleared");
+    set_context(0, ASID_A, root_a);
+    set_context(5, ASID_A, root_a2, 1'b0);
+    model.keep_old(ASID_A, vpn_at(9, 0, 0, 1));
+    begin
+      longint done;
+      shootdown(1, ASID_A, '0, done);
+    end
+    lookup_expect(2, ASID_A, vpn_at(9, 0, 0, 1), 4, "context 0 again");
+
+    // R8 bank-balanced coverage on a random mix of answers with stalled response channels
+    begin_case("response channel stalls");
+    pages.delete();
+    for (int i = 0; i < 40; i++) begin
+      logic [35:0] v;
+      v = vpn_at(10, 0, i / 8, i * 5);
+      map_page(root_a, v);
+      pages.push_back(v);
+    end
+    response_stall[0] = 90;
+    response_stall[2] = 50;
+    for (int r = 0; r < 3; r++) begin
+      for (int i = 0; i < 40; i++) send(i % 4, ASID_A, pages[i]);
+    end
+    drain();
+    set_stalls(0);
+  endtask
+
+  // FAULTS
+  task automatic expect_fault(int p, logic [15:0] asid, logic [35:0] vpn, int cause, int level, string what);
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    logic [31:0] info;
+    logic [31:0] low;
+    int first_reads;
+    int reads;
+    int latency;
+    logic [47:0] addresses [$];
+    walk_t w;
+    begin_case(what);
+    w = model.walk(asid, vpn);
+    if (w.cause != cause || w.level != level) begin
+      fail($sformatf("bench tables give cause %0d at level %0d, meant %0d at %0d", w.cause, w.level, cause, level));
+    end
+    read_counters(earlier);
+    lookup(p, asid, vpn, first_reads, latency, addresses);
+    read_counters(later);
+    if (later[CNT_FAULT] - earlier[CNT_FAULT] != 1) fail($sformatf("fault counter moved by %0d", later[CNT_FAULT] - earlier[CNT_FAULT]));
+    if (later[CNT_WALK] - earlier[CNT_WALK] != 1) fail($sformatf("walk counter moved by %0d", later[CNT_WALK] - earlier[CNT_WALK]));
+    ahb_read(REG_FAULT_INFO, info);
+    ahb_read(REG_FAULT_VPN, low);
+    if (info[3:0] != 4'(cause) || info[6:4] != 3'(level) || !info[7] || info[11:8] != vpn[35:32] || info[31:16] != asid) begin
+      fail($sformatf("FAULT_INFO %h: cause %0d level %0d valid %0d, expected cause %0d level %0d", info, info[3:0], info[6:4],
+                     info[7], cause, level));
+    end
+    if (low != vpn[31:0]) fail($sformatf("FAULT_VPN %h, expected %h", low, vpn[31:0]));
+    // faults and the pointers read on the way are not cached
+    lookup(p ^ 1, asid, vpn, reads, latency, addresses);
+    if (reads != first_reads) fail($sformatf("repeated faulting request made %0d reads, the first %0d", reads, first_reads));
+  endtask
+
+  task automatic test_faults();
+    logic [35:0] v;
+    logic [47:0] a;
+    walk_t w;
+    int reads;
+    int latency;
+    logic [47:0] addresses [$];
+    logic [31:0] info;
+
+    setup_contexts();
+    set_axi(3, 9);
+
+    begin_case("fault registers after reset");
+    ahb_expect(REG_FAULT_INFO, 32'h0, 32'h0000_0080);
+
+    expect_fault(0, ASID_NONE, vpn_at(1, 0, 0, 0), CAUSE_NO_CONTEXT, 0, "fault: no context");
+
+    // V clear at each level
+    v = vpn_at(20, 0, 0, 0);
+    expect_fault(1, ASID_A, v, CAUSE_INVALID, 4, "fault: invalid at level 4");
+    v = vpn_at(21, 0, 0, 0);
+    model.set_pte(root_a, v, 3, 64'h0);
+    expect_fault(2, ASID_A, v, CAUSE_INVALID, 3, "fault: invalid at level 3");
+    v = vpn_at(22, 0, 0, 0);
+    model.set_pte(root_a, v, 2, make_pte(44'h123, PTE_R));
+    expect_fault(3, ASID_A, v, CAUSE_INVALID, 2, "fault: invalid at level 2");
+    v = vpn_at(23, 0, 0, 0);
+    model.set_pte(root_a, v, 1, make_pte(44'h456, PTE_R | PTE_W | PTE_X));
+    expect_fault(0, ASID_A, v, CAUSE_INVALID, 1, "fault: invalid at level 1");
+
+    // W without R
+    v = vpn_at(24, 0, 0, 0);
+    model.set_pte(root_a, v, 1, make_pte(44'h457, PTE_V | PTE_W));
+    expect_fault(1, ASID_A, v, CAUSE_WRITE_ONLY, 1, "fault: write without read at level 1");
+    v = vpn_at(25, 0, 0, 0);
+    model.set_pte(root_a, v, 3, make_pte(44'h458, PTE_V | PTE_W | PTE_X));
+    expect_fault(2, ASID_A, v, CAUSE_WRITE_ONLY, 3, "fault: write without read before leaf level");
+
+    // leaves too high
+    v = vpn_at(26, 0, 0, 0);
+    model.set_pte(root_a, v, 4, make_pte(44'h459, PTE_V | PTE_R));
+    expect_fault(3, ASID_A, v, CAUSE_LEAF_LEVEL, 4, "fault: leaf at level 4");
+    v = vpn_at(27, 0, 0, 0);
+    model.set_pte(root_a, v, 3, make_pte({8'h01, 36'h45a}, PTE_V | PTE_X));
+    expect_fault(0, ASID_A, v, CAUSE_LEAF_LEVEL, 3, "fault: leaf at level 3 before high PPN");
+
+    // pointer at level 1
+    v = vpn_at(28, 0, 0, 0);
+    model.set_pte(root_a, v, 1, make_pte({8'h80, 36'h45b}, PTE_V));
+    expect_fault(1, ASID_A, v, CAUSE_POINTER_L1, 1, "fault: pointer at level 1 before high PPN");
+
+    // high PPN bits, on a pointer and on a leaf
+    v = vpn_at(29, 0, 0, 0);
+    model.set_pte(root_a, v, 3, make_pte({8'h40, 36'h45c}, PTE_V));
+    expect_fault(2, ASID_A, v, CAUSE_HIGH_PPN, 3, "fault: high PPN in a pointer");
+    v = vpn_at(30, 0, 0, 0);
+    model.set_pte(root_a, v, 1, make_pte({8'h01, 36'h45d}, PTE_V | PTE_R));
+    expect_fault(3, ASID_A, v, CAUSE_HIGH_PPN, 1, "fault: high PPN in a leaf");
+    v = vpn_at(31, 0, 0, 0);
+    model.set_pte(root_a, v, 2, make_pte({8'h10, 36'h45e01}, PTE_V | PTE_R));
+    expect_fault(0, ASID_A, v, CAUSE_HIGH_PPN, 2, "fault: high PPN before misaligned 2 MB");
+
+    // misaligned 2 MB leaf
+    v = vpn_at(32, 0, 0, 7);
+    model.set_pte(root_a, v, 2, make_pte(44'h4_5e01, PTE_V | PTE_R | PTE_W));
+    expect_fault(1, ASID_A, v, CAUSE_MISALIGNED, 2, "fault: misaligned 2 MB leaf");
+
+    // AXI error responses, checked before the PTE itself
+    v = vpn_at(33, 0, 0, 0);
+    map_page(root_a, v);
+    w = model.walk(ASID_A, v);
+    model.inject_error(w.address[4], 2'b10);
+    expect_fault(2, ASID_A, v, CAUSE_BUS_ERROR, 4, "fault: SLVERR at level 4");
+    model.clear_error(w.address[4]);
+    model.inject_error(w.address[1], 2'b11);
+    expect_fault(3, ASID_A, v, CAUSE_BUS_ERROR, 1, "fault: DECERR at level 1");
+    model.clear_error(w.address[1]);
+    v = vpn_at(34, 0, 0, 0);
+    model.set_pte(root_a, v, 2, 64'h0);
+    w = model.walk(ASID_A, v);
+    model.inject_error(w.address[2], 2'b10);
+    expect_fault(0, ASID_A, v, CAUSE_BUS_ERROR, 2, "fault: bus error before invalid PTE");
+    model.clear_error(w.address[2]);
+
+    // a mended table answers without a shootdown, because the fault was not cached
+    begin_case("fault not cached");
+    map_page(root_a, vpn_at(34, 0, 0, 0));
+    lookup_expect(1, ASID_A, vpn_at(34, 0, 0, 0), -1, "mended PTE");
+    v = vpn_at(33, 0, 0, 0);
+    lookup_expect(2, ASID_A, v, -1, "after the bus error");
+
+    // pointers read by a faulting walk are not cached: a changed pointer must be followed without a shootdown
+    begin_case("faulting walk caches no pointer");
+    v = vpn_at(35, 1, 1, 1);
+    model.set_pte(root_a, v, 1, 64'h0);
+    expect_fault(1, ASID_A, v, CAUSE_INVALID, 1, "fault: invalid leaf below fresh pointers");
+    begin_case("faulting walk caches no pointer");
+    begin
+      logic [35:0] l1_table;
+      l1_table = model.new_table();
+      model.set_pte(root_a, v, 2, make_pte({8'd0, l1_table}, PTE_V));
+      map_page(root_a, vpn_at(35, 1, 1, 2));
+      map_page(root_a, v);
+      lookup_expect(2, ASID_A, vpn_at(35, 1, 1, 2), -1, "page beside a faulting one");
+      lookup_expect(3, ASID_A, v, -1, "mended page");
+    end
+
+    // several requests on one faulting walk
+    begin_case("fault answers every coalesced request");
+    v = vpn_at(36, 0, 0, 9);
+    set_axi(30, 30);
+    for (int p = 0; p < 4; p++) send(p, ASID_A, v);
+    send(1, ASID_NONE, v);
+    drain();
+    ahb_read(REG_FAULT_INFO, info);
+    if (!info[7]) fail("FAULT_INFO not valid after faults");
+    set_axi(3, 9);
+  endtask
+
+  // SHOOTDOWNS
+  function automatic void remap(logic [35:0] root, logic [15:0] asid, logic [35:0] vpn);
+    model.keep_old(asid, vpn);
+    map_page(root, vpn);
+  endfunction
+
+  task automatic test_shootdown();
+    logic [35:0] pages [$];
+    logic [35:0] others [$];
+    logic [35:0] v;
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    logic [31:0] status;
+    longint done;
+    int base_latency;
+
+    setup_contexts();
+    set_axi(4, 10);
+
+    begin_case("shootdown page scope");
+    for (int i = 0; i < 8; i++) begin
+      map_page(root_a, vpn_at(40, 0, 0, i));
+      map_page(root_b, vpn_at(40, 0, 0, i));
+      pages.push_back(vpn_at(40, 0, 0, i));
+    end
+    touch(ASID_A, pages);
+    touch(ASID_B, pages);
+    read_counters(earlier);
+    remap(root_a, ASID_A, pages[3]);
+    touch(ASID_A, pages);
+    shootdown(0, ASID_A, pages[3], done);
+    touch(ASID_A, pages);
+    touch(ASID_B, pages);
+    read_counters(later);
+    if (later[CNT_SHOOTDOWN] - earlier[CNT_SHOOTDOWN] != 1) fail("shootdown counter did not count the page shootdown");
+
+    begin_case("shootdown page scope covers a 2 MB page");
+    map_large(root_a, vpn_at(41, 0, 0, 0));
+    touch(ASID_A, '{vpn_at(41, 0, 0, 4), vpn_at(41, 0, 0, 6)});
+    model.keep_old(ASID_A, vpn_at(41, 0, 0, 4));
+    model.keep_old(ASID_A, vpn_at(41, 0, 0, 6));
+    map_large(root_a, vpn_at(41, 0, 0, 0));
+    shootdown(0, ASID_A, vpn_at(41, 0, 0, 100), done);
+    touch(ASID_A, '{vpn_at(41, 0, 0, 4), vpn_at(41, 0, 0, 6)});
+
+    begin_case("shootdown page scope covers pointers");
+    map_page(root_a, vpn_at(42, 3, 3, 3));
+    touch(ASID_A, '{vpn_at(42, 3, 3, 3)});
+    begin
+      logic [35:0] moved;
+      moved = model.new_table();
+      model.keep_old(ASID_A, vpn_at(42, 3, 3, 3));
+      model.set_pte(root_a, vpn_at(42, 3, 3, 3), 3, make_pte({8'd0, moved}, PTE_V));
+      map_page(root_a, vpn_at(42, 3, 3, 3));
+      map_page(root_a, vpn_at(42, 3, 7, 7));
+      shootdown(0, ASID_A, vpn_at(42, 3, 3, 3), done);
+      touch(ASID_A, '{vpn_at(42, 3, 3, 3), vpn_at(42, 3, 7, 7)});
+    end
+
+    begin_case("shootdown ASID scope");
+    foreach (pages[i]) remap(root_a, ASID_A, pages[i]);
+    shootdown(1, ASID_A, '0, done);
+    touch(ASID_A, pages);
+    touch(ASID_B, pages);
+
+    begin_case("shootdown all scope");
+    foreach (pages[i]) begin
+      remap(root_a, ASID_A, pages[i]);
+      remap(root_b, ASID_B, pages[i]);
+    end
+    shootdown(2, 16'h1234, '0, done);
+    touch(ASID_A, pages);
+    touch(ASID_B, pages);
+    foreach (pages[i]) remap(root_b, ASID_B, pages[i]);
+    shootdown(3, 16'h0, '0, done);
+    touch(ASID_B, pages);
+
+    // a walk in flight may answer but caches nothing, and its answer is taken before completion
+    begin_case("shootdown waits for walks and answers");
+    v = vpn_at(43, 0, 0, 1);
+    map_page(root_a, v);
+    set_axi(150, 150);
+    response_stall[1] = 95;
+    send(1, ASID_A, v);
+    core_cycles(30);
+    remap(root_a, ASID_A, v);
+    fork
+      shootdown(1, ASID_A, '0, done);
+      begin
+        core_cycles(20);
+        ahb_expect(REG_STATUS, 32'h6, 32'h6);
+      end
+    join
+    set_axi(4, 10);
+    drain();
+    response_stall[1] = 0;
+    lookup_expect(2, ASID_A, v, -1, "page walked during the shootdown");
+
+    // R9: a page shootdown waits on a slow ASID-5 walk while ASID-7 hits keep their latency
+    begin_case("R9 other requests keep their latency");
+    others.delete();
+    for (int i = 0; i < 16; i++) begin
+      map_page(root_c, vpn_at(44, 0, 0, i));
+      others.push_back(vpn_at(44, 0, 0, i));
+    end
+    touch(ASID_C, others);
+    latency_window = 1;
+    for (int i = 0; i < 16; i++) begin
+      send(i % 2, ASID_C, others[i]);
+      drain();
+    end
+    base_latency = window_max[1];
+    latency_window = 2;
+    v = vpn_at(45, 0, 0, 1);
+    map_page(root_a, v);
+    set_axi(120, 120);
+    send(3, ASID_A, v);
+    core_cycles(10);
+    remap(root_a, ASID_A, v);
+    fork
+      shootdown(0, ASID_A, v, done);
+      begin
+        core_cycles(3);
+        for (int r = 0; r < 6; r++) begin
+          for (int i = 0; i < 16; i++) send(i % 2, ASID_C, others[i]);
+          core_cycles(20);
+        end
+      end
+      begin
+        core_cycles(5);
+        send(2, ASID_A, v);
+      end
+    join
+    latency_window = -1;
+    set_axi(4, 10);
+    drain();
+    if (window_answers[2] == 0) fail("no ASID-7 hit during the shootdown");
+    if (window_max[2] > base_latency) fail($sformatf("ASID-7 hits took %0d cycles during a page shootdown, %0d before",
+                                                     window_max[2], base_latency));
+
+    // R2 (a): a queued miss holds a start pointer into a table that the shootdown frees
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [35:0] region_vpn;
+      logic [35:0] old_table;
+      logic [35:0] new_table;
+      logic [47:0] slot;
+      begin_case(variant == 0 ? "R2a stale walk-cache pointer" : "R2a stale walk-type pointer");
+      region_vpn = vpn_at(46 + variant, 2, 2, 0);
+      map_page(root_a, region_vpn);
+      touch(ASID_A, '{region_vpn});
+      if (variant == 1) begin
+        // push the region's level-2 pointer out of the walk cache into a bank
+        others.delete();
+        for (int i = 0; i < 40; i++) begin
+          map_page(root_a, vpn_at(46 + variant, 2, 10 + i, 0));
+          others.push_back(vpn_at(46 + variant, 2, 10 + i, 0));
+        end
+        touch(ASID_A, others);
+      end
+      map_page(root_a, vpn_at(46 + variant, 2, 2, 2));
+      slot = model.slot(root_a, region_vpn, 2);
+      old_table = model.read(slot) >> 10;
+      // fill every walker thread with slow ASID-9 walks, then queue the ASID-5 miss behind them
+      others.delete();
+      for (int i = 0; i < 10; i++) begin
+        map_page(root_b, vpn_at(48 + variant, i, 0, 0));
+        others.push_back(vpn_at(48 + variant, i, 0, 0));
+      end
+      set_axi(400, 400);
+      foreach (others[i]) send(i % 4, ASID_B, others[i]);
+      core_cycles(20);
+      set_axi(4, 10);
+      send(0, ASID_A, vpn_at(46 + variant, 2, 2, 2));
+      core_cycles(10);
+      new_table = model.new_table();
+      model.keep_old(ASID_A, vpn_at(46 + variant, 2, 2, 2));
+      model.write(slot, make_pte({8'd0, new_table}, PTE_V));
+      map_page(root_a, vpn_at(46 + variant, 2, 2, 2));
+      shootdown(1, ASID_A, '0, done);
+      model.reuse_frame(old_table, make_pte(44'hdead, PTE_V | PTE_R | PTE_W));
+      model.free_frame(old_table, done + 1);
+      drain();
+      touch(ASID_A, '{vpn_at(46 + variant, 2, 2, 2), region_vpn});
+    end
+
+    // R2 (b): an out-of-scope fill evicts an in-scope entry while the shootdown sweeps
+    begin_case("R2b eviction during a shootdown");
+    pages.delete();
+    others.delete();
+    colliding_pages(50, 0, 4, 8'hfe, 9'h1fe, pages);
+    colliding_pages(50, 4, 8, 8'hfe, 9'h1fe, others);
+    foreach (pages[i]) map_page(root_a, pages[i]);
+    foreach (others[i]) map_page(root_c, others[i]);
+    foreach (pages[i]) begin
+      send(0, ASID_A, pages[i]);
+      drain();
+    end
+    foreach (pages[i]) remap(root_a, ASID_A, pages[i]);
+    set_axi(6, 6, 0, 1'b1);
+    fork
+      shootdown(1, ASID_A, '0, done);
+      begin
+        for (int i = 0; i < 8; i++) begin
+          send(1 + i % 3, ASID_C, others[i]);
+          core_cycles(30);
+        end
+      end
+    join
+    drain();
+    set_axi(4, 10);
+    foreach (pages[i]) lookup_expect(i % 4, ASID_A, pages[i], -1, "in-scope page after the shootdown");
+    touch(ASID_C, others);
+
+    begin_case("shootdown counter and status");
+    read_counters(earlier);
+    shootdown(0, ASID_B, vpn_at(1, 1, 1, 1), done);
+    shootdown(2, ASID_B, '0, done);
+    read_counters(later);
+    if (later[CNT_SHOOTDOWN] - earlier[CNT_SHOOTDOWN] != 2) fail("shootdown counter");
+    ahb_expect(REG_STATUS, 32'h0, 32'h7);
+  endtask
+
+  // VICTIM BUFFER, REPLACEMENT AND PROMOTION
+  task automatic test_victim();
+    logic [35:0] group [2][$];
+    logic [35:0] flood [$];
+    logic [35:0] in_buffer [2][$];
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    int where;
+    int latency;
+    int reads;
+    logic [47:0] addresses [$];
+    int hits_to_promote;
+    logic [35:0] hot;
+
+    setup_contexts();
+    set_axi(4, 8);
+    set_control(16, 15, 15);
+
+    begin_case("victim-buffer insertion");
+    for (int b = 0; b < 2; b++) begin
+      colliding_pages(60, 0, 8, 8'h33, 9'h066 + b, group[b]);
+      foreach (group[b][i]) map_page(root_a, group[b][i]);
+      foreach (group[b][i]) begin
+        send(b, ASID_A, group[b][i]);
+        drain();
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      int banked;
+      banked = 0;
+      foreach (group[b][i]) begin
+        probe(b, ASID_A, group[b][i], where, latency);
+        if (where == 0) fail($sformatf("page %h of a full set walked again; its victim was not kept", group[b][i]));
+        if (where == 2) begin
+          in_buffer[b].push_back(group[b][i]);
+          if (latency > 5) fail($sformatf("single victim-buffer hit answered in cycle %0d", latency));
+        end
+        if (where == 1) begin
+          banked++;
+          if (latency != 4) fail($sformatf("single bank hit answered in cycle %0d", latency));
+        end
+        if (where < 0) fail("probe neither a bank hit nor a victim-buffer hit");
+      end
+      if (banked != 4 || in_buffer[b].size() != 4) fail($sformatf("bank %0d: %0d pages in the bank and %0d in the victim buffer, expected 4 and 4",
+                                                                  b, banked, in_buffer[b].size()));
+    end
+
+    // R7: two victim-buffer hits in one cycle, on their own and against fills
+    begin_case("R7 two victim-buffer hits in one cycle");
+    if (in_buffer[0].size() > 0 && in_buffer[1].size() > 0) begin
+      latency_window = 3;
+      for (int r = 0; r < 3; r++) begin
+        send(0, ASID_A, in_buffer[0][r % in_buffer[0].size()]);
+        send(1, ASID_A, in_buffer[1][r % in_buffer[1].size()]);
+        drain();
+      end
+      latency_window = -1;
+      if (window_max[3] > 6) fail($sformatf("two victim-buffer hits in one cycle: answer in cycle %0d", window_max[3]));
+      begin_case("R7 two victim-buffer hits against a fill");
+      // the miss needs one read, so its fill and victim write land a few cycles after it is accepted
+      set_axi(6, 6, 0, 1'b1);
+      for (int d = 0; d < 16; d++) begin
+        map_page(root_a, vpn_at(61, d, 8'h33, 9'h100));
+        map_page(root_a, vpn_at(61, d, 8'h33, 9'h066 + d % 2));
+        send(2, ASID_A, vpn_at(61, d, 8'h33, 9'h100));
+        drain();
+      end
+      for (int d = 0; d < 16; d++) begin
+        send(2, ASID_A, vpn_at(61, d, 8'h33, 9'h066 + d % 2));
+        core_cycles(4 + d);
+        latency_window = 4;
+        send(0, ASID_A, in_buffer[0][d % in_buffer[0].size()]);
+        send(1, ASID_A, in_buffer[1][d % in_buffer[1].size()]);
+        core_cycles(1);
+        latency_window = -1;
+        drain();
+      end
+      set_axi(4, 8);
+      $display("FIGURE vb_pair_with_fill_latency_max %0d", window_max[4]);
+      if (window_max[4] > 6) fail($sformatf("two victim-buffer hits beside a fill: answer in cycle %0d", window_max[4]));
+    end
+
+    // find the pages now in the victim buffer of bank 0
+    begin_case("promotion");
+    in_buffer[0].delete();
+    foreach (group[0][i]) begin
+      probe(0, ASID_A, group[0][i], where, latency);
+      if (where == 2) in_buffer[0].push_back(group[0][i]);
+    end
+    set_control(16, 6, 15);
+    hits_to_promote = 0;
+    if (in_buffer[0].size() < 3) fail("fewer than three victim-buffer pages to work with");
+    else begin
+      read_counters(earlier);
+      for (int n = 1; n <= 16 && hits_to_promote == 0; n++) begin
+        lookup(0, ASID_A, in_buffer[0][0], reads, latency, addresses);
+        read_counters(later);
+        if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) hits_to_promote = n;
+      end
+      if (hits_to_promote == 0) fail("no promotion after 16 hits with PROMOTE_THRESHOLD 6");
+      else if (hits_to_promote > 6) fail($sformatf("promotion after %0d hits with PROMOTE_THRESHOLD 6", hits_to_promote));
+      core_cycles(10);
+      probe(0, ASID_A, in_buffer[0][0], where, latency);
+      if (where != 1) fail("promoted page is not a bank hit");
+
+      // halving: one page just below the threshold is halved, so one more hit does not promote it
+      begin_case("halving");
+      if (hits_to_promote > 1) begin
+        for (int n = 0; n < hits_to_promote - 1; n++) lookup(1, ASID_A, in_buffer[0][1], reads, latency, addresses);
+        set_control(16, 6, 0);
+        read_counters(earlier);
+        for (int r = 0; r < 4; r++) begin
+          foreach (group[1][i]) send(r % 2 == 0 ? 1 : 3, ASID_A, group[1][i]);
+          for (int i = 0; i < 150; i++) send(i % 2 == 0 ? 1 : 3, ASID_A, group[1][i % 4 == 0 ? 0 : 1]);
+          drain();
+        end
+        set_control(16, 6, 15);
+        probe(0, ASID_A, in_buffer[0][1], where, latency);
+        read_counters(later);
+        if (where != 2) fail("halved page left the victim buffer");
+        if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) fail("page promoted by one hit after its hotness was halved");
+      end
+    end
+
+    // minimum-hotness replacement: a hot victim outlives a flood of cold ones
+    begin_case("minimum-hotness replacement");
+    set_control(16, 15, 15);
+    if (in_buffer[0].size() >= 3) begin
+      hot = in_buffer[0][2];
+      // let halving bring every count to zero, then make one page hot
+      set_control(16, 15, 0);
+      for (int i = 0; i < 1600; i++) send(i % 4, ASID_A, group[1][0]);
+      drain();
+      set_control(16, 15, 15);
+      for (int n = 0; n < 10; n++) lookup(2, ASID_A, hot, reads, latency, addresses);
+      for (int j = 0; j < 8; j++) begin
+        for (int k = 0; k < 10; k++) begin
+          logic [35:0] v;
+          v = vpn_at(62, j, 8'h21, 2 * k);
+          map_page(root_a, v);
+          flood.push_back(v);
+        end
+      end
+      foreach (flood[i]) send(i % 4, ASID_A, flood[i]);
+      drain();
+      probe(3, ASID_A, hot, where, latency);
+      if (where != 2) fail($sformatf("hot victim-buffer page replaced by cold victims (%s)", where == 0 ? "walked" : "bank"));
+    end
+
+    // walk-type entries: level-2 pointers pushed out of the walk cache serve later walks from the banks
+    begin_case("walk-type entries");
+    set_control(0, 15, 15);
+    begin
+      logic [35:0] region [$];
+      int best;
+      map_page(root_b, vpn_at(63, 1, 200, 0));
+      map_page(root_b, vpn_at(63, 1, 5, 0));
+      map_page(root_b, vpn_at(63, 1, 5, 1));
+      map_page(root_b, vpn_at(63, 1, 5, 2));
+      map_page(root_b, vpn_at(63, 1, 5, 3));
+      lookup_expect(0, ASID_B, vpn_at(63, 1, 200, 0), 4, "walk beside the region");
+      lookup_expect(0, ASID_B, vpn_at(63, 1, 5, 0), 2, "first walk of the region");
+      for (int i = 0; i < 48; i++) begin
+        map_page(root_b, vpn_at(63, 1, 64 + i, 0));
+        region.push_back(vpn_at(63, 1, 64 + i, 0));
+      end
+      foreach (region[i]) begin
+        send(i % 4, ASID_B, region[i]);
+        if (i % 8 == 7) drain();
+      end
+      drain();
+      best = 9;
+      for (int i = 2; i < 4; i++) begin
+        lookup(i, ASID_B, vpn_at(63, 1, 5, i), reads, latency, addresses);
+        if (reads < best) best = reads;
+      end
+      if (best != 1) fail($sformatf("walk of a region whose pointer left the walk cache took %0d reads, expected 1", best));
+
+      // protection under walk-cache pressure: fills into the same bank set keep the walk-type entry
+      begin_case("walk-type protection");
+      region.delete();
+      for (int j = 0; j < 10; j++) begin
+        map_page(root_b, vpn_at(64 + j % 2, 2 + j / 2, 5, 4 + 2 * (j % 2)));
+        region.push_back(vpn_at(64 + j % 2, 2 + j / 2, 5, 4 + 2 * (j % 2)));
+      end
+      foreach (region[i]) begin
+        send(i % 4, ASID_B, region[i]);
+        drain();
+      end
+      map_page(root_b, vpn_at(63, 1, 5, 6));
+      map_page(root_b, vpn_at(63, 1, 5, 7));
+      best = 9;
+      for (int i = 6; i < 8; i++) begin
+        lookup(i % 4, ASID_B, vpn_at(63, 1, 5, i), reads, latency, addresses);
+        if (reads < best) best = reads;
+      end
+      if (best != 1) fail($sformatf("protected walk-type entry lost: walk took %0d reads", best));
+    end
+    set_control(16, 8, 4);
+  endtask
+
+  // REGISTERS AND THE FABRIC SIDE
+  task automatic ahb_error_case(bit write, logic [11:0] address, logic [2:0] size, string what);
+    logic [31:0] rdata;
+    bit error;
+    bit lost;
+    ahb_transfer(write, address, 32'hffff_ffff, size, rdata, error, lost);
+    if (!error) fail($sformatf("%s: no ERROR response", what));
+  endtask
+
+  // Two transfers back to back: the second address phase overlaps the first data phase.
+  task automatic ahb_back_to_back(logic [11:0] write_address, logic [31:0] value, logic [11:0] read_address,
+                                  output logic [31:0] rdata);
+    int n;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = write_address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do @(posedge clk_fabric); while (!ahb_hreadyout);
+    @(negedge clk_fabric);
+    ahb_hwdata = value;
+    ahb_haddr = read_address;
+    ahb_hwrite = 1'b0;
+    n = 0;
+    do begin
+      @(posedge clk_fabric);
+      n++;
+    end while (!ahb_hreadyout && n < ahb_max_wait);
+    if (ahb_hresp) fail("back-to-back write answered ERROR");
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    n = 0;
+    do begin
+      @(posedge clk_fabric);
+      n++;
+    end while (!ahb_hreadyout && n < ahb_max_wait);
+    if (ahb_hresp) fail("back-to-back read answered ERROR");
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] counts [8];
+    logic [35:0] pages [$];
+    bit error;
+    bit lost;
+
+    begin_case("register reset values");
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_expect(REG_STATUS, 32'h0, 32'h7);
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+    ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
+    ahb_expect(REG_BIST_STATUS, 32'h0, 32'h1_03ff);
+    ahb_expect(REG_FAULT_INFO, 32'h0, 32'h80);
+    ahb_expect(REG_COUNTER_CLEAR, 32'h0);
+    for (int i = 0; i < 8; i++) ahb_expect(REG_COUNTERS + 12'(4 * i), 32'h0);
+    for (int n = 0; n < 16; n++) begin
+      ahb_expect(REG_CONTEXTS + 12'(16 * n), 32'h0, 32'h8000_0000);
+      ahb_expect(REG_CONTEXTS + 12'(16 * n + 12), 32'h0);
+    end
+
+    begin_case("register writes");
+    ahb_write(REG_ID, 32'h0);
+    ahb_expect(REG_ID, ID_VALUE);
+    ahb_write(REG_STATUS, 32'hffff_ffff);
+    ahb_expect(REG_STATUS, 32'h0, 32'h7);
+    ahb_write(REG_CONTROL, 32'h0000_a53c);
+    ahb_expect(REG_CONTROL, 32'h0000_a53c, 32'hffff);
+    ahb_write(REG_CONTROL, 32'h0000_4810);
+    for (int n = 0; n < 16; n++) begin
+      ahb_write(REG_CONTEXTS + 12'(16 * n), 32'h8000_0000 | 32'(16'h1111 * n));
+      ahb_write(REG_CONTEXTS + 12'(16 * n + 4), 32'h9000_0000 + 32'(n));
+      ahb_write(REG_CONTEXTS + 12'(16 * n + 8), 32'(n));
+      ahb_write(REG_CONTEXTS + 12'(16 * n + 12), 32'hffff_ffff);
+    end
+    for (int n = 0; n < 16; n++) begin
+      ahb_expect(REG_CONTEXTS + 12'(16 * n), 32'h8000_0000 | 32'(16'h1111 * n), 32'h8000_ffff);
+      ahb_expect(REG_CONTEXTS + 12'(16 * n + 4), 32'h9000_0000 + 32'(n));
+      ahb_expect(REG_CONTEXTS + 12'(16 * n + 8), 32'(n), 32'hf);
+      ahb_expect(REG_CONTEXTS + 12'(16 * n + 12), 32'h0);
+      ahb_write(REG_CONTEXTS + 12'(16 * n), 32'h0);
+    end
+
+    begin_case("AHB error responses");
+    ahb_error_case(1'b0, REG_ID, 3'd0, "byte read");
+    ahb_error_case(1'b1, REG_CONTROL, 3'd1, "halfword write");
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+    ahb_error_case(1'b0, 12'h002, 3'd2, "misaligned read");
+    ahb_error_case(1'b1, 12'h00a, 3'd2, "misaligned write");
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+    ahb_error_case(1'b0, 12'h040, 3'd2, "read past the counters");
+    ahb_error_case(1'b1, 12'h0fc, 3'd2, "write below the contexts");
+    ahb_error_case(1'b0, 12'h200, 3'd2, "read past the contexts");
+    ahb_error_case(1'b0, 12'hffc, 3'd2, "read at the top");
+    ahb_error_case(1'b0, 12'h003, 3'd0, "byte read of a hole");
+    ahb_expect(REG_ID, ID_VALUE);
+
+    begin_case("AHB back-to-back transfers");
+    ahb_back_to_back(REG_CONTROL, 32'h0000_3721, REG_CONTROL, value);
+    if (value[15:0] != 16'h3721) fail($sformatf("read right after a write returned %h", value));
+    ahb_back_to_back(REG_CONTROL, 32'h0000_4810, REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID read right after a write returned %h", value));
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+
+    begin_case("counters");
+    setup_contexts();
+    set_axi(4, 8);
+    for (int i = 0; i < 12; i++) begin
+      map_page(root_a, vpn_at(70, 0, 0, i));
+      pages.push_back(vpn_at(70, 0, 0, i));
+    end
+    read_counters(counts);
+    touch(ASID_A, pages);
+    touch(ASID_A, pages);
+    send(0, ASID_NONE, vpn_at(1, 0, 0, 0));
+    drain();
+    expect_counter_delta(counts, CNT_LOOKUP, 25, "lookups");
+    expect_counter_delta(counts, CNT_BANK_HIT, 12, "bank hits");
+    expect_counter_delta(counts, CNT_VB_HIT, 0, "victim-buffer hits");
+    expect_counter_delta(counts, CNT_WALK, 13, "walks");
+    expect_counter_delta(counts, CNT_FAULT, 1, "faulting walks");
+    expect_counter_delta(counts, CNT_PARITY, 0, "parity errors");
+    ahb_write(REG_COUNTER_CLEAR, 32'h1);
+    for (int i = 0; i < 8; i++) ahb_expect(REG_COUNTERS + 12'(4 * i), 32'h0);
+    ahb_write(REG_COUNTERS, 32'h1234);
+    ahb_expect(REG_COUNTERS, 32'h0);
+
+    // fabric reset alone in mid-traffic: the core side carries on
+    begin_case("fabric reset in mid-traffic");
+    for (int r = 0; r < 6; r++) foreach (pages[i]) send(i % 4, ASID_A, pages[i]);
+    fork
+      begin
+        fabric_cycles(3);
+        @(negedge clk_fabric);
+        fabric_rst_n = 1'b0;
+        fabric_cycles(3);
+        fabric_rst_n = 1'b1;
+      end
+      begin
+        logic [31:0] rdata;
+        ahb_transfer(1'b0, REG_ID, '0, 3'd2, rdata, error, lost);
+      end
+    join
+    drain();
+    ahb_expect(REG_CONTEXTS, {1'b1, 15'd0, ASID_A}, 32'h8000_ffff);
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+    for (int r = 0; r < 2; r++) foreach (pages[i]) send(i % 4, ASID_A, pages[i]);
+    drain();
+
+    // R4: a one-cycle fabric reset at every point of a transfer, and a transfer in the first cycle after it
+    begin_case("R4 fabric reset during a transfer");
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [31:0] known;
+      known = 32'h5a00_0000 + 32'(offset);
+      ahb_write(REG_CONTEXTS + 12'h14, known);
+      fork
+        begin
+          logic [31:0] rdata;
+          ahb_transfer(offset % 2 == 1, offset % 2 == 1 ? REG_CONTEXTS + 12'h24 : REG_ID, 32'h7700_0000 + 32'(offset), 3'd2,
+                       rdata, error, lost);
+          if (trace) $display("[%0d] offset %0d transfer ended, lost %0d", fabric_cycle, offset, lost);
+        end
+        begin
+          @(negedge clk_fabric);
+          repeat (offset / 2 + 1) @(negedge clk_fabric);
+          fabric_rst_n = 1'b0;
+          if (trace) $display("[%0d] offset %0d fabric reset", fabric_cycle, offset);
+          @(negedge clk_fabric);
+          fabric_rst_n = 1'b1;
+        end
+      join
+      // the next transfer in the first cycle after the reset ends
+      begin
+        logic [31:0] rdata;
+        ahb_transfer(1'b0, REG_CONTEXTS + 12'h14, '0, 3'd2, rdata, error, lost);
+        if (lost || error || rdata != known) fail($sformatf("offset %0d: first read after the fabric reset gave %h%s, expected %h",
+                                                            offset, rdata, error ? " ERROR" : "", known));
+      end
+      ahb_write(REG_CONTEXTS + 12'h34, 32'h3300_0000 + 32'(offset));
+      ahb_expect(REG_CONTEXTS + 12'h34, 32'h3300_0000 + 32'(offset));
+      ahb_expect(REG_CONTEXTS + 12'h14, known);
+    end
+  endtask
+
+  // CORE RESET
+  task automatic test_reset();
+    logic [35:0] pages [$];
+    logic [35:0] fresh [$];
+    logic [31:0] value;
+    bit error;
+    bit lost;
+
+    setup_contexts();
+    set_axi(4, 12);
+    for (int i = 0; i < 64; i++) begin
+      map_page(root_a, vpn_at(80, i % 4, 0, i));
+      pages.push_back(vpn_at(80, i % 4, 0, i));
+    end
+    touch(ASID_A, pages);
+
+    // core reset alone in mid-traffic, with an AHB access to a core register meeting it
+    begin_case("core reset in mid-traffic");
+    set_stalls(20);
+    for (int r = 0; r < 4; r++) foreach (pages[i]) send(i % 4, ASID_A, pages[i]);
+    for (int i = 0; i < 16; i++) begin
+      map_page(root_a, vpn_at(81, i, 0, 0));
+      send(i % 4, ASID_A, vpn_at(81, i, 0, 0));
+    end
+    core_cycles(40);
+    fork
+      core_reset(3);
+      begin
+        logic [31:0] rdata;
+        fabric_cycles(2);
+        ahb_transfer(1'b0, REG_CONTROL, '0, 3'd2, rdata, error, lost);
+        if (!error) fail("AHB read during core reset answered OKAY");
+        ahb_transfer(1'b1, REG_CONTROL, 32'h1111, 3'd2, rdata, error, lost);
+        if (!error) fail("AHB write during the bank clear answered OKAY");
+      end
+    join
+    // requests held on every port across the reset are taken in the first cycle the ports open, and fault
+    for (int p = 0; p < 4; p++) request_queue[p].delete();
+    set_stalls(0);
+    for (int p = 0; p < 4; p++) send(p, ASID_A, pages[p]);
+    wait_ports_open();
+    drain();
+
+    begin_case("registers after core reset");
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+    ahb_expect(REG_FAULT_INFO, {ASID_A, 8'h0, 8'h81}, 32'hffff_00ff);
+    ahb_expect(REG_CONTEXTS, 32'h0, 32'h8000_0000);
+    ahb_expect(REG_COUNTERS + 12'(4 * CNT_LOOKUP), 32'(accepted_total - accepted_at_reset));
+    begin
+      logic [31:0] faults;
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_FAULT), faults);
+      if (faults == 0 || faults > 32'(accepted_total - accepted_at_reset)) fail($sformatf("%0d faulting walks after core reset", faults));
+    end
+
+    begin_case("first access after core reset");
+    set_context(0, ASID_A, root_a);
+    set_context(1, ASID_B, root_b);
+    lookup_expect(0, ASID_A, pages[0], 4, "first walk after core reset");
+    touch(ASID_A, pages);
+
+    // R1: eight walks wait on slow reads when the core resets; the old beats return after the clear
+    begin_case("R1 stale AXI reads after core reset");
+    for (int i = 0; i < 8; i++) begin
+      map_page(root_a, vpn_at(82, i, 0, 0));
+      send(i % 4, ASID_A, vpn_at(82, i, 0, 0));
+    end
+    set_axi(200, 300);
+    core_cycles(40);
+    if (axi_pending.size() != 8) fail($sformatf("%0d reads outstanding before the reset, expected 8", axi_pending.size()));
+    core_reset(2);
+    foreach (axi_pending[i]) axi_pending[i].due = cycle + 250 + $urandom_range(400);
+    set_axi(3, 10);
+    for (int i = 0; i < 24; i++) begin
+      map_page(root_b, vpn_at(83, i % 6, i, 2 * i));
+      fresh.push_back(vpn_at(83, i % 6, i, 2 * i));
+    end
+    wait_ports_open();
+    if (trace) $display("[%0d] ports open, %0d reads pending", cycle, axi_pending.size());
+    set_context(0, ASID_B, root_b);
+    set_context(1, ASID_A, root_a);
+    foreach (fresh[i]) send(i % 4, ASID_B, fresh[i]);
+    for (int i = 0; i < 8; i++) send(i % 4, ASID_A, vpn_at(82, i, 0, 0));
+    drain();
+    drain_axi();
+    touch(ASID_B, fresh);
+
+    // a second core reset with the old beats arriving while the ports are still closed
+    begin_case("core reset with beats during the clear");
+    set_axi(30, 60);
+    foreach (fresh[i]) begin
+      remap(root_b, ASID_B, fresh[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      map_page(root_b, vpn_at(84, i, 0, 0));
+      send(i % 4, ASID_B, vpn_at(84, i, 0, 0));
+    end
+    core_cycles(12);
+    core_reset(4);
+    set_axi(3, 10);
+    wait_ports_open();
+    set_context(0, ASID_B, root_b);
+    touch(ASID_B, fresh);
+
+    // shootdown offered across a core reset completes only after the clear
+    begin_case("shootdown across core reset");
+    fork
+      core_reset(2);
+      begin
+        longint done;
+        core_cycles(1);
+        shootdown(2, '0, '0, done);
+      end
+    join
+    wait_ports_open();
+    set_context(0, ASID_B, root_b);
+    touch(ASID_B, fresh);
+  endtask
+
+  // BIST
+  function automatic bit text_at(string text, int i, string word);
+    return i + word.len() <= text.len() && text.substr(i, i + word.len() - 1) == word;
+  endfunction
+
+  function automatic int expected_stuck_bit();
+    string path;
+    int b;
+    int w;
+    b = 0;
+    w = 0;
+    if (!$value$plusargs("stuck_ram=%s", path)) return -1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (text_at(path, i, "u_victim_buffer")) return 8;
+      if (text_at(path, i, "u_walk_cache")) return 9;
+      if (text_at(path, i, "g_bank[") && i + 7 < path.len()) b = path.getc(i + 7) - "0";
+      if (text_at(path, i, "g_way[") && i + 6 < path.len()) w = path.getc(i + 6) - "0";
+    end
+    return 4 * b + w;
+  endfunction
+
+  task automatic run_bist(output logic [31:0] result, output longint started);
+    int n;
+    ahb_write(REG_BIST_CONTROL, 32'h1);
+    started = cycle;
+    ahb_expect(REG_BIST_CONTROL, 32'h1, 32'h1);
+    ahb_expect(REG_STATUS, 32'h1, 32'h1);
+    n = 0;
+    do begin
+      fabric_cycles(200);
+      ahb_read(REG_BIST_STATUS, result);
+      n++;
+    end while (!result[16] && n < 200);
+    if (!result[16]) fail("BIST did not finish");
+    ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
+  endtask
+
+  task automatic test_bist();
+    logic [35:0] group [$];
+    logic [35:0] pages [$];
+    logic [31:0] result;
+    longint started;
+    int leaf_before [$];
+    int stuck;
+
+    stuck = expected_stuck_bit();
+    setup_contexts();
+    set_axi(4, 8);
+    for (int i = 0; i < 24; i++) begin
+      map_page(root_a, vpn_at(90, i % 3, i, i));
+      pages.push_back(vpn_at(90, i % 3, i, i));
+    end
+    colliding_pages(91, 0, 8, 8'h44, 9'h088, group);
+    foreach (group[i]) map_page(root_a, group[i]);
+
+    // R3: victim buffer and walk cache full of entries when BIST starts under four-port traffic
+    begin_case(stuck < 0 ? "R3 BIST under traffic" : "BIST with a failing macro");
+    touch(ASID_A, pages);
+    foreach (group[i]) begin
+      send(0, ASID_A, group[i]);
+      drain();
+    end
+    for (int r = 0; r < 8; r++) begin
+      foreach (pages[i]) send(i % 4, ASID_A, pages[i]);
+      foreach (group[i]) send(i % 4, ASID_A, group[i]);
+    end
+    core_cycles(30);
+    foreach (pages[i]) leaf_before.push_back(leaf_reads(ASID_A, pages[i]));
+    foreach (group[i]) leaf_before.push_back(leaf_reads(ASID_A, group[i]));
+    run_bist(result, started);
+    drain();
+    if (stuck < 0 && result[9:0] != 10'd0) fail($sformatf("BIST failed macros %b", result[9:0]));
+    if (stuck >= 0 && result[9:0] != 10'(1 << stuck)) fail($sformatf("BIST fail bits %b, expected only bit %0d", result[9:0], stuck));
+    if (stuck < 0) begin
+      // every page walks again after BIST
+      foreach (pages[i]) begin
+        if (leaf_reads(ASID_A, pages[i]) == leaf_before[i]) fail($sformatf("page %h did not walk after BIST", pages[i]));
+      end
+      foreach (group[i]) begin
+        if (leaf_reads(ASID_A, group[i]) == leaf_before[pages.size() + i]) fail($sformatf("page %h did not walk after BIST", group[i]));
+      end
+      touch(ASID_A, pages);
+      touch(ASID_A, group);
+      ahb_expect(REG_CONTEXTS, {1'b1, 15'd0, ASID_A}, 32'h8000_ffff);
+
+      begin_case("BIST twice, results stay until the next start");
+      ahb_expect(REG_BIST_STATUS, 32'h1_0000, 32'h1_03ff);
+      run_bist(result, started);
+      if (result[9:0] != 10'd0) fail($sformatf("second BIST failed macros %b", result[9:0]));
+      touch(ASID_A, pages);
+    end else begin
+      ahb_expect(REG_BIST_STATUS, 32'h1_0000 | (32'h1 << stuck), 32'h1_03ff);
+    end
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    logic [35:0] pages [3][$];
+    logic [15:0] asids [3];
+    logic [35:0] roots [3];
+    bit done_traffic;
+    int heavy;
+
+    heavy = (seed % 2 == 0);
+    setup_contexts();
+    asids = '{ASID_A, ASID_B, ASID_C};
+    roots = '{root_a, root_b, root_c};
+    set_axi(2, heavy ? 60 : 25, heavy ? 40 : 10);
+    set_stalls(heavy ? 50 : 10);
+    for (int a = 0; a < 3; a++) begin
+      for (int i = 0; i < 90; i++) begin
+        logic [35:0] v;
+        int kind;
+        v = vpn_at(100 + $urandom_range(3), $urandom_range(3), $urandom_range(15), $urandom_range(511));
+        kind = $urandom_range(19);
+        if (kind == 0) model.set_pte(roots[a], v, 1, make_pte(44'h0, 8'h0));
+        else if (kind == 1) begin
+          map_page(roots[a], v);
+          model.inject_error(model.slot(roots[a], v, 1), 2'b10);
+        end else if (kind < 4) map_large(roots[a], v);
+        else map_page(roots[a], v);
+        pages[a].push_back(v);
+      end
+    end
+
+    begin_case("random traffic");
+    done_traffic = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 2400; n++) begin
+          int a;
+          a = $urandom_range(2);
+          send($urandom_range(3), asids[a], pages[a][$urandom_range(pages[a].size() - 1)]);
+          if (n % 16 == 15) core_cycles($urandom_range(heavy ? 20 : 8));
+        end
+        drain();
+        done_traffic = 1'b1;
+      end
+      begin
+        while (!done_traffic) begin
+          int a;
+          int scope;
+          logic [35:0] v;
+          longint done;
+          walk_t w;
+          core_cycles(100 + $urandom_range(300));
+          if (done_traffic) break;
+          a = $urandom_range(2);
+          v = pages[a][$urandom_range(pages[a].size() - 1)];
+          scope = $urandom_range(3);
+          w = model.walk(asids[a], v);
+          if (w.cause == 0) begin
+            if (w.level == 1) begin
+              remap(roots[a], asids[a], v);
+            end else begin
+              foreach (pages[a][i]) if (pages[a][i][35:9] == v[35:9]) model.keep_old(asids[a], pages[a][i]);
+              map_large(roots[a], v);
+            end
+          end
+          shootdown(scope, asids[a], v, done);
+        end
+      end
+      begin
+        while (!done_traffic) begin
+          logic [31:0] value;
+          fabric_cycles(50 + $urandom_range(100));
+          ahb_read(REG_STATUS, value);
+          ahb_read(REG_COUNTERS + 12'(4 * $urandom_range(7)), value);
+        end
+      end
+    join
+    set_stalls(0);
+    begin
+      logic [31:0] counts [8];
+      read_counters(counts);
+      if (counts[CNT_LOOKUP] != 32'(accepted_total)) fail($sformatf("lookup counter %0d, %0d requests accepted",
+                                                                    counts[CNT_LOOKUP], accepted_total));
+      if (counts[CNT_PARITY] != 0) fail("parity errors counted in random traffic");
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":  test_workload();
+      "walks":     test_walks();
+      "faults":    test_faults();
+      "shootdown": test_shootdown();
+      "victim":    test_victim();
+      "registers": test_registers();
+      "reset":     test_reset();
+      "bist":      test_bist();
+      "random":    test_random();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
