@@ -5,7 +5,7 @@ BENCH_RUNS    := workload walks faults shootdown victim registers reset bist ran
 BENCH_PERIOD  := 1.111
 BENCH_JOBS    ?= 4
 
-.PHONY: bench bench-build bench-poppy bench-xcheck
+.PHONY: bench bench-build bench-four-state bench-xcheck
 
 $(BENCH_DIR)/Vwallaby_tlb_tb: $(RTL_FILES) $(BENCH_FILES) tb/wallaby_tlb_tb_cases.svh tb/bench.mk
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module wallaby_tlb_tb -Itb \
