@@ -22,7 +22,14 @@ include flow/backend.mk
 # SIGN-OFF
 # Everything from a clean checkout: synthesis to GDS, the ECO round, a whole sign-off run and the own checks
 .PHONY: signoff
-signoff: eco
+signoff:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) final
+	$(MAKE) eco
 	signoff run signoff/wallaby_tlb.toml -j 8
 	$(MAKE) own-checks OWN_STAGE=final
 
