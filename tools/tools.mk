@@ -39,46 +39,85 @@ $(SYNTH_DIR)/synth.v: tools/synth.tcl $(SYNTH_RTL) constraints/func.sdc constrai
 synth: $(SYNTH_DIR)/synth.v
 
 # EQUIVALENCE
-# eqcheck proves the placed netlist against a reference written from the RTL, in functional mode (scan_en and
-# test_mode at 0). The scan outputs are taken off both, since the RTL ties them to 0 until the chains are
-# stitched. It refuses paths through links and inputs in its working folder, so it runs in the resolved build
-# folder with its inputs in in/. With two clocks the pulse rule is off, which leaves glitches and the crossing
-# to the sign-off command. The stitch copies clock gates for each shift phase, so cloned gates are allowed.
-EQ_BUDGET_S ?= 1200
-EQ_JOB = \
-  "input_paths:" \
-  "  - ['in/reference.v', 'in/reference.v.boxes']" \
-  "  - ['in/placed.v', 'in/reference.v.boxes']" \
+# Two proofs in functional mode (scan_en and test_mode at 0): the RTL against the synthesized netlist, guided by
+# the stages and hints of the same synthesis run, then the synthesized netlist against the placed one. The scan
+# outputs are taken off every side, since the RTL ties them to 0 until the chains are stitched. eqcheck refuses
+# paths through links and inputs in its working folder, so each proof runs in the resolved build folder with its
+# inputs in in/. With two clocks the pulse rule is off, which leaves glitches and the crossing to the sign-off
+# command.
+EQ_BUDGET_S ?= 300
+EQ_THREADS  ?= $(TOOL_THREADS)
+EQ_DIR       = $(LAYOUT_BUILD)/equivalence
+EQ_LIBS      = [$(shell echo $(SLOW_LIBS) | sed 's/ /, /g')]
+
+# Takes scan_out off the port list of the top and leaves it as a wire
+EQ_DROP_SCAN_OUT = perl -0pe 's/((?:\A|\n)module wallaby_tlb\b[^;]*?)\bscan_out,\s*/$$1/s; \
+  s/((?:\A|\n)module wallaby_tlb\b.*?\n\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/s'
+
+EQ_COMMON = \
   "verilog_design1_top: 'wallaby_tlb'" \
   "verilog_design2_top: 'wallaby_tlb'" \
-  "liberty_files: [$(shell echo $(SLOW_LIBS) | sed 's/ /, /g')]" \
-  "mode: replace" \
-  "golden_x: free" \
-  "coarse_cells: true" \
+  "liberty_files: $(EQ_LIBS)" \
   "clock: [clk_core, clk_fabric]" \
   "constants: {scan_en: 0, test_mode: 0}" \
   "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
   "reset_cycles: 4" \
   "control_rule: off" \
-  "clock_gates: as_enables" \
-  "cloned_gates: allow" \
-  "unset_registers: chosen_after_reset" \
-  "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
-  "hints: ['in/hints']" \
   "report_json: 'report.json'" \
   "log_file: 'eqcheck.log'" \
-  "threads: $(TOOL_THREADS)" \
+  "threads: $(EQ_THREADS)" \
   "budget_wall_s: $(EQ_BUDGET_S)"
 
-.PHONY: equivalence
-equivalence:
-	@dir=$$(realpath -m $(LAYOUT_BUILD)/equivalence); rm -rf $$dir; mkdir -p $$dir/in; \
+# The victim buffer reads its three-entry queues with an index that can pass the end, where the RTL holds x, so
+# an x of the reference may take any value, as it may in synthesis
+EQ_SYNTH_JOB = \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/synth.v', 'in/reference.v.boxes']" \
+  "mode: replace" \
+  "golden_x: dont_care" \
+  "unset_registers: chosen_after_reset" \
+  "coarse_cells: true" \
+  "clock_gates: as_enables" \
+  "hints: ['in/hints']" \
+  $(EQ_COMMON)
+
+EQ_PLACED_JOB = \
+  "input_paths:" \
+  "  - ['in/synth.v']" \
+  "  - ['in/placed.v']" \
+  "mode: reset" \
+  "cloned_gates: allow" \
+  "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+  $(EQ_COMMON)
+
+# eqcheck's verdict line and exit code stand in the make output
+define eq_run
+cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+grep -E "Verdict|diagnosis" run.log | tail -6; echo "equivalence: eqcheck exit $$status ($(1))"; exit $$status
+endef
+
+.PHONY: equivalence equivalence-synth equivalence-placed
+equivalence: equivalence-synth equivalence-placed
+
+equivalence-synth: $(SYNTH_DIR)/synth.v
+	@dir=$$(realpath -m $(EQ_DIR)/synth); rm -rf $$dir; mkdir -p $$dir/in; \
 	$(GATESYN) ref --top wallaby_tlb $(addprefix --lib ,$(SLOW_LIBS)) -G VB_DEPTH=$(VB_DEPTH) --remove-port scan_out \
 	  --findings $$dir/in/findings.txt -o $$dir/in/reference.v $(SYNTH_RTL) > $$dir/reference.log 2>&1 \
 	  || { tail -20 $$dir/reference.log; exit 1; }; \
-	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(LAYOUT_NETLIST) > $$dir/in/placed.v; \
-	if grep -q -E "^ *output .*scan_out" $$dir/in/placed.v; then echo "equivalence: scan_out is still a port of the netlist copy"; exit 1; fi; \
+	$(EQ_DROP_SCAN_OUT) $(SYNTH_DIR)/synth.v > $$dir/in/synth.v; \
+	if grep -q -E "^ *output .*\bscan_out\b" $$dir/in/synth.v; then echo "equivalence: scan_out is still a port of the synthesized netlist"; exit 1; fi; \
 	cp -r $(SYNTH_DIR)/hints $$dir/in/hints; \
-	printf '%s\n' $(EQ_JOB) > $$dir/job.yaml; \
-	cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	tail -5 run.log; echo "equivalence: eqcheck exit $$status ($$dir)"; exit $$status
+	printf '%s\n' $(EQ_SYNTH_JOB) > $$dir/job.yaml; \
+	$(call eq_run,$$dir)
+
+# The placed netlist is flat and writes the synthesized hierarchy with '/', which becomes '.' in the copy so that
+# registers pair by name. Registers are free, since the scan stitch adds lockup latches and copies clock gates
+# onto the clock of each shift phase.
+equivalence-placed: $(SYNTH_DIR)/synth.v
+	@dir=$$(realpath -m $(EQ_DIR)/placed); rm -rf $$dir; mkdir -p $$dir/in; \
+	$(EQ_DROP_SCAN_OUT) $(SYNTH_DIR)/synth.v > $$dir/in/synth.v; \
+	$(EQ_DROP_SCAN_OUT) $(LAYOUT_NETLIST) | tr '/' '.' > $$dir/in/placed.v; \
+	if grep -q -E "^ *output .*\bscan_out\b" $$dir/in/synth.v $$dir/in/placed.v; then echo "equivalence: scan_out is still a port of a netlist copy"; exit 1; fi; \
+	printf '%s\n' $(EQ_PLACED_JOB) > $$dir/job.yaml; \
+	$(call eq_run,$$dir)
