@@ -112,7 +112,7 @@ $(LAYOUT_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
 	@$(LAYOUT_ENV) LAYOUT_DB=$(PLACED_DB) LAYOUT_NETLIST=$@ $(LAYOUT_RUN) flow/write_netlist.tcl > $(LAYOUT_BUILD)/write_netlist.log 2>&1 \
 	  || (tail -20 $(LAYOUT_BUILD)/write_netlist.log; exit 1)
 
-equivalence: $(LAYOUT_NETLIST)
+equivalence-placed: $(LAYOUT_NETLIST)
 
 # PLACEMENT CHECKS
 # Each constraint file in a session of its own: the layout's copy and every mode. A pattern that matches nothing
@@ -159,25 +159,42 @@ check-layout-bad: $(PLACED_DB)
 	fi
 
 # CI
-# From a clean build folder of its own: sign-off checks on the sources, synthesis and layout through placement
-# with its checks, the equivalence proof, the early sign-off and the layout check. Each step is timed.
+# From a clean build folder of its own. The sign-off checks on the sources, mostly one long compile of the
+# testbench, run beside synthesis and layout. The proof of the synthesized netlist runs during placement, and the
+# early sign-off beside the proof of the placed netlist and the placement and layout checks. Threads are pinned
+# so that no more than 15 cores are busy at once: 2 for the sign-off checks, 8 for synthesis and then placement,
+# 4 for the proofs and 9 for the early sign-off, one for each mode and corner.
 CI_BUILD = $(CURDIR)/build/ci
-CI_MAKE  = $(MAKE) --no-print-directory LAYOUT_BUILD=$(CI_BUILD) SYNTH_DIR=$(CI_BUILD)/synth
+CI_LOGS  = $(CI_BUILD)/logs
+CI_SYNTH = $(MAKE) --no-print-directory LAYOUT_BUILD=$(CI_BUILD) SYNTH_DIR=$(CI_BUILD)/synth
 
+# Later steps never synthesize again, even where a source changes during the run
+CI_MAKE  = $(CI_SYNTH) -o $(CI_BUILD)/synth/synth.v
+
+# Each step writes its own log, whose end is shown if it fails
 define ci_step
-	@echo "ci: $(1)"; start=$$(date +%s); $(2) || { echo "ci: $(1) failed"; exit 1; }; \
-	echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
+( echo "ci: $(1)"; start=$$(date +%s); if $(3) > $(CI_LOGS)/$(2).log 2>&1; then echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; else echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s"; tail -30 $(CI_LOGS)/$(2).log; exit 1; fi )
 endef
 
 .PHONY: ci
 ci:
-	$(call ci_step,tools,$(MAKE) --no-print-directory tools-check)
-	$(call ci_step,sign-off checks,signoff run signoff/wallaby_tlb.toml -j $(TOOL_THREADS) --only $(CI_CHECKS) --out build/signoff_ci)
 	rm -rf $(CI_BUILD)
-	$(call ci_step,synthesis,$(CI_MAKE) synth)
-	$(call ci_step,floorplan and placement,$(CI_MAKE) place > $(CI_BUILD)/place.log 2>&1 || { tail -30 $(CI_BUILD)/place.log; false; })
-	$(call ci_step,placement checks,$(CI_MAKE) check-placed)
-	$(call ci_step,equivalence,$(CI_MAKE) equivalence)
-	$(call ci_step,early sign-off,$(CI_MAKE) signoff-early)
-	$(call ci_step,layout check,$(CI_MAKE) check-layout)
-	@echo "ci: passed"
+	mkdir -p $(CI_LOGS)
+	@$(call ci_step,tools,tools,$(MAKE) --no-print-directory tools-check)
+	@start=$$(date +%s); \
+	$(call ci_step,sign-off checks,signoff_checks,signoff run signoff/wallaby_tlb.toml -j 2 --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_checks) & checks=$$!; \
+	( $(call ci_step,synthesis,synthesis,$(CI_SYNTH) synth) || exit 1; \
+	  $(call ci_step,equivalence of synthesis,equivalence_synth,$(CI_MAKE) equivalence-synth EQ_THREADS=4) & proof=$$!; \
+	  if ! $(call ci_step,floorplan and placement,place,$(CI_MAKE) place TOOL_THREADS=8); then wait $$proof; exit 1; fi; \
+	  $(call ci_step,early sign-off,signoff_early,$(CI_MAKE) signoff-early TOOL_THREADS=9) & early=$$!; \
+	  failed=0; \
+	  wait $$proof || failed=1; \
+	  $(call ci_step,equivalence of placement,equivalence_placed,$(CI_MAKE) equivalence-placed EQ_THREADS=4) || failed=1; \
+	  $(call ci_step,placement checks,check_placed,$(CI_MAKE) check-placed TOOL_THREADS=4) || failed=1; \
+	  $(call ci_step,layout check,check_layout,$(CI_MAKE) check-layout TOOL_THREADS=4) || failed=1; \
+	  wait $$early || failed=1; \
+	  exit $$failed ) & layout=$$!; \
+	failed=0; wait $$checks || failed=1; wait $$layout || failed=1; \
+	echo "ci: all steps took $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed = 1 ]; then echo "ci: failed"; exit 1; fi; \
+	echo "ci: passed"
