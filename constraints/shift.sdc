@@ -1,6 +1,6 @@
 # CLOCKS
-# Four shift phases a quarter period apart; each reaches its phase root through the root's clock mux, and phase 0
-# also reaches the fabric root
+# Four shift phases a quarter period apart; each reaches its core phase root and the fabric root of its phase
+# through that root's clock mux
 for {set phase 0} {$phase < 4} {incr phase} {
   set rise [expr {$phase * 1250}]
   create_clock -name scan_clk$phase -period 5000 -waveform [list $rise [expr {$rise + 2500}]] [get_ports scan_clk$phase]

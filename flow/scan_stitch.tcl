@@ -1,11 +1,11 @@
 # SHIFT PHASES AND CHAINS
 # Runs on the globally placed design. Each placement tile splits its flops evenly over the four shift phases,
 # taking them in clock-gate groups so that a group stays whole where it can. Flops then move to their phase's
-# root, through a copy of each clock gate on the way, and are stitched into four chains per phase.
+# root in their own clock domain, through a copy of each clock gate on the way, and are stitched into four
+# chains per phase.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set tile [expr {round($::env(FLOW_SCAN_TILE) * $dbu)}]
 set ::scan_column [expr {round($::env(FLOW_SCAN_COLUMN) * $dbu)}]
 set sync_first_stage $::env(FLOW_SYNC_FIRST_STAGE)
 
@@ -37,36 +37,82 @@ proc new_cell {master_name name location} {
 }
 
 # CLOCK ROOTS
-# A root is the output net of a phase-root clock mux; core roots are found by phase, the fabric root apart
+# A root is the output net of a phase-root clock mux, keyed by domain and phase. The core has a root for each
+# phase, and the fabric root takes the phase of the shift clock on its shift input.
 set ::scan_roots {}
-set ::scan_fabric_root ""
+set fabric_mux NULL
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match *u_mux [string map {/ .} $name]]} continue
-  set net [[$inst findITerm Y] getNet]
   if {[regexp {g_root\\?\[(\d)\\?\]} $name -> phase]} {
-    dict set ::scan_roots $phase $net
+    dict set ::scan_roots "core $phase" [[$inst findITerm Y] getNet]
   } elseif {[string match *u_fabric_root* $name]} {
-    set ::scan_fabric_root $net
+    set fabric_mux $inst
   }
 }
-if {[dict size $::scan_roots] != 4 || $::scan_fabric_root eq ""} {
-  utl::error FLW 921 "expected four core roots and a fabric root, found [dict size $::scan_roots] and '$::scan_fabric_root'"
+set ::scan_shift_clocks {}
+for {set phase 0} {$phase < 4} {incr phase} {
+  if {![dict exists $::scan_roots "core $phase"]} continue
+  set mux [driver_of [dict get $::scan_roots "core $phase"]]
+  dict set ::scan_shift_clocks [[[$mux findITerm B1] getNet] getName] $phase
 }
+if {[dict size $::scan_shift_clocks] != 4 || $fabric_mux eq "NULL"} {
+  utl::error FLW 921 "expected four core roots on four shift clocks and a fabric root, found [dict size $::scan_shift_clocks] and $fabric_mux"
+}
+set fabric_shift [[[$fabric_mux findITerm B1] getNet] getName]
+if {![dict exists $::scan_shift_clocks $fabric_shift]} {
+  utl::error FLW 921 "the fabric root shifts on $fabric_shift, which no core root uses"
+}
+set fabric_phase [dict get $::scan_shift_clocks $fabric_shift]
+dict set ::scan_roots "fabric $fabric_phase" [[$fabric_mux findITerm Y] getNet]
+set ::scan_fabric_mux $fabric_mux
 set ::scan_root_phase {}
-dict for {phase net} $::scan_roots { dict set ::scan_root_phase [$net getName] $phase }
+dict for {key net} $::scan_roots { dict set ::scan_root_phase [$net getName] $key }
 
-# Follows a clock net up through clock gates to its root: {core PHASE} or {fabric 0}
+# Follows a clock net up through clock gates to its root: {DOMAIN PHASE}
 proc root_of {net} {
   while {1} {
-    if {[dict exists $::scan_root_phase [$net getName]]} { return [list core [dict get $::scan_root_phase [$net getName]]] }
-    if {$net eq $::scan_fabric_root} { return {fabric 0} }
+    if {[dict exists $::scan_root_phase [$net getName]]} { return [dict get $::scan_root_phase [$net getName]] }
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match ICGx* [[$driver getMaster] getName]]} {
       utl::error FLW 922 "clock net [$net getName] reaches no root through clock gates"
     }
     set net [[$driver findITerm CLK] getNet]
   }
+}
+
+# Fabric roots for the other phases are copies of the fabric root's mux, select included, placed beside it with
+# the phase's shift clock on the shift input. A copy is made when the first fabric flop of its phase needs it.
+proc fabric_root {phase} {
+  if {[dict exists $::scan_roots "fabric $phase"]} { return [dict get $::scan_roots "fabric $phase"] }
+  set mux $::scan_fabric_mux
+  set select [driver_of [[$mux findITerm B2] getNet]]
+  set select_n [driver_of [[$mux findITerm A2] getNet]]
+  lassign [$mux getLocation] x y
+  set step [expr {$phase * [[$mux getMaster] getWidth]}]
+  set prefix "u_fabric_root_phase$phase"
+
+  set select_copy [new_cell [[$select getMaster] getName] "$prefix.u_select" [list [expr {$x + $step}] $y]]
+  foreach pin {A B} { [$select_copy findITerm $pin] connect [[$select findITerm $pin] getNet] }
+  set shift_select [new_net "$prefix.shift_select"]
+  [$select_copy findITerm Y] connect $shift_select
+
+  set select_n_copy [new_cell [[$select_n getMaster] getName] "$prefix.u_select_n" [list [expr {$x + $step}] $y]]
+  [$select_n_copy findITerm A] connect $shift_select
+  set func_select [new_net "$prefix.func_select"]
+  [$select_n_copy findITerm Y] connect $func_select
+
+  set mux_copy [new_cell [[$mux getMaster] getName] "$prefix.u_mux" [list [expr {$x + $step}] $y]]
+  [$mux_copy findITerm A1] connect [[$mux findITerm A1] getNet]
+  [$mux_copy findITerm A2] connect $func_select
+  [$mux_copy findITerm B1] connect [[[driver_of [dict get $::scan_roots "core $phase"]] findITerm B1] getNet]
+  [$mux_copy findITerm B2] connect $shift_select
+  set root [new_net "$prefix.clk_out"]
+  [$mux_copy findITerm Y] connect $root
+
+  dict set ::scan_roots "fabric $phase" $root
+  dict set ::scan_root_phase [$root getName] [list fabric $phase]
+  return $root
 }
 
 # FLOPS
@@ -81,35 +127,39 @@ foreach inst [$block getInsts] {
 utl::info FLW 923 "Scan flops: [dict size $::scan_flops]"
 
 # PHASES BY TILE
-# Fabric flops can shift only on phase 0, which reaches the fabric root; the core flops of a tile fill each
-# phase up to a quarter of the tile, in order of clock gate and then position.
+# Bumps stand on a 50 um grid centred on the die, and a bump feeds the square around it. Tiles divide that
+# square exactly (FLOW_SCAN_TILE rounded down to such a size), so every bump area holds whole tiles and sees the
+# four phases in equal shares. The flops of a tile fill each phase up to a quarter of the tile, in order of
+# clock gate and then position, whatever their clock domain.
+set bump_pitch [expr {round(50.0 * $dbu)}]
+set per_pitch [expr {max(1, int(ceil(50.0 / $::env(FLOW_SCAN_TILE) - 1e-6)))}]
+set die [$block getDieArea]
+set tile_x0 [expr {([$die xMin] + [$die xMax] - $bump_pitch) / 2}]
+set tile_y0 [expr {([$die yMin] + [$die yMax] - $bump_pitch) / 2}]
+utl::info FLW 927 [format "Scan tiles: %.2f um, %d to a bump pitch, edges from (%.2f, %.2f) um" \
+  [expr {50.0 / $per_pitch}] $per_pitch [expr {$tile_x0 / double($dbu)}] [expr {$tile_y0 / double($dbu)}]]
+
 set tiles {}
 dict for {inst info} $::scan_flops {
-  set key [list [expr {[dict get $info x] / $tile}] [expr {[dict get $info y] / $tile}]]
-  dict lappend tiles $key $inst
+  set column [expr {(([dict get $info x] - $tile_x0) * $per_pitch) / $bump_pitch}]
+  set row [expr {(([dict get $info y] - $tile_y0) * $per_pitch) / $bump_pitch}]
+  dict lappend tiles [list $column $row] $inst
 }
 set phase_of {}
 set turn 0
 dict for {key members} $tiles {
-  set core {}
-  set fabric 0
+  set keyed {}
   foreach inst $members {
-    if {[dict get $::scan_flops $inst domain] eq "fabric"} {
-      dict set phase_of $inst 0
-      incr fabric
-    } else {
-      lappend core [list [[dict get $::scan_flops $inst clock] getName] [dict get $::scan_flops $inst y] [dict get $::scan_flops $inst x] $inst]
-    }
+    lappend keyed [list [[dict get $::scan_flops $inst clock] getName] [dict get $::scan_flops $inst y] [dict get $::scan_flops $inst x] $inst]
   }
   set total [llength $members]
   set quota {}
   for {set phase 0} {$phase < 4} {incr phase} {
-    set share [expr {($total * (($phase + $turn) % 4 + 1)) / 4 - ($total * (($phase + $turn) % 4)) / 4}]
-    lappend quota [expr {$phase == 0 ? max(0, $share - $fabric) : $share}]
+    lappend quota [expr {($total * (($phase + $turn) % 4 + 1)) / 4 - ($total * (($phase + $turn) % 4)) / 4}]
   }
   incr turn
   set phase 0
-  foreach item [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $core]]] {
+  foreach item [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
     while {$phase < 3 && [lindex $quota $phase] <= 0} { incr phase }
     dict set phase_of [lindex $item 3] $phase
     lset quota $phase [expr {[lindex $quota $phase] - 1}]
@@ -118,10 +168,15 @@ dict for {key members} $tiles {
 
 # CLOCK GATE COPIES
 # net_for returns the clock net of the given phase that stands for a gated net: a gate whose root has another
-# phase is copied onto that phase's root (its own clock copied in turn), with the same enables.
+# phase is copied onto the root of that phase in the same domain (its own clock copied in turn), with the same
+# enables.
 set ::scan_copies {}
 proc net_for {net phase} {
-  if {[dict exists $::scan_root_phase [$net getName]]} { return [dict get $::scan_roots $phase] }
+  if {[dict exists $::scan_root_phase [$net getName]]} {
+    lassign [dict get $::scan_root_phase [$net getName]] domain
+    if {$domain eq "fabric"} { return [fabric_root $phase] }
+    return [dict get $::scan_roots "core $phase"]
+  }
   set gate [driver_of $net]
   set source [[$gate findITerm CLK] getNet]
   if {[lindex [root_of $source] 1] == $phase} { return $net }
@@ -140,7 +195,6 @@ proc net_for {net phase} {
 
 set moved 0
 dict for {inst phase} $phase_of {
-  if {[dict get $::scan_flops $inst domain] eq "fabric"} continue
   set clock [dict get $::scan_flops $inst clock]
   set target [net_for $clock $phase]
   if {$target ne $clock} {
@@ -173,7 +227,8 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
   }
 }
-utl::info FLW 924 "Phases: $moved flops moved to another root, [dict size $::scan_copies] clock gate copies"
+set fabric_roots [llength [lsearch -all [dict keys $::scan_roots] "fabric *"]]
+utl::info FLW 924 "Phases: $moved flops moved to another root, [dict size $::scan_copies] clock gate copies, $fabric_roots fabric roots"
 
 # CHAINS
 # Phase k's flops are cut by height into four bands of equal count, band b giving chain 4k+b. A chain runs east
@@ -183,6 +238,7 @@ set chain_file [open $::env(RESULTS_DIR)/wallaby_tlb.chains w]
 puts $chain_file "# chain phase clock scan_in scan_out length lockups, then the cells from scan_in to scan_out"
 puts $chain_file "# every stage shifts through QN, so the data inverts at each flop"
 
+# Within a column the flops of the domain that the chain is in come first, which keeps lockup latches few
 proc order_half {members east} {
   set keyed {}
   foreach inst $members {
@@ -190,7 +246,21 @@ proc order_half {members east} {
     set slot [expr {$x / $::scan_column}]
     lappend keyed [list [expr {$east ? $slot : -$slot}] [[dict get $::scan_flops $inst clock] getName] [dict get $::scan_flops $inst y] $inst]
   }
-  lmap item [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] { lindex $item 3 }
+  set columns {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]] {
+    dict lappend columns [lindex $item 0] [lindex $item 3]
+  }
+  set order {}
+  dict for {slot column} $columns {
+    set same {}
+    set other {}
+    foreach inst $column {
+      if {[dict get $::scan_flops $inst domain] eq $::scan_domain} { lappend same $inst } else { lappend other $inst }
+    }
+    lappend order {*}$same {*}$other
+    set ::scan_domain [dict get $::scan_flops [lindex $order end] domain]
+  }
+  return $order
 }
 
 set lengths {}
@@ -206,6 +276,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
     set chain [expr {4 * $phase + $band}]
     set part [lrange $members [expr {$count * $band / 4}] [expr {$count * ($band + 1) / 4 - 1}]]
     set half [expr {[llength $part] / 2}]
+    set ::scan_domain core
     set order [concat [order_half [lrange $part $half end] 1] [order_half [lrange $part 0 [expr {$half - 1}]] 0]]
 
     # A chain must not end on a synchronizer's first stage

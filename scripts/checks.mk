@@ -32,7 +32,7 @@ verdict = grep -E "^(FIGURE|MISS|PASS|FAIL)" $(1); test $(2) -eq 0 && grep -q "^
 # The flow's products are read and never remade here: a stamp takes each one's time, so a check never starts the flow
 OWN_CELLS = build/checks/cells.v
 
-follow = mkdir -p $(@D); test -s $(1) || (echo "FAIL: cannot run: no $(1)"; exit 1); test -f $@ && test ! $(1) -nt $@ || touch $@
+follow = mkdir -p $(@D); test -s $(1) || { echo "FAIL: cannot run: no $(1)"; exit 1; }; test -f $@ && test ! $(1) -nt $@ || touch $@
 
 .PHONY: FORCE
 $(OWN_DIR)/def.stamp: FORCE
@@ -187,9 +187,9 @@ BAD_ENV     = LAYOUT_LEFS="$(LAYOUT_LEFS)" PLATFORM_DIR=$(KIT_DIR) CHECK_SPEF=$(
 check-skew-bad: $(OWN_VIEWS) scripts/checks/bad_skew.tcl
 	@mkdir -p $(BAD_DIR)
 	@test -s $(OWN_DIR)/skew_SS.log || $(MAKE) --no-print-directory check-skew > /dev/null 2>&1 || true
-	@pin=$$(sed -n 's/^latest .* ps at //p' $(OWN_DIR)/skew_SS.log); test -n "$$pin" || (echo "FAIL: no good skew run"; exit 1); \
+	@pin=$$(sed -n 's/^latest .* ps at //p' $(OWN_DIR)/skew_SS.log); test -n "$$pin" || { echo "FAIL: no good skew run"; exit 1; }; \
 	  $(BAD_ENV) CHECK_DEF=$(OWN_DEF) CHECK_LIBS="$(call corner_libs,SS)" BAD_PIN="$$pin" BAD_DEF=$(BAD_DIR)/skew.def \
-	    $(OWN_LAYOUT_RUN) scripts/checks/bad_skew.tcl > $(BAD_DIR)/skew_make.log 2>&1 || (tail -5 $(BAD_DIR)/skew_make.log; exit 1); \
+	    $(OWN_LAYOUT_RUN) scripts/checks/bad_skew.tcl > $(BAD_DIR)/skew_make.log 2>&1 || { tail -5 $(BAD_DIR)/skew_make.log; exit 1; }; \
 	  $(BAD_ENV) CHECK_DEF=$(BAD_DIR)/skew.def CHECK_LIBS="$(call corner_libs,SS)" CHECK_CORNER=SS \
 	    $(OWN_LAYOUT_RUN) scripts/checks/clock_skew.tcl > $(BAD_DIR)/skew.log 2>&1; \
 	  s=$$?; grep -E "^(latest|FIGURE)" $(OWN_DIR)/skew_SS.log $(BAD_DIR)/skew.log; \
@@ -239,7 +239,7 @@ check-scan-sim-bad: $(OWN_CELLS) $(OWN_NETLIST_DEP) $(OWN_DIR)/chains.stamp
 	@mkdir -p $(BAD_DIR)
 	@python3 scripts/checks/bad_inputs.py scan_input $(OWN_NETLIST) $(BAD_DIR)/scan_input.v $(OWN_CHAINS) \
 	  && $(MAKE) --no-print-directory OWN_NETLIST=$(BAD_DIR)/scan_input.v OWN_SCAN=$(BAD_DIR)/scan/scan_sim \
-	    $(BAD_DIR)/scan/scan_sim > $(BAD_DIR)/scan_build.log 2>&1 || (tail -5 $(BAD_DIR)/scan_build.log; exit 1); \
+	    $(BAD_DIR)/scan/scan_sim > $(BAD_DIR)/scan_build.log 2>&1 || { tail -5 $(BAD_DIR)/scan_build.log; exit 1; }; \
 	  $(BAD_DIR)/scan/scan_sim $(OWN_SIM_RANDOM) > $(BAD_DIR)/scan_sim.log 2>&1; \
 	  s=$$?; grep -E "^(flush|capture)" $(BAD_DIR)/scan_sim.log; $(call expect_fail,$(BAD_DIR)/scan_sim.log,$$s,FAIL: the shift)
 
@@ -247,7 +247,7 @@ check-bist-sim-bad: $(OWN_CELLS) $(OWN_NETLIST_DEP)
 	@mkdir -p $(BAD_DIR)
 	@python3 scripts/checks/bad_inputs.py write_enable $(OWN_NETLIST) $(BAD_DIR)/write_enable.v \
 	  && $(MAKE) --no-print-directory OWN_NETLIST=$(BAD_DIR)/write_enable.v OWN_BENCH=$(BAD_DIR)/bench/bench \
-	    $(BAD_DIR)/bench/bench > $(BAD_DIR)/bench_build.log 2>&1 || (tail -5 $(BAD_DIR)/bench_build.log; exit 1); \
+	    $(BAD_DIR)/bench/bench > $(BAD_DIR)/bench_build.log 2>&1 || { tail -5 $(BAD_DIR)/bench_build.log; exit 1; }; \
 	  scripts/checks/bench_run.sh $(BAD_DIR)/bench/bench $(BAD_DIR)/bist_run.log bist $(OWN_SIM_RANDOM) \
 	    > $(BAD_DIR)/bist_sim.log 2>&1; s=$$?; $(call expect_fail,$(BAD_DIR)/bist_sim.log,$$s,FAIL: the testbench)
 
