@@ -73,7 +73,7 @@ module ahb_slave (
   logic mapped;
   logic bad_access;
 
-  assign accepting  = (state == STATE_IDLE) | (state == STATE_ERROR_SECOND);
+  assign accepting  = reset | (state == STATE_IDLE) | (state == STATE_ERROR_SECOND);
   assign transfer   = accepting & ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign mapped     = (ahb_haddr[11:6] == 6'd0) | (ahb_haddr[11:8] == 4'h1);
   assign bad_access = (ahb_hsize != 3'd2) | (ahb_haddr[1:0] != 2'd0) | ~mapped;
@@ -95,9 +95,17 @@ module ahb_slave (
   // TRANSFER CONTROL
   state_t state_next;
 
+  // The synchronized reset ends up to two cycles after the pin, and the master may start a transfer in either of them.
+  // Such a transfer is taken and kept through the next reset cycle, so only the transfer in progress is lost.
+  logic taken_in_reset;
+
+  always_ff @(posedge clk) begin
+    taken_in_reset <= reset & transfer;
+  end
+
   always_comb begin
     state_next = state;
-    case (state)
+    case ((reset & ~taken_in_reset) ? STATE_IDLE : state)
       STATE_IDLE, STATE_ERROR_SECOND: begin
         if (transfer) begin
           state_next = bad_access ? STATE_ERROR_FIRST : STATE_DATA;
@@ -124,17 +132,10 @@ module ahb_slave (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      state         <= STATE_IDLE;
-      reg_req       <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
-    end else begin
-      state         <= state_next;
-      reg_req       <= state_next == STATE_WAIT;
-      ahb_hreadyout <= (state_next == STATE_IDLE) | (state_next == STATE_ERROR_SECOND);
-      ahb_hresp     <= (state_next == STATE_ERROR_FIRST) | (state_next == STATE_ERROR_SECOND);
-    end
+    state         <= state_next;
+    reg_req       <= state_next == STATE_WAIT;
+    ahb_hreadyout <= (state_next == STATE_IDLE) | (state_next == STATE_ERROR_SECOND);
+    ahb_hresp     <= (state_next == STATE_ERROR_FIRST) | (state_next == STATE_ERROR_SECOND);
   end
 
 endmodule

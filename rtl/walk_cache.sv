@@ -304,17 +304,19 @@ module walk_cache
                            && (fill_level == 3'd4 || fill_vpn[26:18] == sd_scope.vpn[26:18]
                                && (fill_level == 3'd3 || fill_vpn[17:9] == sd_scope.vpn[17:9]));
   assign fill_in_scope   = scope_all | fill_asid_equal & (scope_asid | fill_covers);
-  assign fill_accept     = fill_valid & fill_level_ok & ~(sd_scope.active & fill_in_scope) & ~&buffer_valid;
-  assign insert_slot     = buffer_valid[0] & ~fill_pop;
+  assign fill_accept     = fill_valid & fill_level_ok & ~(sd_scope.active & fill_in_scope)
+                           & (~buffer_valid[1] | fill_pop);
+  assign insert_slot     = buffer_valid[0] & ~fill_pop | buffer_valid[1];
 
   // Slot 0 is the head and slot 1 moves up when it leaves. The buffer is emptied by an invalidation, because its
-  // entries are not searched.
+  // entries are not searched. A full buffer takes a fill in the cycle its head is written, because a walk from the
+  // root sends its three pointers on consecutive cycles.
   always_ff @(posedge clk) begin
     if (reset || clear || inval_pulse) begin
       buffer_valid <= 2'b00;
     end else begin
       buffer_valid[0] <= buffer_valid[0] & ~fill_pop | buffer_valid[1] | fill_accept;
-      buffer_valid[1] <= buffer_valid[1] & ~fill_pop | fill_accept & buffer_valid[0] & (buffer_valid[1] | ~fill_pop);
+      buffer_valid[1] <= buffer_valid[1] & ~fill_pop | fill_accept & insert_slot;
     end
   end
 
