@@ -196,3 +196,9 @@ reason = "held by the core while the acknowledge is up. The AHB slave takes them
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "both resets are asserted asynchronously and reach only the two-flop reset synchronisers of the domains that use them"
+
+# PORT BITS THAT THE DESIGN DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "axi_rdata[5]", "axi_rdata[6]", "axi_rdata[7]", "axi_rdata[8]", "axi_rdata[9]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ or SEQ) from IDLE and BUSY; the PTE's G, A, D and software bits and its reserved bits 63 to 54 are ignored, as the interface specification states"
