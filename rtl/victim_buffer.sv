@@ -194,8 +194,8 @@ module victim_buffer
   assign direct_ok      = queue_empty & ~drain;
   assign direct_port    = ~entry_hit[0] & (entry_hit[1] | ~buffer_hit[0]);
   assign serve_valid    = ~queue_empty | direct_ok & (job_new[0] | job_new[1]);
-  assign serve_job      = queue_empty ? new_job[direct_port] : queue_job[queue_head];
-  assign serve_bank_hit = queue_fresh[queue_head] ? s3_bank_hit[queue_job[queue_head].bank] : queue_bank_hit[queue_head];
+  assign serve_job      = queue_empty ? new_job[direct_port] : queue_head[1] ? queue_job[2] : queue_job[{1'b0, queue_head[0]}];
+  assign serve_bank_hit = (queue_head[1] ? queue_fresh[2] : queue_fresh[{1'b0, queue_head[0]}]) ? s3_bank_hit[queue_head[1] ? queue_job[2].bank : queue_job[{1'b0, queue_head[0]}].bank] : queue_head[1] ? queue_bank_hit[2] : queue_bank_hit[{1'b0, queue_head[0]}];
 
   assign push[0]          = job_new[0] & ~(direct_ok & ~direct_port);
   assign push[1]          = job_new[1] & ~(direct_ok & direct_port);
@@ -220,8 +220,8 @@ module victim_buffer
   logic [4:0]                  ram_addr;
   logic [45:0]                 ram_rdata;
 
-  assign read_entry = queue_empty ? ~drain & (entry_hit[0] | entry_hit[1]) : ~queue_job[queue_head].from_buffer;
-  assign read_index = queue_empty ? (entry_hit[0] ? entry_index[0] : entry_index[1]) : queue_job[queue_head].index;
+  assign read_entry = queue_empty ? ~drain & (entry_hit[0] | entry_hit[1]) : ~serve_job.from_buffer;
+  assign read_index = queue_empty ? (entry_hit[0] ? entry_index[0] : entry_index[1]) : serve_job.index;
   assign drain      = |buffer_valid & queue_empty & ~wrote_last & ~inval_request & ~clear;
   assign drain_slot = ~buffer_valid[0];
   assign ram_ce     = read_entry | drain;
