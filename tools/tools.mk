@@ -40,8 +40,7 @@ synth: $(SYNTH_DIR)/synth.v
 
 # EQUIVALENCE
 # Two proofs in functional mode (scan_en and test_mode at 0): the RTL against the synthesized netlist, guided by
-# the stages and hints of the same synthesis run, then the synthesized netlist against the placed one. The scan
-# outputs are taken off every side, since the RTL ties them to 0 until the chains are stitched. eqcheck refuses
+# the stages of the same synthesis run, then the synthesized netlist against the placed one. eqcheck refuses
 # paths through links and inputs in its working folder, so each proof runs in the resolved build folder with its
 # inputs in in/. With two clocks the pulse rule is off, which leaves glitches and the crossing to the sign-off
 # command.
@@ -60,33 +59,35 @@ EQ_COMMON = \
   "liberty_files: $(EQ_LIBS)" \
   "clock: [clk_core, clk_fabric]" \
   "constants: {scan_en: 0, test_mode: 0}" \
-  "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
-  "reset_cycles: 4" \
   "control_rule: off" \
   "report_json: 'report.json'" \
   "log_file: 'eqcheck.log'" \
   "threads: $(EQ_THREADS)" \
   "budget_wall_s: $(EQ_BUDGET_S)"
 
-# The victim buffer reads its three-entry queues with an index that can pass the end, where the RTL holds x, so
-# an x of the reference may take any value, as it may in synthesis
+# Registers are free after the reset, since the netlist gates clocks where the RTL has enables, which the clock
+# gates of the library stand for. The reset is held for 8 clocks: the synchronizers take 2, core_active 1 more
+# and only then do the unit clocks run, so that the unit registers see their reset.
 EQ_SYNTH_JOB = \
   "input_paths:" \
   "  - ['in/reference.v', 'in/reference.v.boxes']" \
   "  - ['in/synth.v', 'in/reference.v.boxes']" \
   "mode: replace" \
-  "golden_x: dont_care" \
+  "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
+  "reset_cycles: 8" \
   "unset_registers: chosen_after_reset" \
   "coarse_cells: true" \
   "clock_gates: as_enables" \
-  "hints: ['in/hints']" \
+  "hints: ['in/stages']" \
   $(EQ_COMMON)
 
+# Register by register from the first clock: placement adds no register that the synthesized netlist lacks once
+# the proof copy is prepared (eq_placed_netlist.py), and the copies of clock gates pair as clones
 EQ_PLACED_JOB = \
   "input_paths:" \
   "  - ['in/synth.v']" \
   "  - ['in/placed.v']" \
-  "mode: reset" \
+  "registers: paired" \
   "cloned_gates: allow" \
   "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
   $(EQ_COMMON)
@@ -100,24 +101,25 @@ endef
 .PHONY: equivalence equivalence-synth equivalence-placed
 equivalence: equivalence-synth equivalence-placed
 
+# The reference is elaborated with the top and parameters of synthesis. scan_out stays on both sides, tied to 0
+# in the RTL and in the netlist, since the stages keep it too and the hints have to match the netlist as written.
 equivalence-synth: $(SYNTH_DIR)/synth.v
 	@dir=$$(realpath -m $(EQ_DIR)/synth); rm -rf $$dir; mkdir -p $$dir/in; \
-	$(GATESYN) ref --top wallaby_tlb $(addprefix --lib ,$(SLOW_LIBS)) -G VB_DEPTH=$(VB_DEPTH) --remove-port scan_out \
+	$(GATESYN) ref --top wallaby_tlb $(addprefix --lib ,$(SLOW_LIBS)) -G VB_DEPTH=$(VB_DEPTH) \
 	  --findings $$dir/in/findings.txt -o $$dir/in/reference.v $(SYNTH_RTL) > $$dir/reference.log 2>&1 \
 	  || { tail -20 $$dir/reference.log; exit 1; }; \
-	$(EQ_DROP_SCAN_OUT) $(SYNTH_DIR)/synth.v > $$dir/in/synth.v; \
-	if grep -q -E "^ *output .*\bscan_out\b" $$dir/in/synth.v; then echo "equivalence: scan_out is still a port of the synthesized netlist"; exit 1; fi; \
-	cp -r $(SYNTH_DIR)/hints $$dir/in/hints; \
+	cp $(SYNTH_DIR)/synth.v $$dir/in/synth.v; \
+	cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
 	printf '%s\n' $(EQ_SYNTH_JOB) > $$dir/job.yaml; \
 	$(call eq_run,$$dir)
 
-# The placed netlist is flat and writes the synthesized hierarchy with '/', which becomes '.' in the copy so that
-# registers pair by name. Registers are free, since the scan stitch adds lockup latches and copies clock gates
-# onto the clock of each shift phase.
-equivalence-placed: $(SYNTH_DIR)/synth.v
+# The placed netlist carries the stitched chains, so scan_out goes from both sides. The proof copy is prepared
+# by eq_placed_netlist.py: clock gate copies back on the clock of their original, lockup latches out.
+equivalence-placed: $(SYNTH_DIR)/synth.v tools/eq_placed_netlist.py
 	@dir=$$(realpath -m $(EQ_DIR)/placed); rm -rf $$dir; mkdir -p $$dir/in; \
+	python3 tools/eq_placed_netlist.py $(SYNTH_DIR)/synth.v $(LAYOUT_NETLIST) $$dir/placed.v || exit 1; \
 	$(EQ_DROP_SCAN_OUT) $(SYNTH_DIR)/synth.v > $$dir/in/synth.v; \
-	$(EQ_DROP_SCAN_OUT) $(LAYOUT_NETLIST) | tr '/' '.' > $$dir/in/placed.v; \
+	$(EQ_DROP_SCAN_OUT) $$dir/placed.v > $$dir/in/placed.v; \
 	if grep -q -E "^ *output .*\bscan_out\b" $$dir/in/synth.v $$dir/in/placed.v; then echo "equivalence: scan_out is still a port of a netlist copy"; exit 1; fi; \
 	printf '%s\n' $(EQ_PLACED_JOB) > $$dir/job.yaml; \
 	$(call eq_run,$$dir)
