@@ -31,7 +31,7 @@ set_dont_use {
 # SOURCES
 read_rtl -top wallaby_tlb -parameter VB_DEPTH=$::env(VB_DEPTH) {*}$::env(RTL_FILES)
 
-set_keep_hierarchy {request_frontend tlb_bank victim_buffer walk_cache miss_queue page_walker response_queue
+set_keep_hierarchy -in_place {request_frontend tlb_bank victim_buffer walk_cache miss_queue page_walker response_queue
   shootdown_unit register_file ahb_slave memory_bist}
 
 # REGISTERS AND CLOCK GATES

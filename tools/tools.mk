@@ -39,8 +39,8 @@ $(SYNTH_DIR)/synth.v: tools/synth.tcl $(SYNTH_RTL) constraints/func.sdc constrai
 synth: $(SYNTH_DIR)/synth.v
 
 # EQUIVALENCE
-# Two proofs in functional mode (scan_en and test_mode at 0): the RTL against the synthesized netlist, guided by
-# the stages of the same synthesis run, then the synthesized netlist against the placed one. eqcheck refuses
+# Two proofs in functional mode (scan_en and test_mode at 0): the RTL against the synthesized netlist, unit by
+# unit, then the synthesized netlist against the placed one. eqcheck refuses
 # paths through links and inputs in its working folder, so each proof runs in the resolved build folder with its
 # inputs in in/. With two clocks the pulse rule is off, which leaves glitches and the crossing to the sign-off
 # command.
@@ -66,19 +66,33 @@ EQ_COMMON = \
   "budget_wall_s: $(EQ_BUDGET_S)"
 
 # Registers are free after the reset, since the netlist gates clocks where the RTL has enables, which the clock
-# gates of the library stand for. The reset is held for 8 clocks: the synchronizers take 2, core_active 1 more
-# and only then do the unit clocks run, so that the unit registers see their reset.
-EQ_SYNTH_JOB = \
+# gates of the library stand for. Each kept module is proved alone after 2 clocks of its own reset. The top
+# holds the reset for 8 clocks: the synchronizers take 2, core_active 1 more and only then do the unit clocks
+# run, so every unit sees its reset for several of its clocks.
+EQ_UNIT_JOB = \
   "input_paths:" \
   "  - ['in/reference.v', 'in/reference.v.boxes']" \
-  "  - ['in/synth.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "liberty_files: $(EQ_LIBS)" \
+  "clock: [clk]" \
+  "mode: replace" \
+  "reset: {reset: 1}" \
+  "reset_cycles: 2" \
+  "clock_gates: as_enables" \
+  "coarse_cells: true" \
+  "report_json: 'report.json'" \
+  "log_file: 'eqcheck.log'" \
+  "threads: $(EQ_THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET_S)"
+
+EQ_TOP_JOB = \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
   "mode: replace" \
   "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
   "reset_cycles: 8" \
-  "unset_registers: chosen_after_reset" \
   "coarse_cells: true" \
-  "clock_gates: as_enables" \
-  "hints: ['in/stages']" \
   $(EQ_COMMON)
 
 # Register by register from the first clock: placement adds no register that the synthesized netlist lacks once
@@ -101,17 +115,33 @@ endef
 .PHONY: equivalence equivalence-synth equivalence-placed
 equivalence: equivalence-synth equivalence-placed
 
-# The reference is elaborated with the top and parameters of synthesis. scan_out stays on both sides, tied to 0
-# in the RTL and in the netlist, since the stages keep it too and the hints have to match the netlist as written.
-equivalence-synth: $(SYNTH_DIR)/synth.v
-	@dir=$$(realpath -m $(EQ_DIR)/synth); rm -rf $$dir; mkdir -p $$dir/in; \
-	$(GATESYN) ref --top wallaby_tlb $(addprefix --lib ,$(SLOW_LIBS)) -G VB_DEPTH=$(VB_DEPTH) \
-	  --findings $$dir/in/findings.txt -o $$dir/in/reference.v $(SYNTH_RTL) > $$dir/reference.log 2>&1 \
-	  || { tail -20 $$dir/reference.log; exit 1; }; \
-	cp $(SYNTH_DIR)/synth.v $$dir/in/synth.v; \
-	cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
-	printf '%s\n' $(EQ_SYNTH_JOB) > $$dir/job.yaml; \
-	$(call eq_run,$$dir)
+# The kept modules of the netlist have the ports of the text, so each is proved against its RTL module with the
+# parameters of its place (eq_units.py pairs them through the black boxes of the top reference), and the top with
+# every unit as a black box. scan_out stays a port of the top, tied to 0 on both sides.
+equivalence-synth: $(SYNTH_DIR)/synth.v tools/eq_units.py
+	@dir=$$(realpath -m $(EQ_DIR)/synth); rm -rf $$dir; mkdir -p $$dir/top/in; \
+	boxes=$$(python3 tools/eq_units.py boxes $(SYNTH_DIR)/synth.v wallaby_tlb) || exit 1; \
+	$(GATESYN) ref --top wallaby_tlb $(addprefix --lib ,$(SLOW_LIBS)) -G VB_DEPTH=$(VB_DEPTH) --boxes-by-parameters \
+	  $$(printf -- '--blackbox %s ' $$boxes) --findings $$dir/top/in/findings.txt -o $$dir/top/in/reference.v \
+	  $(SYNTH_RTL) > $$dir/top/reference.log 2>&1 || { tail -20 $$dir/top/reference.log; exit 1; }; \
+	python3 tools/eq_units.py split $(SYNTH_DIR)/synth.v wallaby_tlb $$dir/top/in/reference.v $$dir || exit 1; \
+	failed=0; \
+	while read -r unit module netlist_module parameters <&3; do \
+	  $(GATESYN) ref --top $$module $$parameters $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --findings $$dir/$$unit/in/findings.txt -o $$dir/$$unit/in/reference.v $(SYNTH_RTL) \
+	    > $$dir/$$unit/reference.log 2>&1 || { tail -20 $$dir/$$unit/reference.log; failed=1; continue; }; \
+	  { printf '%s\n' $(EQ_UNIT_JOB); echo "verilog_design1_top: '$$module'"; \
+	    echo "verilog_design2_top: '$$netlist_module'"; } > $$dir/$$unit/job.yaml; \
+	  (cd $$dir/$$unit && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
+	  [ $$status = 0 ] || { grep -E "Verdict|diagnosis" $$dir/$$unit/run.log | tail -6; failed=1; }; \
+	  echo "equivalence: eqcheck exit $$status ($$unit against $$module$${parameters:+ $$parameters})"; \
+	done 3< $$dir/units.txt; \
+	printf '%s\n' $(EQ_TOP_JOB) > $$dir/top/job.yaml; \
+	(cd $$dir/top && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
+	[ $$status = 0 ] || { grep -E "Verdict|diagnosis" $$dir/top/run.log | tail -6; failed=1; }; \
+	echo "equivalence: eqcheck exit $$status (top, units as black boxes)"; \
+	[ $$(wc -l < $$dir/units.txt) -gt 0 ] || { echo "equivalence: the netlist keeps no unit module"; failed=1; }; \
+	if [ $$failed = 0 ]; then echo "equivalence: all proofs passed ($$dir)"; else exit 1; fi
 
 # The placed netlist carries the stitched chains, so scan_out goes from both sides. The proof copy is prepared
 # by eq_placed_netlist.py: clock gate copies back on the clock of their original, lockup latches out.
