@@ -47,3 +47,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0
      - 93,459
      - 13,879
+   * - `005 <005_latest_route.rst>`_
+     - d1c1eb9
+     - ECO round, flow timing and own scripts
+     - -10.3
+     - -11.3
+     - +2.8 (shift FF)
+     - -
+     - -
+     - 92,847
+     - 13,859
