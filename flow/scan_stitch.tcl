@@ -265,6 +265,7 @@ proc order_half {members east} {
 
 set lengths {}
 set lockups 0
+set ends_moved 0
 for {set phase 0} {$phase < 4} {incr phase} {
   set members {}
   dict for {inst value} $phase_of {
@@ -279,9 +280,28 @@ for {set phase 0} {$phase < 4} {incr phase} {
     set ::scan_domain core
     set order [concat [order_half [lrange $part $half end] 1] [order_half [lrange $part 0 [expr {$half - 1}]] 0]]
 
-    # A chain must not end on a synchronizer's first stage
-    if {[regexp $sync_first_stage [[lindex $order end] getName]]} {
-      set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+    # Both ends on clk_core flops, and the last not a synchronizer's first stage. The scan ports are timed
+    # against clk_core in func mode, so a fabric flop at either end would make a crossing under the core period.
+    # Where an end misses this, the nearest core flop that fits is moved there.
+    set first [lsearch -exact [lmap inst $order { dict get $::scan_flops $inst domain }] core]
+    set last -1
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {[dict get $::scan_flops $inst domain] eq "core" && ![regexp $sync_first_stage [$inst getName]]} {
+        set last $index
+        break
+      }
+    }
+    if {$first < 0 || $last <= $first} {
+      utl::error FLW 928 "chain $chain has too few clk_core flops to start and end on"
+    }
+    if {$last != [llength $order] - 1} {
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+      incr ends_moved
+    }
+    if {$first != 0} {
+      set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+      incr ends_moved
     }
 
     # scan_in through a port buffer
@@ -351,7 +371,7 @@ foreach inst [$block getInsts] {
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-utl::info FLW 925 "Chains: 16, lengths $shortest to $longest, $lockups lockup latches"
+utl::info FLW 925 "Chains: 16, lengths $shortest to $longest, $lockups lockup latches, $ends_moved chain ends moved"
 
 # SCAN ENABLE TREE
 # Buffers that placement put on scan_en are taken out, and the enable pins are driven again from the port:
