@@ -95,6 +95,21 @@ module ahb_slave (
   // TRANSFER CONTROL
   state_t state_next;
 
+  // The synchronized core_open lags the core by up to three fabric cycles. A transfer therefore gives up only after
+  // six cycles of waiting with the core closed, so one that starts just as the core opens is still served.
+  logic [2:0] closed_count;
+  logic       closed_long;
+
+  always_ff @(posedge clk) begin
+    if (reset | open_seen | (state != STATE_WAIT)) begin
+      closed_count <= '0;
+    end else if (~closed_long) begin
+      closed_count <= closed_count + 3'd1;
+    end
+  end
+
+  assign closed_long = closed_count == 3'd6;
+
   // The synchronized reset ends up to two cycles after the pin, and the master may start a transfer in either of them.
   // Such a transfer is taken and kept through the next reset cycle, so only the transfer in progress is lost.
   logic taken_in_reset;
@@ -115,13 +130,13 @@ module ahb_slave (
       end
       STATE_DATA: begin
         if (may_request) begin
-          state_next = open_seen ? STATE_WAIT : STATE_ERROR_FIRST;
+          state_next = STATE_WAIT;
         end
       end
       STATE_WAIT: begin
         if (ack_seen) begin
           state_next = reg_error ? STATE_ERROR_FIRST : STATE_IDLE;
-        end else if (~open_seen) begin
+        end else if (closed_long) begin
           state_next = STATE_ERROR_FIRST;
         end
       end
