@@ -2,23 +2,28 @@
   "top": "wallaby_tlb",
   "files": [
     "rtl/wallaby_tlb_pkg.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/bank_rrpv_array.sv",
+    "rtl/bank_victim_choice.sv",
+    "rtl/bank_way_compare.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/sync_cell.sv",
-    "rtl/reset_sync.sv",
-    "rtl/way_ram.sv",
-    "rtl/small_ram.sv",
-    "rtl/request_frontend.sv",
-    "rtl/tlb_bank.sv",
-    "rtl/victim_buffer.sv",
-    "rtl/walk_cache.sv",
+    "rtl/memory_bist.sv",
     "rtl/miss_queue.sv",
     "rtl/page_walker.sv",
+    "rtl/register_file.sv",
+    "rtl/request_frontend.sv",
+    "rtl/reset_sync.sv",
     "rtl/response_queue.sv",
     "rtl/shootdown_unit.sv",
-    "rtl/register_file.sv",
-    "rtl/ahb_slave.sv",
-    "rtl/memory_bist.sv",
+    "rtl/small_ram.sv",
+    "rtl/sync_cell.sv",
+    "rtl/tlb_bank.sv",
+    "rtl/vb_min_select.sv",
+    "rtl/vb_priority_fold.sv",
+    "rtl/victim_buffer.sv",
+    "rtl/walk_cache.sv",
+    "rtl/way_ram.sv",
     "rtl/wallaby_tlb.sv"
   ],
   "inc": [],
@@ -32,16 +37,24 @@
   ],
   "bench": {
     "top": "wallaby_tlb_tb",
-    "files": [
-      "tb/wallaby_tlb_ref_pkg.sv",
-      "tb/wallaby_tlb_tb.sv"
-    ],
-    "inc": [],
+    "files": ["tb/wallaby_tlb_ref_pkg.sv", "tb/wallaby_tlb_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=walks",
+      "+test=faults",
+      "+test=shootdown",
+      "+test=victim",
+      "+test=registers",
+      "+test=reset",
+      "+test=bist",
+      "+test=bist +stuck_ram=wallaby_tlb_tb.dut.g_bank[1].u_bank.g_way[2].u_way_ram.u_macro",
+      "+test=bist +stuck_ram=wallaby_tlb_tb.dut.u_walk_cache.u_ram.u_macro",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

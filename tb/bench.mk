@@ -1,17 +1,42 @@
 # TESTBENCH
-BENCH_DIR     := build/bench
-BENCH_FILES   := $(MACRO_MODELS) tb/wallaby_tlb_ref_pkg.sv tb/wallaby_tlb_tb.sv
-BENCH_RUNS    := workload walks faults shootdown victim registers reset bist random
-BENCH_PERIOD  := 1.111
-BENCH_JOBS    ?= 4
+# Every run of design.json in Verilator, and a four-state run of the simulator named in tools/tools.mk.
+BENCH_DIR    := build/bench
+BENCH_FILES  := $(MACRO_MODELS) tb/wallaby_tlb_ref_pkg.sv tb/wallaby_tlb_tb.sv
+BENCH_PERIOD := 1.111
+BENCH_JOBS   ?= 4
+BENCH_RUNS   := test=workload test=walks test=faults test=shootdown test=victim test=registers test=reset test=bist \
+  test=bist,stuck_ram=wallaby_tlb_tb.dut.g_bank[1].u_bank.g_way[2].u_way_ram.u_macro \
+  test=bist,stuck_ram=wallaby_tlb_tb.dut.u_walk_cache.u_ram.u_macro test=random,seed=1 test=random,seed=2
 
-.PHONY: bench bench-build bench-four-state bench-xcheck
+.PHONY: bench bench-build bench-four-state
 
 $(BENCH_DIR)/Vwallaby_tlb_tb: $(RTL_FILES) $(BENCH_FILES) tb/wallaby_tlb_tb_cases.svh tb/bench.mk
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module wallaby_tlb_tb -Itb \
-	  --Mdir $(BENCH_DIR)/obj -o ../Vwallaby_tlb_tb -j $(BENCH_JOBS) $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES) >$(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -40 $(BENCH_DIR)/build.log; false)
+	  --Mdir $(BENCH_DIR)/obj -o ../Vwallaby_tlb_tb -j $(BENCH_JOBS) $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
 
-bench-build:
-	@mkdir -p $(BENCH_DIR)
-	@$(MAKE) --no-print-directory $(BENCH_DIR)/Vwallaby_tlb_tb
+bench-build: $(BENCH_DIR)/Vwallaby_tlb_tb
+
+# a run passes when its last line is BENCH PASS
+bench: $(BENCH_DIR)/Vwallaby_tlb_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/run.$$run.log; \
+	  $(BENCH_DIR)/Vwallaby_tlb_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
+	  if [ "$$(grep -v '^- ' "$$log" | tail -1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "PASS $$run"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$run"; grep -E 'ERROR|CASE .*FAIL|watchdog' "$$log" | head -5; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed = 0
+
+# Four states from an unknown start: no control output may be unknown once reset has acted.
+$(BENCH_DIR)/four_state.f: $(RTL_FILES) $(BENCH_FILES) tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	echo "+incdir+tb" > $@
+	for file in $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES); do echo $$file >> $@; done
+
+bench-four-state: $(BENCH_DIR)/four_state.f
+	$(SIM_FOUR_STATE) -f $(BENCH_DIR)/four_state.f --top wallaby_tlb_tb +test=power_on +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/four_state.log 2>&1 || true
+	@grep -E 'ERROR|CASE' $(BENCH_DIR)/four_state.log || true
+	@test "$$(grep -v '^- ' $(BENCH_DIR)/four_state.log | grep -v 'warning' | tail -1)" = "BENCH PASS"

@@ -1,124 +1,54 @@
 `timescale 1ns/1ps
 
-module wallaby_tlb_tb;
-  import wallaby_tlb_ref_pkg::*;
-
-  // CLOCKS AND RESETS
-  realtime core_period   = 1.111;
-  realtime fabric_period = 2.0;
-  real     period_arg    = 0.0;
-
-  logic clk_core     = 1'b0;
-  logic clk_fabric   = 1'b0;
-  logic core_rst_n   = 1'b0;            // power-on reset from time zero
-  logic fabric_rst_n = 1'b0;
-
-  initial begin
-    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
-  end
-
-  always #(core_period / 2.0) clk_core = ~clk_core;
-
-  initial begin
-    #(0.37);
-    forever #(fabric_period / 2.0) clk_fabric = ~clk_fabric;
-  end
-
-  // DUT PORTS
-  logic [3:0]   l1_req_valid  = '0;
+interface wallaby_tlb_pins (input logic clk_core, input logic clk_fabric);
+  logic         core_rst_n;
+  logic         fabric_rst_n;
+  logic [3:0]   l1_req_valid;
   logic [3:0]   l1_req_ready;
-  logic [143:0] l1_req_vpn    = '0;
-  logic [63:0]  l1_req_asid   = '0;
-  logic [23:0]  l1_req_tag    = '0;
+  logic [143:0] l1_req_vpn;
+  logic [63:0]  l1_req_asid;
+  logic [23:0]  l1_req_tag;
   logic [3:0]   l1_rsp_valid;
-  logic [3:0]   l1_rsp_ready  = '0;
+  logic [3:0]   l1_rsp_ready;
   logic [23:0]  l1_rsp_tag;
   logic [143:0] l1_rsp_ppn;
   logic [15:0]  l1_rsp_perm;
   logic [3:0]   l1_rsp_page_2m;
   logic [3:0]   l1_rsp_fault;
-
   logic         axi_arvalid;
-  logic         axi_arready   = 1'b0;
+  logic         axi_arready;
   logic [2:0]   axi_arid;
   logic [47:0]  axi_araddr;
-  logic         axi_rvalid    = 1'b0;
+  logic         axi_rvalid;
   logic         axi_rready;
-  logic [2:0]   axi_rid       = '0;
-  logic [63:0]  axi_rdata     = '0;
-  logic [1:0]   axi_rresp     = '0;
-
-  logic         shootdown_valid = 1'b0;
+  logic [2:0]   axi_rid;
+  logic [63:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         shootdown_valid;
   logic         shootdown_ready;
-  logic [1:0]   shootdown_scope = '0;
-  logic [15:0]  shootdown_asid  = '0;
-  logic [35:0]  shootdown_vpn   = '0;
-
-  logic         ahb_hsel   = 1'b0;
-  logic [11:0]  ahb_haddr  = '0;
-  logic [1:0]   ahb_htrans = '0;
-  logic         ahb_hwrite = 1'b0;
-  logic [2:0]   ahb_hsize  = 3'd2;
-  logic [31:0]  ahb_hwdata = '0;
+  logic [1:0]   shootdown_scope;
+  logic [15:0]  shootdown_asid;
+  logic [35:0]  shootdown_vpn;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
   logic         ahb_hready;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
-  logic [15:0]  scan_out;
 
   // one slave on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
+endinterface
 
-  wallaby_tlb dut (
-    .clk_core        (clk_core),
-    .clk_fabric      (clk_fabric),
-    .scan_clk0       (1'b0),
-    .scan_clk1       (1'b0),
-    .scan_clk2       (1'b0),
-    .scan_clk3       (1'b0),
-    .core_rst_n      (core_rst_n),
-    .fabric_rst_n    (fabric_rst_n),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
-    .scan_in         (16'd0),
-    .scan_out        (scan_out),
-    .l1_req_valid    (l1_req_valid),
-    .l1_req_ready    (l1_req_ready),
-    .l1_req_vpn      (l1_req_vpn),
-    .l1_req_asid     (l1_req_asid),
-    .l1_req_tag      (l1_req_tag),
-    .l1_rsp_valid    (l1_rsp_valid),
-    .l1_rsp_ready    (l1_rsp_ready),
-    .l1_rsp_tag      (l1_rsp_tag),
-    .l1_rsp_ppn      (l1_rsp_ppn),
-    .l1_rsp_perm     (l1_rsp_perm),
-    .l1_rsp_page_2m  (l1_rsp_page_2m),
-    .l1_rsp_fault    (l1_rsp_fault),
-    .axi_arvalid     (axi_arvalid),
-    .axi_arready     (axi_arready),
-    .axi_arid        (axi_arid),
-    .axi_araddr      (axi_araddr),
-    .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready),
-    .axi_rid         (axi_rid),
-    .axi_rdata       (axi_rdata),
-    .axi_rresp       (axi_rresp),
-    .shootdown_valid (shootdown_valid),
-    .shootdown_ready (shootdown_ready),
-    .shootdown_scope (shootdown_scope),
-    .shootdown_asid  (shootdown_asid),
-    .shootdown_vpn   (shootdown_vpn),
-    .ahb_hsel        (ahb_hsel),
-    .ahb_haddr       (ahb_haddr),
-    .ahb_htrans      (ahb_htrans),
-    .ahb_hwrite      (ahb_hwrite),
-    .ahb_hsize       (ahb_hsize),
-    .ahb_hwdata      (ahb_hwdata),
-    .ahb_hready      (ahb_hready),
-    .ahb_hrdata      (ahb_hrdata),
-    .ahb_hreadyout   (ahb_hreadyout),
-    .ahb_hresp       (ahb_hresp)
-  );
+import wallaby_tlb_ref_pkg::*;
+
+// The bench lives in a class so that its tasks become routines of their own rather than copies at every call.
+class wallaby_tlb_bench;
+  virtual wallaby_tlb_pins pins;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -146,7 +76,7 @@ module wallaby_tlb_tb;
 
   // BENCH STATE
   ref_model model = new();
-  longint   cycle = 0;                  // clk_core edges since time zero
+  longint   cycle = 0;                  // pins.clk_core edges since time zero
   longint   fabric_cycle = 0;
   string    test_name = "workload";
   int       seed = 1;
@@ -159,7 +89,7 @@ module wallaby_tlb_tb;
   bit       fabric_checks_on = 1'b0;
   int       core_epoch = 0;
 
-  function automatic void begin_case(string name);
+  function void begin_case(string name);
     case_name = name;
     if (!case_errors.exists(name)) begin
       case_errors[name] = 0;
@@ -168,7 +98,7 @@ module wallaby_tlb_tb;
     $display("[%0t] CASE %s", $realtime, name);
   endfunction
 
-  function automatic void fail(string message);
+  function void fail(string message);
     errors++;
     if (!case_errors.exists(case_name)) begin
       case_errors[case_name] = 0;
@@ -178,12 +108,9 @@ module wallaby_tlb_tb;
     if (case_errors[case_name] <= 12) $display("[%0t] ERROR (%s): %s", $realtime, case_name, message);
   endfunction
 
-  always @(posedge clk_core) cycle <= cycle + 1;
-  always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
-
   // RESET CONTROL
-  longint core_fall_edge = -1;          // first edge after core_rst_n fell
-  longint core_rise_edge = -1;          // first edge after core_rst_n rose
+  longint core_fall_edge = -1;          // first edge after pins.core_rst_n fell
+  longint core_rise_edge = -1;          // first edge after pins.core_rst_n rose
   bit     core_quiet = 1'b0;            // outputs must be low
   bit     core_reopen_due = 1'b0;
   longint accepted_at_reset = 0;
@@ -209,7 +136,7 @@ module wallaby_tlb_tb;
   bit       tag_offered [4][64];
   int       next_tag [4];
   bit       request_taken [4];
-  int       response_stall [4];         // percent of cycles with l1_rsp_ready low
+  int       response_stall [4];         // percent of cycles with pins.l1_rsp_ready low
   int       request_gap [4];            // idle cycles between requests
   int       gap_left [4];
   longint   accepted_total = 0;
@@ -219,6 +146,7 @@ module wallaby_tlb_tb;
 
   // latency windows
   int       latency_window = -1;
+  int       window_asid = -1;           // when set, only this ASID's answers count in a window
   int       window_max [16];
   int       window_answers [16];
   longint   window_accepts = 0;
@@ -279,27 +207,27 @@ module wallaby_tlb_tb;
   bit        ahb_last_error = 1'b0;
 
   // PER-PORT FIELD ACCESS
-  function automatic logic [35:0] rsp_ppn(int p);
-    return l1_rsp_ppn[36*p +: 36];
+  function logic [35:0] rsp_ppn(int p);
+    return pins.l1_rsp_ppn[36*p +: 36];
   endfunction
 
-  function automatic answer_t rsp_answer(int p);
+  function answer_t rsp_answer(int p);
     answer_t a;
-    a.ppn     = l1_rsp_ppn[36*p +: 36];
-    a.perm    = l1_rsp_perm[4*p +: 4];
-    a.page_2m = l1_rsp_page_2m[p];
-    a.fault   = l1_rsp_fault[p];
+    a.ppn     = pins.l1_rsp_ppn[36*p +: 36];
+    a.perm    = pins.l1_rsp_perm[4*p +: 4];
+    a.page_2m = pins.l1_rsp_page_2m[p];
+    a.fault   = pins.l1_rsp_fault[p];
     return a;
   endfunction
 
   // SCOREBOARD
-  function automatic bit request_in_scope(shootdown_record_t s, logic [15:0] asid, logic [35:0] vpn);
+  function bit request_in_scope(shootdown_record_t s, logic [15:0] asid, logic [35:0] vpn);
     if (s.scope == 0) return asid == s.asid && vpn == s.vpn;
     if (s.scope == 1) return asid == s.asid;
     return 1'b1;
   endfunction
 
-  function automatic void check_answer(int p, logic [5:0] tag, answer_t got, longint edge_number);
+  function void check_answer(int p, logic [5:0] tag, answer_t got, longint edge_number);
     owed_t   o;
     answer_t expected;
     int      latency;
@@ -324,7 +252,7 @@ module wallaby_tlb_tb;
                        p, o.asid, o.vpn, o.accepted, shootdown_log[i].offered, edge_number));
       end
     end
-    if (o.window >= 0) begin
+    if (o.window >= 0 && (window_asid < 0 || int'(o.asid) == window_asid)) begin
       if (latency > window_max[o.window]) window_max[o.window] = latency;
       window_answers[o.window]++;
     end
@@ -341,7 +269,7 @@ module wallaby_tlb_tb;
     end
   endfunction
 
-  function automatic void forget_owed();
+  function void forget_owed();
     for (int p = 0; p < 4; p++) begin
       for (int t = 0; t < 64; t++) owed_valid[p][t] = 1'b0;
       owed_count[p] = 0;
@@ -357,11 +285,12 @@ module wallaby_tlb_tb;
   logic [3:0]   last_rsp_page_2m;
   logic [3:0]   last_rsp_fault;
 
-  always @(posedge clk_core) begin
+  function void sample_core();
     longint e;
     e = cycle;
+    cycle++;
 
-    // reset window: outputs are low from the third edge that sees core_rst_n low
+    // reset window: outputs are low from the third edge that sees pins.core_rst_n low
     if (core_fall_edge >= 0 && e == core_fall_edge + 3) begin
       forget_owed();
       model.clear_contexts();
@@ -370,11 +299,11 @@ module wallaby_tlb_tb;
       core_quiet = 1'b1;
     end
     if (checks_on && core_quiet) begin
-      if (l1_req_ready != 4'd0) fail("l1_req_ready high during core reset or the bank clear");
-      if (l1_rsp_valid != 4'd0) fail("l1_rsp_valid high during core reset or the bank clear");
-      if (shootdown_ready) fail("shootdown_ready high during core reset or the bank clear");
-      if (axi_arvalid) fail("axi_arvalid high during core reset or the bank clear");
-      if (axi_rready) fail("axi_rready high during core reset or the bank clear");
+      if (pins.l1_req_ready !== 4'd0) fail("l1_req_ready high during core reset or the bank clear");
+      if (pins.l1_rsp_valid !== 4'd0) fail("l1_rsp_valid high during core reset or the bank clear");
+      if (pins.shootdown_ready !== 1'b0) fail("shootdown_ready high during core reset or the bank clear");
+      if (pins.axi_arvalid !== 1'b0) fail("axi_arvalid high during core reset or the bank clear");
+      if (pins.axi_rready !== 1'b0) fail("axi_rready high during core reset or the bank clear");
     end
     if (core_quiet && core_rise_edge >= 0 && e >= core_rise_edge + 256) begin
       core_quiet = 1'b0;
@@ -384,25 +313,25 @@ module wallaby_tlb_tb;
       core_reopen_due = 1'b0;
       fail($sformatf("ports still closed %0d edges after core_rst_n rose", e - core_rise_edge));
     end
-    if (core_reopen_due && l1_req_ready == 4'hf && axi_rready) core_reopen_due = 1'b0;
+    if (core_reopen_due && pins.l1_req_ready == 4'hf && pins.axi_rready) core_reopen_due = 1'b0;
 
     if (checks_on && !core_quiet) begin
-      if ($isunknown({l1_req_ready, l1_rsp_valid, shootdown_ready, axi_arvalid, axi_rready})) begin
+      if ($isunknown({pins.l1_req_ready, pins.l1_rsp_valid, pins.shootdown_ready, pins.axi_arvalid, pins.axi_rready})) begin
         fail($sformatf("unknown control output: req_ready %b rsp_valid %b shootdown_ready %b arvalid %b rready %b",
-                       l1_req_ready, l1_rsp_valid, shootdown_ready, axi_arvalid, axi_rready));
+                       pins.l1_req_ready, pins.l1_rsp_valid, pins.shootdown_ready, pins.axi_arvalid, pins.axi_rready));
       end
     end
 
     if (checks_on && !core_quiet) begin
       // L1 requests
       for (int p = 0; p < 4; p++) begin
-        if (l1_req_valid[p] && l1_req_ready[p]) begin
+        if (pins.l1_req_valid[p] && pins.l1_req_ready[p]) begin
           logic [5:0] tag;
-          tag = l1_req_tag[6*p +: 6];
+          tag = pins.l1_req_tag[6*p +: 6];
           if (owed_count[p] >= MAX_OWED) fail($sformatf("port %0d accepted a request while %0d answers are owed", p, owed_count[p]));
           if (owed_valid[p][tag]) fail($sformatf("port %0d bench reused tag %0d", p, tag));
-          owed[p][tag].vpn      = l1_req_vpn[36*p +: 36];
-          owed[p][tag].asid     = l1_req_asid[16*p +: 16];
+          owed[p][tag].vpn      = pins.l1_req_vpn[36*p +: 36];
+          owed[p][tag].asid     = pins.l1_req_asid[16*p +: 16];
           owed[p][tag].accepted = e;
           owed[p][tag].window   = latency_window;
           owed[p][tag].epoch    = core_epoch;
@@ -419,71 +348,71 @@ module wallaby_tlb_tb;
       // L1 answers
       for (int p = 0; p < 4; p++) begin
         if (last_rsp_valid[p] && !last_rsp_ready[p]) begin
-          if (!l1_rsp_valid[p] || l1_rsp_tag[6*p +: 6] != last_rsp_tag[6*p +: 6] ||
-              l1_rsp_ppn[36*p +: 36] != last_rsp_ppn[36*p +: 36] || l1_rsp_perm[4*p +: 4] != last_rsp_perm[4*p +: 4] ||
-              l1_rsp_page_2m[p] != last_rsp_page_2m[p] || l1_rsp_fault[p] != last_rsp_fault[p]) begin
+          if (!pins.l1_rsp_valid[p] || pins.l1_rsp_tag[6*p +: 6] != last_rsp_tag[6*p +: 6] ||
+              pins.l1_rsp_ppn[36*p +: 36] != last_rsp_ppn[36*p +: 36] || pins.l1_rsp_perm[4*p +: 4] != last_rsp_perm[4*p +: 4] ||
+              pins.l1_rsp_page_2m[p] != last_rsp_page_2m[p] || pins.l1_rsp_fault[p] != last_rsp_fault[p]) begin
             fail($sformatf("port %0d answer changed or dropped before it was accepted", p));
           end
         end
-        if (l1_rsp_valid[p] && l1_rsp_ready[p]) begin
-          if (trace) $display("[%0d] port %0d answers tag %0d: %s", e, p, l1_rsp_tag[6*p +: 6], show(rsp_answer(p)));
-          check_answer(p, l1_rsp_tag[6*p +: 6], rsp_answer(p), e);
+        if (pins.l1_rsp_valid[p] && pins.l1_rsp_ready[p]) begin
+          if (trace) $display("[%0d] port %0d answers tag %0d: %s", e, p, pins.l1_rsp_tag[6*p +: 6], show(rsp_answer(p)));
+          check_answer(p, pins.l1_rsp_tag[6*p +: 6], rsp_answer(p), e);
         end
       end
 
       // AXI read address
-      if (axi_arvalid && axi_arready) begin
+      if (pins.axi_arvalid && pins.axi_arready) begin
         axi_read_t r;
-        if (axi_araddr[2:0] != 3'b000) fail($sformatf("AXI read address %h not 8-byte aligned", axi_araddr));
-        if (axi_id_busy[axi_arid]) fail($sformatf("AXI read on ID %0d while a read of that ID is outstanding", axi_arid));
-        if (!model.table_frame.exists(axi_araddr[47:12])) fail($sformatf("AXI read of %h, outside every page table", axi_araddr));
-        if (model.freed.exists(axi_araddr[47:12]) && e >= model.freed[axi_araddr[47:12]]) begin
-          fail($sformatf("AXI read of %h, in a table freed after its shootdown", axi_araddr));
+        if (pins.axi_araddr[2:0] != 3'b000) fail($sformatf("AXI read address %h not 8-byte aligned", pins.axi_araddr));
+        if (axi_id_busy[pins.axi_arid]) fail($sformatf("AXI read on ID %0d while a read of that ID is outstanding", pins.axi_arid));
+        if (!model.table_frame.exists(pins.axi_araddr[47:12])) fail($sformatf("AXI read of %h, outside every page table", pins.axi_araddr));
+        if (model.freed.exists(pins.axi_araddr[47:12]) && e >= model.freed[pins.axi_araddr[47:12]]) begin
+          fail($sformatf("AXI read of %h, in a table freed after its shootdown", pins.axi_araddr));
         end
-        r.id      = axi_arid;
-        r.address = axi_araddr;
+        r.id      = pins.axi_arid;
+        r.address = pins.axi_araddr;
         r.due     = e + $urandom_range(axi_latency_max, axi_latency_min);
         r.epoch   = core_epoch;
         axi_pending.push_back(r);
-        axi_id_busy[axi_arid] = 1'b1;
+        axi_id_busy[pins.axi_arid] = 1'b1;
         axi_reads++;
-        if (axi_read_count.exists(axi_araddr)) axi_read_count[axi_araddr]++;
-        else axi_read_count[axi_araddr] = 1;
-        axi_log.push_back('{axi_arid, axi_araddr, e});
-        if (trace) $display("[%0d] AR id %0d address %h", e, axi_arid, axi_araddr);
+        if (axi_read_count.exists(pins.axi_araddr)) axi_read_count[pins.axi_araddr]++;
+        else axi_read_count[pins.axi_araddr] = 1;
+        axi_log.push_back('{pins.axi_arid, pins.axi_araddr, e});
+        if (trace) $display("[%0d] AR id %0d address %h", e, pins.axi_arid, pins.axi_araddr);
         if (axi_pending.size() > axi_max_outstanding) axi_max_outstanding = axi_pending.size();
       end
 
       // shootdown completion
-      if (shootdown_valid && shootdown_ready) begin
+      if (pins.shootdown_valid && pins.shootdown_ready) begin
         shootdown_taken = 1'b1;
         shootdown_completed_edge = e;
       end
     end
 
     // AXI read data, also while the core is in reset
-    if (axi_rvalid && axi_rready) begin
+    if (pins.axi_rvalid && pins.axi_rready) begin
       int k;
       k = -1;
       foreach (axi_pending[i]) begin
-        if (k < 0 && axi_pending[i].id == axi_rid) k = i;
+        if (k < 0 && axi_pending[i].id == pins.axi_rid) k = i;
       end
       if (k >= 0) begin
-        axi_id_busy[axi_rid] = 1'b0;
+        axi_id_busy[pins.axi_rid] = 1'b0;
         axi_pending.delete(k);
       end
       axi_r_taken = 1'b1;
       axi_beats++;
-      if (trace) $display("[%0d] R id %0d data %h resp %0d", e, axi_rid, axi_rdata, axi_rresp);
+      if (trace) $display("[%0d] R id %0d data %h resp %0d", e, pins.axi_rid, pins.axi_rdata, pins.axi_rresp);
     end
 
-    last_rsp_valid   = l1_rsp_valid;
-    last_rsp_ready   = l1_rsp_ready;
-    last_rsp_tag     = l1_rsp_tag;
-    last_rsp_ppn     = l1_rsp_ppn;
-    last_rsp_perm    = l1_rsp_perm;
-    last_rsp_page_2m = l1_rsp_page_2m;
-    last_rsp_fault   = l1_rsp_fault;
+    last_rsp_valid   = pins.l1_rsp_valid;
+    last_rsp_ready   = pins.l1_rsp_ready;
+    last_rsp_tag     = pins.l1_rsp_tag;
+    last_rsp_ppn     = pins.l1_rsp_ppn;
+    last_rsp_perm    = pins.l1_rsp_perm;
+    last_rsp_page_2m = pins.l1_rsp_page_2m;
+    last_rsp_fault   = pins.l1_rsp_fault;
     if (core_quiet) last_rsp_valid = '0;
 
     // owed answers must come
@@ -499,19 +428,19 @@ module wallaby_tlb_tb;
         end
       end
     end
-  end
+  endfunction
 
   // DRIVERS, half a cycle after the sampling edge
-  always @(negedge clk_core) begin
+  function void drive_core();
     // L1 requests
     for (int p = 0; p < 4; p++) begin
       if (request_taken[p]) begin
         request_taken[p] = 1'b0;
-        tag_offered[p][l1_req_tag[6*p +: 6]] = 1'b0;
-        l1_req_valid[p] = 1'b0;
+        tag_offered[p][pins.l1_req_tag[6*p +: 6]] = 1'b0;
+        pins.l1_req_valid[p] = 1'b0;
         gap_left[p] = request_gap[p];
       end
-      if (!l1_req_valid[p]) begin
+      if (!pins.l1_req_valid[p]) begin
         if (gap_left[p] > 0) begin
           gap_left[p]--;
         end else if (request_queue[p].size() > 0) begin
@@ -522,24 +451,24 @@ module wallaby_tlb_tb;
           while (owed_valid[p][t] || tag_offered[p][t]) t = (t + 1) % 64;
           next_tag[p] = (t + 1) % 64;
           tag_offered[p][t] = 1'b1;
-          l1_req_valid[p] = 1'b1;
-          l1_req_vpn[36*p +: 36] = r.vpn;
-          l1_req_asid[16*p +: 16] = r.asid;
-          l1_req_tag[6*p +: 6] = t[5:0];
+          pins.l1_req_valid[p] = 1'b1;
+          pins.l1_req_vpn[36*p +: 36] = r.vpn;
+          pins.l1_req_asid[16*p +: 16] = r.asid;
+          pins.l1_req_tag[6*p +: 6] = t[5:0];
         end
       end
-      l1_rsp_ready[p] = ($urandom_range(99) >= response_stall[p]);
+      pins.l1_rsp_ready[p] = ($urandom_range(99) >= response_stall[p]);
     end
 
     // AXI read address
-    axi_arready = ($urandom_range(99) >= axi_ar_stall);
+    pins.axi_arready = ($urandom_range(99) >= axi_ar_stall);
 
     // AXI read data: one ID returns in order, IDs may pass each other
     if (axi_r_taken) begin
       axi_r_taken = 1'b0;
-      axi_rvalid = 1'b0;
+      pins.axi_rvalid = 1'b0;
     end
-    if (!axi_rvalid && !axi_hold) begin
+    if (!pins.axi_rvalid && !axi_hold) begin
       int candidates [$];
       bit seen [8];
       candidates.delete();
@@ -553,74 +482,75 @@ module wallaby_tlb_tb;
       if (candidates.size() > 0) begin
         int k;
         k = axi_in_order ? candidates[0] : candidates[$urandom_range(candidates.size() - 1)];
-        axi_rvalid = 1'b1;
-        axi_rid    = axi_pending[k].id;
-        axi_rdata  = model.read(axi_pending[k].address);
-        axi_rresp  = model.response(axi_pending[k].address);
+        pins.axi_rvalid = 1'b1;
+        pins.axi_rid    = axi_pending[k].id;
+        pins.axi_rdata  = model.read(axi_pending[k].address);
+        pins.axi_rresp  = model.response(axi_pending[k].address);
       end
     end
 
     // shootdown
     if (shootdown_taken) begin
       shootdown_taken = 1'b0;
-      shootdown_valid = 1'b0;
+      pins.shootdown_valid = 1'b0;
     end
-  end
+  endfunction
 
   // FABRIC-SIDE MONITOR
   logic last_hresp = 1'b0;
   logic last_hreadyout = 1'b1;
 
-  always @(posedge clk_fabric) begin
-    if (fabric_checks_on && fabric_rst_n) begin
-      if ($isunknown({ahb_hreadyout, ahb_hresp})) fail($sformatf("unknown AHB output: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
-      if (ahb_hresp && ahb_hreadyout && !(last_hresp && !last_hreadyout)) fail("AHB ERROR without its first cycle");
-      if (last_hresp && !last_hreadyout && !(ahb_hresp && ahb_hreadyout)) fail("AHB ERROR first cycle not followed by its second");
+  function void sample_fabric();
+    fabric_cycle++;
+    if (fabric_checks_on && pins.fabric_rst_n) begin
+      if ($isunknown({pins.ahb_hreadyout, pins.ahb_hresp})) fail($sformatf("unknown AHB output: hreadyout %b hresp %b", pins.ahb_hreadyout, pins.ahb_hresp));
+      if (pins.ahb_hresp && pins.ahb_hreadyout && !(last_hresp && !last_hreadyout)) fail("AHB ERROR without its first cycle");
+      if (last_hresp && !last_hreadyout && !(pins.ahb_hresp && pins.ahb_hreadyout)) fail("AHB ERROR first cycle not followed by its second");
     end
-    last_hresp     = ahb_hresp;
-    last_hreadyout = ahb_hreadyout;
-  end
+    last_hresp     = pins.ahb_hresp;
+    last_hreadyout = pins.ahb_hreadyout;
+  endfunction
 
   // WAITS
-  task automatic core_cycles(int n);
-    repeat (n) @(negedge clk_core);
+  task core_cycles(int n);
+    repeat (n) @(negedge pins.clk_core);
   endtask
 
-  task automatic fabric_cycles(int n);
-    repeat (n) @(negedge clk_fabric);
+  task fabric_cycles(int n);
+    repeat (n) @(negedge pins.clk_fabric);
   endtask
 
-  function automatic int owed_total();
+  function int owed_total();
     return owed_count[0] + owed_count[1] + owed_count[2] + owed_count[3];
   endfunction
 
-  function automatic int queued_total();
+  function int queued_total();
     return request_queue[0].size() + request_queue[1].size() + request_queue[2].size() + request_queue[3].size() +
-           l1_req_valid[0] + l1_req_valid[1] + l1_req_valid[2] + l1_req_valid[3];
+           pins.l1_req_valid[0] + pins.l1_req_valid[1] + pins.l1_req_valid[2] + pins.l1_req_valid[3];
   endfunction
 
-  task automatic drain(int limit = 20000);
+  task drain(int limit = 20000);
     int n;
     n = 0;
     while ((queued_total() > 0 || owed_total() > 0) && n < limit) begin
-      @(negedge clk_core);
+      @(negedge pins.clk_core);
       n++;
     end
     if (n >= limit) fail($sformatf("traffic did not drain: %0d queued, %0d owed", queued_total(), owed_total()));
     core_cycles(2);
   endtask
 
-  task automatic drain_axi(int limit = 20000);
+  task drain_axi(int limit = 20000);
     int n;
     n = 0;
     while (axi_pending.size() > 0 && n < limit) begin
-      @(negedge clk_core);
+      @(negedge pins.clk_core);
       n++;
     end
     if (n >= limit) fail("AXI reads did not drain");
   endtask
 
-  function automatic void send(int p, logic [15:0] asid, logic [35:0] vpn);
+  function void send(int p, logic [15:0] asid, logic [35:0] vpn);
     request_t r;
     r.vpn  = vpn;
     r.asid = asid;
@@ -628,52 +558,87 @@ module wallaby_tlb_tb;
   endfunction
 
   // AHB-LITE MASTER
+  // One process drives the bus, and callers take turns by ticket, so the transfer itself is elaborated once.
+  int          ahb_ticket = 0;
+  int          ahb_serving = 0;
+  bit          ahb_go = 1'b0;
+  bit          ahb_do_write = 1'b0;
+  logic [11:0] ahb_do_address = '0;
+  logic [31:0] ahb_do_wdata = '0;
+  logic [2:0]  ahb_do_size = 3'd2;
+  logic [31:0] ahb_got_rdata = '0;
+  bit          ahb_got_error = 1'b0;
+  bit          ahb_got_lost = 1'b0;
+
   // Each transfer is driven after a falling edge and judged at rising edges; a fabric reset abandons it.
-  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              input logic [2:0] size, output logic [31:0] rdata, output bit error, output bit lost);
-    int n;
-    error = 1'b0;
-    lost  = 1'b0;
-    rdata = '0;
-    @(negedge clk_fabric);
-    ahb_hsel   = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr  = address;
-    ahb_hwrite = write;
-    ahb_hsize  = size;
-    n = 0;
-    do begin
-      @(posedge clk_fabric);
-      n++;
-      if (!fabric_rst_n) lost = 1'b1;
-    end while (!ahb_hreadyout && !lost && n < ahb_max_wait);
-    #0.1;
-    ahb_hsel   = 1'b0;
-    ahb_htrans = 2'b00;
-    if (lost || n >= ahb_max_wait) begin
-      if (!lost) fail($sformatf("AHB address phase at %h never accepted", address));
-      lost = 1'b1;
-      return;
+  task ahb_server();
+    forever begin
+      int n;
+      wait (ahb_go);
+      ahb_got_error = 1'b0;
+      ahb_got_lost  = 1'b0;
+      ahb_got_rdata = '0;
+      @(negedge pins.clk_fabric);
+      pins.ahb_hsel   = 1'b1;
+      pins.ahb_htrans = 2'b10;
+      pins.ahb_haddr  = ahb_do_address;
+      pins.ahb_hwrite = ahb_do_write;
+      pins.ahb_hsize  = ahb_do_size;
+      n = 0;
+      do begin
+        @(posedge pins.clk_fabric);
+        n++;
+        if (!pins.fabric_rst_n) ahb_got_lost = 1'b1;
+      end while (!pins.ahb_hreadyout && !ahb_got_lost && n < ahb_max_wait);
+      #0.1;
+      pins.ahb_hsel   = 1'b0;
+      pins.ahb_htrans = 2'b00;
+      if (!ahb_got_lost && n >= ahb_max_wait) begin
+        fail($sformatf("AHB address phase at %h never accepted", ahb_do_address));
+        ahb_got_lost = 1'b1;
+      end
+      if (!ahb_got_lost) begin
+        @(negedge pins.clk_fabric);
+        if (ahb_do_write) pins.ahb_hwdata = ahb_do_wdata;
+        n = 0;
+        do begin
+          @(posedge pins.clk_fabric);
+          n++;
+          if (!pins.fabric_rst_n) ahb_got_lost = 1'b1;
+        end while (!pins.ahb_hreadyout && !ahb_got_lost && n < ahb_max_wait);
+        if (!ahb_got_lost && n >= ahb_max_wait) begin
+          fail($sformatf("AHB transfer at %h never completed", ahb_do_address));
+          ahb_got_lost = 1'b1;
+        end
+        if (trace) $display("[%0d] AHB %h size %0d write %0d: resp %b (core edge %0d)", fabric_cycle, ahb_do_address, pins.ahb_hsize, ahb_do_write, pins.ahb_hresp, cycle);
+        if (!ahb_got_lost) begin
+          ahb_got_rdata = pins.ahb_hrdata;
+          ahb_got_error = pins.ahb_hresp;
+        end
+      end
+      ahb_go = 1'b0;
     end
-    @(negedge clk_fabric);
-    if (write) ahb_hwdata = wdata;
-    n = 0;
-    do begin
-      @(posedge clk_fabric);
-      n++;
-      if (!fabric_rst_n) lost = 1'b1;
-    end while (!ahb_hreadyout && !lost && n < ahb_max_wait);
-    if (lost) return;
-    if (n >= ahb_max_wait) begin
-      fail($sformatf("AHB transfer at %h never completed", address));
-      lost = 1'b1;
-      return;
-    end
-    rdata = ahb_hrdata;
-    error = ahb_hresp;
   endtask
 
-  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
+  task ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error, output bit lost);
+    int turn;
+    turn = ahb_ticket;
+    ahb_ticket++;
+    wait (ahb_serving == turn && !ahb_go);
+    ahb_do_write   = write;
+    ahb_do_address = address;
+    ahb_do_wdata   = wdata;
+    ahb_do_size    = size;
+    ahb_go = 1'b1;
+    wait (!ahb_go);
+    rdata = ahb_got_rdata;
+    error = ahb_got_error;
+    lost  = ahb_got_lost;
+    ahb_serving++;
+  endtask
+
+  task ahb_write(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 1'b0);
     logic [31:0] rdata;
     bit error;
     bit lost;
@@ -682,29 +647,29 @@ module wallaby_tlb_tb;
     if (!lost && error != expect_error) fail($sformatf("AHB write %h: response %s", address, error ? "ERROR" : "OKAY"));
   endtask
 
-  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
+  task ahb_read(input logic [11:0] address, output logic [31:0] value, input bit expect_error = 1'b0);
     bit error;
     bit lost;
     ahb_transfer(1'b0, address, '0, 3'd2, value, error, lost);
     if (!lost && error != expect_error) fail($sformatf("AHB read %h: response %s", address, error ? "ERROR" : "OKAY"));
   endtask
 
-  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hffff_ffff);
+  task ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hffff_ffff);
     logic [31:0] value;
     ahb_read(address, value);
     if ((value & mask) !== (expected & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
   endtask
 
-  task automatic read_counters(output logic [31:0] counts [8]);
+  task read_counters(output logic [31:0] counts [8]);
     for (int i = 0; i < 8; i++) ahb_read(REG_COUNTERS + 12'(4 * i), counts[i]);
   endtask
 
-  task automatic set_control(int pressure, int promote, int halving);
+  task set_control(int pressure, int promote, int halving);
     ahb_write(REG_CONTROL, {16'd0, 4'(halving), 4'(promote), 8'(pressure)});
   endtask
 
   // CONTEXTS
-  task automatic set_context(int n, logic [15:0] asid, logic [35:0] root, bit valid = 1'b1);
+  task set_context(int n, logic [15:0] asid, logic [35:0] root, bit valid = 1'b1);
     logic [11:0] base;
     base = REG_CONTEXTS + 12'(16 * n);
     ahb_write(base + 12'h4, root[31:0]);
@@ -717,65 +682,65 @@ module wallaby_tlb_tb;
   endtask
 
   // SHOOTDOWN REQUESTER
-  task automatic shootdown(int scope, logic [15:0] asid, logic [35:0] vpn, output longint completed);
+  task shootdown(int scope, logic [15:0] asid, logic [35:0] vpn, output longint completed);
     shootdown_record_t s;
     int k;
-    @(negedge clk_core);
-    shootdown_valid = 1'b1;
-    shootdown_scope = 2'(scope);
-    shootdown_asid  = asid;
-    shootdown_vpn   = vpn;
+    @(negedge pins.clk_core);
+    pins.shootdown_valid = 1'b1;
+    pins.shootdown_scope = 2'(scope);
+    pins.shootdown_asid  = asid;
+    pins.shootdown_vpn   = vpn;
     s.scope     = scope;
     s.asid      = asid;
     s.vpn       = vpn;
     s.offered   = cycle;
     s.completed = NEVER;
     shootdown_log.push_back(s);
+    if (trace) $display("[%0d] shootdown offered: scope %0d ASID %h VPN %h", cycle, scope, asid, vpn);
     k = shootdown_log.size() - 1;
     shootdown_completed_edge = -1;
-    fork
-      begin
-        wait (shootdown_completed_edge >= 0);
-      end
-      begin
-        repeat (30000) @(posedge clk_core);
+    for (int n = 0; shootdown_completed_edge < 0; n++) begin
+      if (n == 30000) begin
         fail($sformatf("shootdown scope %0d ASID %h VPN %h never completed", scope, asid, vpn));
         shootdown_completed_edge = cycle;
+      end else begin
+        @(posedge pins.clk_core);
       end
-    join_any
-    disable fork;
+    end
     completed = shootdown_completed_edge;
+    if (trace) $display("[%0d] shootdown complete", completed);
     shootdown_log[k].completed = completed;
     model.shootdown_done(scope == 3 ? 2 : scope, asid, vpn, completed);
-    @(negedge clk_core);
+    @(negedge pins.clk_core);
   endtask
 
   // RESETS
-  task automatic core_reset(int low_cycles);
-    @(negedge clk_core);
-    core_rst_n = 1'b0;
+  task core_reset(int low_cycles);
+    @(negedge pins.clk_core);
+    pins.core_rst_n = 1'b0;
     core_fall_edge = cycle;
     core_rise_edge = -1;
     core_epoch++;
-    repeat (low_cycles) @(negedge clk_core);
-    core_rst_n = 1'b1;
+    repeat (low_cycles) @(negedge pins.clk_core);
+    pins.core_rst_n = 1'b1;
     core_rise_edge = cycle;
-    while (cycle <= core_fall_edge + 3) @(negedge clk_core);
+    while (cycle <= core_fall_edge + 3) @(negedge pins.clk_core);
   endtask
 
-  task automatic wait_ports_open(int limit = 2000);
+  task wait_ports_open(int limit = 2000);
     int n;
     n = 0;
-    while (!(l1_req_ready == 4'hf && !core_quiet) && n < limit) begin
-      @(negedge clk_core);
+    while (!(pins.l1_req_ready == 4'hf && !core_quiet) && n < limit) begin
+      @(negedge pins.clk_core);
       n++;
     end
     if (n >= limit) fail("L1 ports did not open");
+    if (trace) $display("[%0d] ports open (core_rst_n rose at %0d, fell at %0d)", cycle, core_rise_edge, core_fall_edge);
   endtask
 
   // LOOKUP HELPERS
   // One request on its own: waits for its answer and returns the AXI reads made for it.
-  task automatic lookup(int p, logic [15:0] asid, logic [35:0] vpn, output int reads, output int latency,
+  task lookup(int p, logic [15:0] asid, logic [35:0] vpn, output int reads, output int latency,
                         output logic [47:0] addresses [$]);
     longint start_reads;
     int     start_log;
@@ -796,7 +761,7 @@ module wallaby_tlb_tb;
   endtask
 
   // Checks the number of PTE reads, and that they are the last levels of the walk from the root.
-  task automatic lookup_expect(int p, logic [15:0] asid, logic [35:0] vpn, int expect_reads, string what);
+  task lookup_expect(int p, logic [15:0] asid, logic [35:0] vpn, int expect_reads, string what);
     int reads;
     int latency;
     logic [47:0] addresses [$];
@@ -818,17 +783,18 @@ module wallaby_tlb_tb;
     if (expect_reads == 0 && latency > 6) fail($sformatf("%s: hit answered in cycle %0d", what, latency));
   endtask
 
-  task automatic expect_counter_delta(logic [31:0] earlier [8], int index, int expected, string what);
+  task expect_counter_delta(logic [31:0] earlier [8], int index, int expected, string what);
     logic [31:0] value;
     ahb_read(REG_COUNTERS + 12'(4 * index), value);
     if (value - earlier[index] != expected) fail($sformatf("%s: counter %0d moved by %0d, expected %0d", what, index,
                                                           value - earlier[index], expected));
   endtask
 
+
   `include "wallaby_tlb_tb_cases.svh"
 
-  // MAIN
-  initial begin
+  function new(virtual wallaby_tlb_pins bus);
+    pins = bus;
     for (int p = 0; p < 4; p++) begin
       owed_count[p] = 0;
       next_tag[p] = 0;
@@ -847,19 +813,24 @@ module wallaby_tlb_tb;
       window_max[i] = 0;
       window_answers[i] = 0;
     end
+  endfunction
+
+  // Power-on reset holds both resets from time zero; outputs are judged once it has acted.
+  task run();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-
-    // power-on reset: both resets from time zero, released together
-    repeat (16) @(negedge clk_core);
+    fork
+      ahb_server();
+    join_none
+    repeat (16) @(negedge pins.clk_core);
     checks_on = 1'b1;
     fabric_checks_on = 1'b1;
     core_quiet = 1'b1;
-    @(negedge clk_core);
-    core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
+    @(negedge pins.clk_core);
+    pins.core_rst_n = 1'b1;
+    pins.fabric_rst_n = 1'b1;
     core_rise_edge = cycle;
     wait_ports_open();
 
@@ -875,7 +846,175 @@ module wallaby_tlb_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+endclass
+
+module wallaby_tlb_tb;
+
+  // CLOCKS
+  realtime core_period   = 1.111;
+  realtime fabric_period = 2.0;
+  real     period_arg    = 0.0;
+  logic    clk_core      = 1'b0;
+  logic    clk_fabric    = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
   end
+
+  always #(core_period / 2.0) clk_core = ~clk_core;
+
+  initial begin
+    #(0.37);
+    forever #(fabric_period / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // PINS AND DUT
+  wallaby_tlb_pins pins (clk_core, clk_fabric);
+  logic [15:0] scan_out;
+
+  initial begin
+    pins.core_rst_n      = 1'b0;
+    pins.fabric_rst_n    = 1'b0;
+    pins.l1_req_valid    = '0;
+    pins.l1_req_vpn      = '0;
+    pins.l1_req_asid     = '0;
+    pins.l1_req_tag      = '0;
+    pins.l1_rsp_ready    = '0;
+    pins.axi_arready     = 1'b0;
+    pins.axi_rvalid      = 1'b0;
+    pins.axi_rid         = '0;
+    pins.axi_rdata       = '0;
+    pins.axi_rresp       = '0;
+    pins.shootdown_valid = 1'b0;
+    pins.shootdown_scope = '0;
+    pins.shootdown_asid  = '0;
+    pins.shootdown_vpn   = '0;
+    pins.ahb_hsel        = 1'b0;
+    pins.ahb_haddr       = '0;
+    pins.ahb_htrans      = '0;
+    pins.ahb_hwrite      = 1'b0;
+    pins.ahb_hsize       = 3'd2;
+    pins.ahb_hwdata      = '0;
+  end
+
+  // The bench writes the pins from its class; the DUT takes a copy made just after each falling edge, so that its
+  // inputs change in a process of this module at a time when no clock edge is due.
+  logic          in_core_rst_n;
+  logic          in_fabric_rst_n;
+  logic [3:0]    in_l1_req_valid;
+  logic [143:0]  in_l1_req_vpn;
+  logic [63:0]   in_l1_req_asid;
+  logic [23:0]   in_l1_req_tag;
+  logic [3:0]    in_l1_rsp_ready;
+  logic          in_axi_arready;
+  logic          in_axi_rvalid;
+  logic [2:0]    in_axi_rid;
+  logic [63:0]   in_axi_rdata;
+  logic [1:0]    in_axi_rresp;
+  logic          in_shootdown_valid;
+  logic [1:0]    in_shootdown_scope;
+  logic [15:0]   in_shootdown_asid;
+  logic [35:0]   in_shootdown_vpn;
+  logic          in_ahb_hsel;
+  logic [11:0]   in_ahb_haddr;
+  logic [1:0]    in_ahb_htrans;
+  logic          in_ahb_hwrite;
+  logic [2:0]    in_ahb_hsize;
+  logic [31:0]   in_ahb_hwdata;
+
+  function automatic void take_inputs();
+    in_core_rst_n = pins.core_rst_n;
+    in_fabric_rst_n = pins.fabric_rst_n;
+    in_l1_req_valid = pins.l1_req_valid;
+    in_l1_req_vpn = pins.l1_req_vpn;
+    in_l1_req_asid = pins.l1_req_asid;
+    in_l1_req_tag = pins.l1_req_tag;
+    in_l1_rsp_ready = pins.l1_rsp_ready;
+    in_axi_arready = pins.axi_arready;
+    in_axi_rvalid = pins.axi_rvalid;
+    in_axi_rid = pins.axi_rid;
+    in_axi_rdata = pins.axi_rdata;
+    in_axi_rresp = pins.axi_rresp;
+    in_shootdown_valid = pins.shootdown_valid;
+    in_shootdown_scope = pins.shootdown_scope;
+    in_shootdown_asid = pins.shootdown_asid;
+    in_shootdown_vpn = pins.shootdown_vpn;
+    in_ahb_hsel = pins.ahb_hsel;
+    in_ahb_haddr = pins.ahb_haddr;
+    in_ahb_htrans = pins.ahb_htrans;
+    in_ahb_hwrite = pins.ahb_hwrite;
+    in_ahb_hsize = pins.ahb_hsize;
+    in_ahb_hwdata = pins.ahb_hwdata;
+  endfunction
+
+  initial take_inputs();
+  always @(negedge clk_core) #0.05 take_inputs();
+  always @(negedge clk_fabric) #0.05 take_inputs();
+
+  wallaby_tlb dut (
+    .clk_core        (clk_core),
+    .clk_fabric      (clk_fabric),
+    .scan_clk0       (1'b0),
+    .scan_clk1       (1'b0),
+    .scan_clk2       (1'b0),
+    .scan_clk3       (1'b0),
+    .core_rst_n      (in_core_rst_n),
+    .fabric_rst_n    (in_fabric_rst_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'd0),
+    .scan_out        (scan_out),
+    .l1_req_valid    (in_l1_req_valid),
+    .l1_req_ready    (pins.l1_req_ready),
+    .l1_req_vpn      (in_l1_req_vpn),
+    .l1_req_asid     (in_l1_req_asid),
+    .l1_req_tag      (in_l1_req_tag),
+    .l1_rsp_valid    (pins.l1_rsp_valid),
+    .l1_rsp_ready    (in_l1_rsp_ready),
+    .l1_rsp_tag      (pins.l1_rsp_tag),
+    .l1_rsp_ppn      (pins.l1_rsp_ppn),
+    .l1_rsp_perm     (pins.l1_rsp_perm),
+    .l1_rsp_page_2m  (pins.l1_rsp_page_2m),
+    .l1_rsp_fault    (pins.l1_rsp_fault),
+    .axi_arvalid     (pins.axi_arvalid),
+    .axi_arready     (in_axi_arready),
+    .axi_arid        (pins.axi_arid),
+    .axi_araddr      (pins.axi_araddr),
+    .axi_rvalid      (in_axi_rvalid),
+    .axi_rready      (pins.axi_rready),
+    .axi_rid         (in_axi_rid),
+    .axi_rdata       (in_axi_rdata),
+    .axi_rresp       (in_axi_rresp),
+    .shootdown_valid (in_shootdown_valid),
+    .shootdown_ready (pins.shootdown_ready),
+    .shootdown_scope (in_shootdown_scope),
+    .shootdown_asid  (in_shootdown_asid),
+    .shootdown_vpn   (in_shootdown_vpn),
+    .ahb_hsel        (in_ahb_hsel),
+    .ahb_haddr       (in_ahb_haddr),
+    .ahb_htrans      (in_ahb_htrans),
+    .ahb_hwrite      (in_ahb_hwrite),
+    .ahb_hsize       (in_ahb_hsize),
+    .ahb_hwdata      (in_ahb_hwdata),
+    .ahb_hready      (pins.ahb_hready),
+    .ahb_hrdata      (pins.ahb_hrdata),
+    .ahb_hreadyout   (pins.ahb_hreadyout),
+    .ahb_hresp       (pins.ahb_hresp)
+  );
+
+  // BENCH
+  wallaby_tlb_bench bench;
+
+  initial begin
+    bench = new(pins);
+    bench.run();
+  end
+
+  // sampled on the edge, driven half a cycle later
+  always @(posedge clk_core) if (bench != null) bench.sample_core();
+  always @(negedge clk_core) if (bench != null) bench.drive_core();
+  always @(posedge clk_fabric) if (bench != null) bench.sample_fabric();
 
   // WATCHDOG
   initial begin
@@ -883,7 +1022,7 @@ module wallaby_tlb_tb;
     limit = 400000;
     void'($value$plusargs("watchdog=%d", limit));
     #(limit * core_period);
-    $display("watchdog: test %s stopped after %0d cycles in case %s", test_name, limit, case_name);
+    $display("watchdog: stopped after %0d cycles", limit);
     $display("BENCH FAIL");
     $finish;
   end

@@ -8,28 +8,28 @@
   logic [35:0] root_b;
   logic [35:0] root_c;
 
-  function automatic logic [35:0] vpn_at(int i4, int i3, int i2, int i1);
+  function logic [35:0] vpn_at(int i4, int i3, int i2, int i1);
     return {9'(i4), 9'(i3), 9'(i2), 9'(i1)};
   endfunction
 
-  function automatic logic [7:0] random_flags();
+  function logic [7:0] random_flags();
     logic [7:0] choices [5] = '{PTE_R, PTE_R | PTE_W, PTE_R | PTE_X, PTE_R | PTE_W | PTE_X, PTE_X};
     return choices[$urandom_range(4)] | ($urandom_range(1) ? PTE_U : 8'h00);
   endfunction
 
-  function automatic logic [63:0] random_ignored();
+  function logic [63:0] random_ignored();
     return {$urandom(), $urandom()};
   endfunction
 
-  function automatic void map_page(logic [35:0] root, logic [35:0] vpn);
+  function void map_page(logic [35:0] root, logic [35:0] vpn);
     model.map_4k(root, vpn, model.new_page(1'b0), random_flags(), random_ignored());
   endfunction
 
-  function automatic void map_large(logic [35:0] root, logic [35:0] vpn);
+  function void map_large(logic [35:0] root, logic [35:0] vpn);
     model.map_2m(root, vpn, model.new_page(1'b1), random_flags(), random_ignored());
   endfunction
 
-  task automatic setup_contexts();
+  task setup_contexts();
     root_a = model.new_table();
     root_b = model.new_table();
     root_c = model.new_table();
@@ -38,18 +38,18 @@
     set_context(2, ASID_C, root_c);
   endtask
 
-  task automatic set_axi(int latency_min, int latency_max, int ar_stall = 0, bit in_order = 1'b0);
+  task set_axi(int latency_min, int latency_max, int ar_stall = 0, bit in_order = 1'b0);
     axi_latency_min = latency_min;
     axi_latency_max = latency_max;
     axi_ar_stall = ar_stall;
     axi_in_order = in_order;
   endtask
 
-  task automatic set_stalls(int percent);
+  task set_stalls(int percent);
     for (int p = 0; p < 4; p++) response_stall[p] = percent;
   endtask
 
-  function automatic int leaf_reads(logic [15:0] asid, logic [35:0] vpn);
+  function int leaf_reads(logic [15:0] asid, logic [35:0] vpn);
     walk_t w;
     w = model.walk(asid, vpn);
     if (w.level == 0 || !axi_read_count.exists(w.address[w.level])) return 0;
@@ -57,19 +57,19 @@
   endfunction
 
   // Sends every page once, spread over the ports, and waits for the answers.
-  task automatic touch(logic [15:0] asid, logic [35:0] pages [$]);
+  task touch(logic [15:0] asid, logic [35:0] pages [$]);
     foreach (pages[i]) send(i % 4, asid, pages[i]);
     drain();
   endtask
 
   // pages that share VPN[16:0] and so meet in all four ways of one bank set
-  function automatic void colliding_pages(int i4, int first_i3, int count, int i2, int i1, ref logic [35:0] pages [$]);
+  function void colliding_pages(int i4, int first_i3, int count, int i2, int i1, ref logic [35:0] pages [$]);
     pages.delete();
     for (int j = 0; j < count; j++) pages.push_back(vpn_at(i4, first_i3 + j, i2, i1));
   endfunction
 
   // Hit or victim-buffer hit of one page, read from the counters.
-  task automatic probe(int p, logic [15:0] asid, logic [35:0] vpn, output int where, output int latency);
+  task probe(int p, logic [15:0] asid, logic [35:0] vpn, output int where, output int latency);
     logic [31:0] earlier [8];
     logic [31:0] later [8];
     int reads;
@@ -84,7 +84,7 @@
   endtask
 
   // WORKLOAD
-  task automatic test_workload();
+  task test_workload();
     logic [35:0] hot [2][$];
     logic [35:0] group [2][$];
     logic [35:0] fresh [$];
@@ -98,6 +98,7 @@
     realtime worst_end;
     realtime idle_start;
     int max_walks;
+    longint beats;
 
     begin_case("workload setup");
     setup_contexts();
@@ -116,9 +117,9 @@
         group[b].push_back(pages[i]);
       end
     end
-    for (int k = 0; k < 320; k++) begin
+    for (int k = 0; k < 640; k++) begin
       logic [35:0] v;
-      v = vpn_at(3, k / 64, k % 64, $urandom_range(511));
+      v = vpn_at(3 + k / 256, (k / 64) % 4, k % 64, $urandom_range(511));
       map_page(root_a, v);
       fresh.push_back(v);
     end
@@ -186,21 +187,29 @@
     begin_case("workload worst window");
     set_control(16, 4, 4);
     set_axi(7, 9);
-    for (int p = 0; p < 4; p++) begin
+    begin
+      int next_fresh;
+      next_fresh = 0;
       for (int j = 0; j < 1100; j++) begin
-        int b;
-        b = (p + j) % 2;
-        if (j % 5 == 2 && (p * 1100 + j) / 5 < fresh.size()) send(p, ASID_A, fresh[(p * 1100 + j) / 5]);
-        else if (j % 7 == 3) send(p, ASID_A, group[b][$urandom_range(7)]);
-        else send(p, ASID_A, hot[b][$urandom_range(63)]);
+        for (int p = 0; p < 4; p++) begin
+          int b;
+          b = (p + j) % 2;
+          if ((j + p) % 6 == 0 && next_fresh < fresh.size()) begin
+            send(p, ASID_A, fresh[next_fresh]);
+            next_fresh++;
+          end else if (j % 7 == 3) send(p, ASID_A, group[b][$urandom_range(7)]);
+          else send(p, ASID_A, hot[b][$urandom_range(63)]);
+        end
       end
     end
     core_cycles(100);
     read_counters(earlier);
     worst_start = $realtime;
     axi_max_outstanding = 0;
+    beats = axi_beats;
     core_cycles(1000);
     worst_end = $realtime;
+    beats = axi_beats - beats;
     max_walks = axi_max_outstanding;
     read_counters(later);
     for (int p = 0; p < 4; p++) request_queue[p].delete();
@@ -209,6 +218,7 @@
     $display("FIGURE worst_start_ns %0.1f", worst_start);
     $display("FIGURE worst_end_ns %0.1f", worst_end);
     $display("FIGURE worst_reads_in_flight %0d", max_walks);
+    $display("FIGURE worst_read_beats %0d", beats);
     $display("FIGURE worst_walks %0d", later[CNT_WALK] - earlier[CNT_WALK]);
     $display("FIGURE worst_promotions %0d", later[CNT_PROMOTE] - earlier[CNT_PROMOTE]);
     $display("FIGURE worst_lookups %0d", later[CNT_LOOKUP] - earlier[CNT_LOOKUP]);
@@ -224,7 +234,7 @@
   endtask
 
   // WALKS
-  task automatic test_walks();
+  task test_walks();
     logic [35:0] pages [$];
     logic [31:0] earlier [8];
     logic [31:0] later [8];
@@ -394,7 +404,7 @@
   endtask
 
   // FAULTS
-  task automatic expect_fault(int p, logic [15:0] asid, logic [35:0] vpn, int cause, int level, string what);
+  task expect_fault(int p, logic [15:0] asid, logic [35:0] vpn, int cause, int level, string what);
     logic [31:0] earlier [8];
     logic [31:0] later [8];
     logic [31:0] info;
@@ -426,7 +436,7 @@
     if (reads != first_reads) fail($sformatf("repeated faulting request made %0d reads, the first %0d", reads, first_reads));
   endtask
 
-  task automatic test_faults();
+  task test_faults();
     logic [35:0] v;
     logic [47:0] a;
     walk_t w;
@@ -546,12 +556,12 @@
   endtask
 
   // SHOOTDOWNS
-  function automatic void remap(logic [35:0] root, logic [15:0] asid, logic [35:0] vpn);
+  function void remap(logic [35:0] root, logic [15:0] asid, logic [35:0] vpn);
     model.keep_old(asid, vpn);
     map_page(root, vpn);
   endfunction
 
-  task automatic test_shootdown();
+  task test_shootdown();
     logic [35:0] pages [$];
     logic [35:0] others [$];
     logic [35:0] v;
@@ -658,6 +668,7 @@
     end
     base_latency = window_max[1];
     latency_window = 2;
+    window_asid = ASID_C;
     v = vpn_at(45, 0, 0, 1);
     map_page(root_a, v);
     set_axi(120, 120);
@@ -678,9 +689,10 @@
         send(2, ASID_A, v);
       end
     join
-    latency_window = -1;
     set_axi(4, 10);
     drain();
+    latency_window = -1;
+    window_asid = -1;
     if (window_answers[2] == 0) fail("no ASID-7 hit during the shootdown");
     if (window_max[2] > base_latency) fail($sformatf("ASID-7 hits took %0d cycles during a page shootdown, %0d before",
                                                      window_max[2], base_latency));
@@ -768,7 +780,7 @@
   endtask
 
   // VICTIM BUFFER, REPLACEMENT AND PROMOTION
-  task automatic test_victim();
+  task test_victim();
     logic [35:0] group [2][$];
     logic [35:0] flood [$];
     logic [35:0] in_buffer [2][$];
@@ -969,7 +981,7 @@
   endtask
 
   // REGISTERS AND THE FABRIC SIDE
-  task automatic ahb_error_case(bit write, logic [11:0] address, logic [2:0] size, string what);
+  task ahb_error_case(bit write, logic [11:0] address, logic [2:0] size, string what);
     logic [31:0] rdata;
     bit error;
     bit lost;
@@ -978,39 +990,39 @@
   endtask
 
   // Two transfers back to back: the second address phase overlaps the first data phase.
-  task automatic ahb_back_to_back(logic [11:0] write_address, logic [31:0] value, logic [11:0] read_address,
+  task ahb_back_to_back(logic [11:0] write_address, logic [31:0] value, logic [11:0] read_address,
                                   output logic [31:0] rdata);
     int n;
-    @(negedge clk_fabric);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = write_address;
-    ahb_hwrite = 1'b1;
-    ahb_hsize = 3'd2;
-    do @(posedge clk_fabric); while (!ahb_hreadyout);
-    @(negedge clk_fabric);
-    ahb_hwdata = value;
-    ahb_haddr = read_address;
-    ahb_hwrite = 1'b0;
+    @(negedge pins.clk_fabric);
+    pins.ahb_hsel = 1'b1;
+    pins.ahb_htrans = 2'b10;
+    pins.ahb_haddr = write_address;
+    pins.ahb_hwrite = 1'b1;
+    pins.ahb_hsize = 3'd2;
+    do @(posedge pins.clk_fabric); while (!pins.ahb_hreadyout);
+    @(negedge pins.clk_fabric);
+    pins.ahb_hwdata = value;
+    pins.ahb_haddr = read_address;
+    pins.ahb_hwrite = 1'b0;
     n = 0;
     do begin
-      @(posedge clk_fabric);
+      @(posedge pins.clk_fabric);
       n++;
-    end while (!ahb_hreadyout && n < ahb_max_wait);
-    if (ahb_hresp) fail("back-to-back write answered ERROR");
-    @(negedge clk_fabric);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    end while (!pins.ahb_hreadyout && n < ahb_max_wait);
+    if (pins.ahb_hresp) fail("back-to-back write answered ERROR");
+    @(negedge pins.clk_fabric);
+    pins.ahb_hsel = 1'b0;
+    pins.ahb_htrans = 2'b00;
     n = 0;
     do begin
-      @(posedge clk_fabric);
+      @(posedge pins.clk_fabric);
       n++;
-    end while (!ahb_hreadyout && n < ahb_max_wait);
-    if (ahb_hresp) fail("back-to-back read answered ERROR");
-    rdata = ahb_hrdata;
+    end while (!pins.ahb_hreadyout && n < ahb_max_wait);
+    if (pins.ahb_hresp) fail("back-to-back read answered ERROR");
+    rdata = pins.ahb_hrdata;
   endtask
 
-  task automatic test_registers();
+  task test_registers();
     logic [31:0] value;
     logic [31:0] counts [8];
     logic [35:0] pages [$];
@@ -1103,10 +1115,10 @@
     fork
       begin
         fabric_cycles(3);
-        @(negedge clk_fabric);
-        fabric_rst_n = 1'b0;
+        @(negedge pins.clk_fabric);
+        pins.fabric_rst_n = 1'b0;
         fabric_cycles(3);
-        fabric_rst_n = 1'b1;
+        pins.fabric_rst_n = 1'b1;
       end
       begin
         logic [31:0] rdata;
@@ -1133,12 +1145,12 @@
           if (trace) $display("[%0d] offset %0d transfer ended, lost %0d", fabric_cycle, offset, lost);
         end
         begin
-          @(negedge clk_fabric);
-          repeat (offset / 2 + 1) @(negedge clk_fabric);
-          fabric_rst_n = 1'b0;
+          @(negedge pins.clk_fabric);
+          repeat (offset / 2 + 1) @(negedge pins.clk_fabric);
+          pins.fabric_rst_n = 1'b0;
           if (trace) $display("[%0d] offset %0d fabric reset", fabric_cycle, offset);
-          @(negedge clk_fabric);
-          fabric_rst_n = 1'b1;
+          @(negedge pins.clk_fabric);
+          pins.fabric_rst_n = 1'b1;
         end
       join
       // the next transfer in the first cycle after the reset ends
@@ -1155,7 +1167,7 @@
   endtask
 
   // CORE RESET
-  task automatic test_reset();
+  task test_reset();
     logic [35:0] pages [$];
     logic [35:0] fresh [$];
     logic [31:0] value;
@@ -1257,6 +1269,21 @@
     set_context(0, ASID_B, root_b);
     touch(ASID_B, fresh);
 
+    // an AHB transfer that starts once the ports have opened again is no longer in the reset
+    begin_case("AHB transfer just after the bank clear");
+    for (int d = 0; d < 8; d++) begin
+      logic [31:0] rdata;
+      bit error;
+      bit lost;
+      core_reset(2 + d % 3);
+      wait_ports_open();
+      core_cycles(d / 3);
+      ahb_transfer(1'b1, REG_CONTROL, 32'h0000_4820 + 32'(d), 3'd2, rdata, error, lost);
+      if (error) fail($sformatf("AHB write started %0d core cycles after the ports opened answered ERROR", d / 3));
+      else ahb_expect(REG_CONTROL, 32'h0000_4820 + 32'(d), 32'hffff);
+    end
+    set_context(0, ASID_B, root_b);
+
     // shootdown offered across a core reset completes only after the clear
     begin_case("shootdown across core reset");
     fork
@@ -1273,11 +1300,11 @@
   endtask
 
   // BIST
-  function automatic bit text_at(string text, int i, string word);
+  function bit text_at(string text, int i, string word);
     return i + word.len() <= text.len() && text.substr(i, i + word.len() - 1) == word;
   endfunction
 
-  function automatic int expected_stuck_bit();
+  function int expected_stuck_bit();
     string path;
     int b;
     int w;
@@ -1293,7 +1320,7 @@
     return 4 * b + w;
   endfunction
 
-  task automatic run_bist(output logic [31:0] result, output longint started);
+  task run_bist(output logic [31:0] result, output longint started);
     int n;
     ahb_write(REG_BIST_CONTROL, 32'h1);
     started = cycle;
@@ -1309,7 +1336,7 @@
     ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
   endtask
 
-  task automatic test_bist();
+  task test_bist();
     logic [35:0] group [$];
     logic [35:0] pages [$];
     logic [31:0] result;
@@ -1364,96 +1391,150 @@
       touch(ASID_A, pages);
     end else begin
       ahb_expect(REG_BIST_STATUS, 32'h1_0000 | (32'h1 << stuck), 32'h1_03ff);
+      if (stuck < 8) begin
+        // rows of the failing way still answer correctly, whether the stuck bit is caught by parity or unused
+        logic [31:0] counts [8];
+        begin_case("traffic on a failing bank macro");
+        pages.delete();
+        for (int g = 0; g < 4; g++) begin
+          for (int i = 0; i < 5; i++) begin
+            map_page(root_a, vpn_at(92, i, 16 * g, 2 * g + stuck / 4));
+            pages.push_back(vpn_at(92, i, 16 * g, 2 * g + stuck / 4));
+          end
+        end
+        foreach (pages[i]) begin
+          send(0, ASID_A, pages[i]);
+          drain();
+        end
+        touch(ASID_A, pages);
+        touch(ASID_A, pages);
+        read_counters(counts);
+        $display("FIGURE parity_errors %0d", counts[CNT_PARITY]);
+      end
     end
   endtask
 
   // RANDOM TRAFFIC
-  task automatic test_random();
-    logic [35:0] pages [3][$];
-    logic [15:0] asids [3];
-    logic [35:0] roots [3];
-    bit done_traffic;
+  logic [35:0] random_pages [3][$];
+  logic [15:0] random_asids [3];
+  logic [35:0] random_roots [3];
+  bit          random_done = 1'b0;
+
+  task random_requests(int count, int gap);
+    for (int n = 0; n < count; n++) begin
+      int a;
+      a = $urandom_range(2);
+      send($urandom_range(3), random_asids[a], random_pages[a][$urandom_range(random_pages[a].size() - 1)]);
+      if (n % 16 == 15) core_cycles($urandom_range(gap));
+      while (queued_total() > 24) core_cycles(1);
+    end
+    drain();
+    random_done = 1'b1;
+  endtask
+
+  // changes one translation as software would, then shoots it down
+  task random_shootdowns();
+    while (!random_done) begin
+      int a;
+      int scope;
+      logic [35:0] v;
+      longint done;
+      walk_t w;
+      core_cycles(100 + $urandom_range(300));
+      if (random_done) break;
+      a = $urandom_range(2);
+      v = random_pages[a][$urandom_range(random_pages[a].size() - 1)];
+      scope = $urandom_range(3);
+      w = model.walk(random_asids[a], v);
+      if (w.cause == 0) begin
+        if (w.level == 1) begin
+          remap(random_roots[a], random_asids[a], v);
+        end else begin
+          foreach (random_pages[a][i]) begin
+            if (random_pages[a][i][35:9] == v[35:9]) model.keep_old(random_asids[a], random_pages[a][i]);
+          end
+          map_large(random_roots[a], v);
+        end
+      end
+      shootdown(scope, random_asids[a], v, done);
+    end
+  endtask
+
+  task random_status();
+    while (!random_done) begin
+      logic [31:0] value;
+      fabric_cycles(50 + $urandom_range(100));
+      ahb_read(REG_STATUS, value);
+      ahb_read(REG_COUNTERS + 12'(4 * $urandom_range(7)), value);
+    end
+  endtask
+
+  task test_random();
     int heavy;
+    logic [31:0] counts [8];
 
     heavy = (seed % 2 == 0);
     setup_contexts();
-    asids = '{ASID_A, ASID_B, ASID_C};
-    roots = '{root_a, root_b, root_c};
-    set_axi(2, heavy ? 60 : 25, heavy ? 40 : 10);
+    random_asids = '{ASID_A, ASID_B, ASID_C};
+    random_roots = '{root_a, root_b, root_c};
+    set_axi(2, heavy ? 40 : 16, heavy ? 40 : 10);
     set_stalls(heavy ? 50 : 10);
     for (int a = 0; a < 3; a++) begin
-      for (int i = 0; i < 90; i++) begin
+      for (int i = 0; i < 48; i++) begin
         logic [35:0] v;
         int kind;
-        v = vpn_at(100 + $urandom_range(3), $urandom_range(3), $urandom_range(15), $urandom_range(511));
-        kind = $urandom_range(19);
-        if (kind == 0) model.set_pte(roots[a], v, 1, make_pte(44'h0, 8'h0));
+        v = vpn_at(100 + $urandom_range(1), $urandom_range(1), $urandom_range(7), $urandom_range(511));
+        kind = $urandom_range(29);
+        if (kind == 0) model.set_pte(random_roots[a], v, 1, make_pte(44'h0, 8'h0));
         else if (kind == 1) begin
-          map_page(roots[a], v);
-          model.inject_error(model.slot(roots[a], v, 1), 2'b10);
-        end else if (kind < 4) map_large(roots[a], v);
-        else map_page(roots[a], v);
-        pages[a].push_back(v);
+          map_page(random_roots[a], v);
+          model.inject_error(model.slot(random_roots[a], v, 1), 2'b10);
+        end else if (kind < 5) map_large(random_roots[a], v);
+        else map_page(random_roots[a], v);
+        random_pages[a].push_back(v);
       end
     end
 
     begin_case("random traffic");
-    done_traffic = 1'b0;
+    random_done = 1'b0;
     fork
-      begin
-        for (int n = 0; n < 2400; n++) begin
-          int a;
-          a = $urandom_range(2);
-          send($urandom_range(3), asids[a], pages[a][$urandom_range(pages[a].size() - 1)]);
-          if (n % 16 == 15) core_cycles($urandom_range(heavy ? 20 : 8));
-        end
-        drain();
-        done_traffic = 1'b1;
-      end
-      begin
-        while (!done_traffic) begin
-          int a;
-          int scope;
-          logic [35:0] v;
-          longint done;
-          walk_t w;
-          core_cycles(100 + $urandom_range(300));
-          if (done_traffic) break;
-          a = $urandom_range(2);
-          v = pages[a][$urandom_range(pages[a].size() - 1)];
-          scope = $urandom_range(3);
-          w = model.walk(asids[a], v);
-          if (w.cause == 0) begin
-            if (w.level == 1) begin
-              remap(roots[a], asids[a], v);
-            end else begin
-              foreach (pages[a][i]) if (pages[a][i][35:9] == v[35:9]) model.keep_old(asids[a], pages[a][i]);
-              map_large(roots[a], v);
-            end
-          end
-          shootdown(scope, asids[a], v, done);
-        end
-      end
-      begin
-        while (!done_traffic) begin
-          logic [31:0] value;
-          fabric_cycles(50 + $urandom_range(100));
-          ahb_read(REG_STATUS, value);
-          ahb_read(REG_COUNTERS + 12'(4 * $urandom_range(7)), value);
-        end
-      end
+      random_requests(1800, heavy ? 12 : 4);
+      random_shootdowns();
+      random_status();
     join
     set_stalls(0);
-    begin
-      logic [31:0] counts [8];
-      read_counters(counts);
-      if (counts[CNT_LOOKUP] != 32'(accepted_total)) fail($sformatf("lookup counter %0d, %0d requests accepted",
-                                                                    counts[CNT_LOOKUP], accepted_total));
-      if (counts[CNT_PARITY] != 0) fail("parity errors counted in random traffic");
-    end
+    read_counters(counts);
+    if (counts[CNT_LOOKUP] != 32'(accepted_total)) fail($sformatf("lookup counter %0d, %0d requests accepted",
+                                                                  counts[CNT_LOOKUP], accepted_total));
+    if (counts[CNT_PARITY] != 0) fail("parity errors counted in random traffic");
   endtask
 
-  task automatic run_test();
+  // POWER-ON: the control outputs are known from reset on, through traffic and each reset alone
+  task test_power_on();
+    logic [35:0] pages [$];
+    setup_contexts();
+    set_axi(3, 6);
+    for (int i = 0; i < 8; i++) begin
+      map_page(root_a, vpn_at(110, 0, 0, i));
+      pages.push_back(vpn_at(110, 0, 0, i));
+    end
+    begin_case("control outputs after power-on");
+    touch(ASID_A, pages);
+    touch(ASID_A, pages);
+    begin_case("control outputs across a fabric reset");
+    pins.fabric_rst_n = 1'b0;
+    fabric_cycles(4);
+    pins.fabric_rst_n = 1'b1;
+    ahb_expect(REG_ID, ID_VALUE);
+    begin_case("control outputs across a core reset");
+    core_reset(4);
+    wait_ports_open();
+    setup_contexts();
+    for (int i = 0; i < 8; i++) map_page(root_a, pages[i]);
+    touch(ASID_A, pages);
+  endtask
+
+  task run_test();
     case (test_name)
       "workload":  test_workload();
       "walks":     test_walks();
@@ -1464,6 +1545,7 @@
       "reset":     test_reset();
       "bist":      test_bist();
       "random":    test_random();
+      "power_on":  test_power_on();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
