@@ -57,3 +57,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
      - 92,847
      - 13,859
+   * - `004 <004_release_signoff.rst>`_
+     - 9fb92a1
+     - GDS and ECO; whole sign-off run started, not finished
+     - +24.3
+     - 0
+     - +1.8 (FF)
+     - -
+     - 0 router violations
+     - -
+     - -
