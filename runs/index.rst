@@ -47,6 +47,16 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0
      - 93,459
      - 13,879
+   * - `004 <004_release_signoff.rst>`_
+     - 9fb92a1
+     - GDS and ECO; whole sign-off run started, not finished
+     - +24.3
+     - 0
+     - +1.8 (FF)
+     - -
+     - 0 router violations
+     - -
+     - -
    * - `005 <005_latest_route.rst>`_
      - d1c1eb9
      - ECO round, flow timing and own scripts
@@ -57,13 +67,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
      - 92,847
      - 13,859
-   * - `004 <004_release_signoff.rst>`_
-     - 9fb92a1
-     - GDS and ECO; whole sign-off run started, not finished
-     - +24.3
+   * - `006 <006_chain_ends.rst>`_
+     - 77275c6
+     - final views, flow timing
+     - +35.7
      - 0
-     - +1.8 (FF)
+     - +7.5 (FF)
      - -
-     - 0 router violations
+     - -
      - -
      - -
