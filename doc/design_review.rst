@@ -7,8 +7,9 @@ review. S1 to S4 come from the second review of the revised plan, and two of the
 R1, S4 for the shift phases of the clock plan). Severity is serious where a wrong translation, a lost answer or a
 missed sign-off target follows, and moderate where a stated figure or bound is missed.
 
-The results are those of the first synthesis, placement and route (runs 001 to 003) and of the testbench on the
-current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cases they cover are open.
+The results are those of the runs in runs/ named in each row and of the testbench's twelve runs, which all pass on
+the RTL of the latest commit. Two cases of the second review have directed bench cases only in part, as their rows
+say.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
        ID, and beats for an ID with no thread waiting are discarded. The first fix, a two-beat probe read, was replaced
        after S2.
      - bench run ``test=reset``
-     - fails (under diagnosis)
+     - passes (case R1 stale AXI reads after core reset)
    * - R2
      - A shootdown completes while matching state is in transit, either a walk start pointer held in the miss queue or a
        fill that evicts an in-scope entry into the victim buffer after it was cleared.
@@ -36,7 +37,7 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
      - While a shootdown runs it clears the matching start pointers in the miss queue and drops every fill, victim move
        and promotion inside its scope.
      - bench run ``test=shootdown``, Murphi message and pipeline models
-     - models pass, bench run fails (under diagnosis)
+     - models pass; the shootdown cases of every scope and case R2b eviction during a shootdown pass
    * - R3
      - BIST leaves valid victim-buffer tags in flops over a zeroed data macro, and an L1 receives PPN 0.
      - serious
@@ -50,7 +51,7 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
      - Four-phase handshake. After every reset, abort and completion the fabric side raises a request only after four
        fabric cycles with request and acknowledge both low.
      - bench run ``test=registers``
-     - fails (under diagnosis)
+     - passes, after two fixes of the AHB slave (a transfer in the last synchronized reset cycles, and one that starts as the core opens)
    * - R5
      - With free-running clocks a change of ``scan_en`` cuts a runt pulse on two phase roots.
      - moderate
@@ -64,14 +65,14 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
      - Coalescing on ASID and VPN[35:9] past level 2, leaders held four cycles past their fill's retire, and a fill that
        already hits is dropped.
      - bench run ``test=walks``, Murphi message model
-     - model passes, bench run fails (under diagnosis)
+     - model passes; case R6 one walk for a fresh 2 MB page passes
    * - R7
      - Two victim-buffer hits in one cycle miss the six-cycle bound, because the data macro has one port.
      - moderate
      - The CAM's priority fold drives the macro address in the compare cycle and a read queue takes the second hit. Both
        are on ``l1_rsp_*`` by cycle 6, also when a victim write delays them a cycle.
      - bench run ``test=victim``
-     - fails (under diagnosis)
+     - passes: both hits answered within 6 cycles, with and without a fill
    * - R8
      - Arbitration on the skid heads alone gives 1.75 lookups per cycle on random traffic.
      - moderate
@@ -84,7 +85,7 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
      - moderate
      - Only requests inside its scope wait, and they look up again after it completes.
      - bench run ``test=shootdown``
-     - fails (under diagnosis)
+     - passes: the ASID-7 hits keep 4 cycles during a page shootdown of ASID 5
    * - R10
      - Gated subtrees built apart give about 120 ps of skew (a 2,000-sink gate against a 100-sink gate).
      - serious
@@ -119,14 +120,14 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
      - After the invalidation, the fenced walks and an 18-cycle settle, the shootdown completes only once every answer
        queued at that point has left. The L1s must accept answers without waiting for a shootdown (integration notes).
      - bench run ``test=shootdown``, Murphi message model
-     - model passes, bench run fails (under diagnosis)
+     - model passes; case shootdown waits for walks and answers passes (a walk's answer held by a stalled port); a bank hit held in a stalled queue has no directed case yet
    * - S2
      - A second core reset while a probe read is outstanding sends a second probe. The thread ends its discard at the
        first probe's last beat and takes the second probe's beats as PTE data.
      - serious
      - The probe read was dropped for outstanding-read flags per ID, cleared only at power-on (see R1).
      - bench run ``test=reset``, two core resets in a row
-     - fails (under diagnosis)
+     - passes (case core reset with beats during the clear, a second reset while old beats return)
    * - S3
      - Two victim-buffer hits in each of two back-to-back cycles need two reads of the one-port data macro in one cycle,
        and an answer is lost.
@@ -135,12 +136,14 @@ current RTL. Six bench runs fail on that RTL and are being diagnosed, so the cas
        replaced, and the registered credit admits lookups only while the next queue count plus the lookups issued in the
        cycle is at most 3.
      - bench run ``test=victim``, Murphi pipeline model
-     - model passes, bench run fails (under diagnosis)
+     - model passes; the R7 cases and the workload's 48 colliding victim-buffer hits pass; pairs in successive cycles have no directed case yet
    * - S4
      - With shift phases by placement region, every flop near one bump switches on one edge, so the local current peak
        is as high as with one phase.
      - moderate
-     - Phases are dealt per 20 um placement tile by clock-gate group in the scan script (521 gate copies), so each
-       bump's area switches in four steps.
-     - shift IR run (run 003)
-     - 0.83% VDD, 0.56% VSS. This is static IR, which cannot show the local peak per edge that the case is about
+     - Phases are dealt per 25 um placement tile, aligned with the bump areas, by clock-gate group in the scan
+       script, and the fabric flops get a root copy for each phase, so each bump's area switches in four steps.
+     - own phase-balance script (runs 004 and 006); shift IR run (run 003)
+     - the worst bump area had 34.6% of its flops on one phase with 20 um tiles (run 004, fails the 31.25% bound) and
+       26.2% with the aligned tiles (run 006, passes). Shift IR 0.83% VDD and 0.56% VSS is static and cannot show the
+       local peak per edge
