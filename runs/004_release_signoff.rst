@@ -7,7 +7,7 @@ It rebuilt synthesis, placement, the clock tree, routing, the final views and th
 cores, then started a whole sign-off run with eight jobs. The run had not finished when this record was written:
 the constraint audits of the clocks, sdc, constrained and exceptions checks take about 2.5 hours on this layout
 (one openroad session per mode, working through 722 ports twice), and mutants, rtl, drc and the project checks
-were still running. So there is no verdict, and the design is not signed off.
+were still running (drc finished later, at 5,041 s, and is included below). So there is no verdict, and the design is not signed off.
 
 Checks finished, from the run's log::
 
@@ -55,6 +55,9 @@ Checks finished, from the run's log::
     FAIL  ir           1 of 2 items passed, 4660 s
             fail drop/VDD: 2.6546 % (at most 2.4), 18.6 mV at u_victim_buffer/u_ram.u_macro (136.96, 124.512)
             note: static, with ideal supplies: VDD at the 21 points of power.sources; VSS at the 48 points of power.sources
+    FAIL  drc          3 of 4 items passed, 5041 s
+            fail rule/M4.S.2: 148 of 'Min. horizontal spacing between M4 : 40nm' at (133.97, 122.60) in wallaby_tlb and 145 more; stock blocks have none
+            note: the deck ran on 107 of the die's 532 windows; --seed draws others
 
 The lock check is N/A only because the clean checkout stands outside the folder that holds the locked files; it
 passes in the working checkout.
@@ -81,6 +84,11 @@ What failed and what follows:
   interface specification ignores on purpose. They are now listed under ``[[allow]]`` with that reason; not re-run.
 * coverage: 88.4% of lines and 82.0% of branches, at least 90% each. The run's ``design.json`` listed only the
   workload run; the bench now has twelve runs, not yet measured for coverage.
+* drc: 148 markers of M4.S.2 (40 nm M4 spacing) along the victim-buffer macro's pin edge near (134.0, 122.6), in
+  the 107 of 532 windows that the deck ran on. The kit ships no GDS for the fakeram macros, so the flow draws one
+  from the LEF with the pins on M4; the markers may lie between those pin shapes and the router's wires, which the
+  router, reading the LEF, holds apart. Not yet diagnosed. The other 14 rules with markers are those that stock
+  blocks break too.
 * ir: VDD drops 2.65% at 1.0 times the workload (limit 2.4%), at the victim-buffer macro in the centre column. VSS
   passes. The feed points give each VDD bump 3 points on one M9 strap and each VSS bump 6 on two, so VDD is fed
   half as well under each pad. The own script, with its own pad model, read 2.20% at 1.25 times, so it is not a
