@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Sign-off checks that CI runs on the sources before the layout
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 
 # LAYOUT
 # OpenROAD-flow-scripts runs the stages with the hooks and settings of flow/; a stage reruns when its own
