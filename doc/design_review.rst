@@ -105,7 +105,7 @@ say.
      - moderate
      - Restated in the plan, and the depth set at the first synthesis to come nearest 50,000 cells.
      - cell count per module at the first synthesis (run 001), after the tree and hold repair (run 003)
-     - 82,413 cells at depth 16, 93,459 after repair, core 270.4 x 180.4 um
+     - 82,413 cells at depth 16, 93,459 after repair, core 270.4 x 180.4 um; 267.84 x 178.74 um from RTL freeze
    * - R13
      - The power run behind the IR limit had no fills or walks, so 2.4% no longer stood for 3% at 1.25 times the worst
        workload.

@@ -2,7 +2,8 @@ Wallaby-TLB integration notes
 =============================
 
 Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the GPU die. Its core is a 3:2 rectangle of
-270.4 x 180.4 um, sized from the measured cell area (see the implementation plan), inside a die of 274.8 x 184.7 um,
+267.84 x 178.74 um, fixed at RTL freeze from the measured routed area (see the implementation plan), inside a die of
+272.16 x 183.06 um,
 with pins on the north, south and west edges. It
 runs on ``clk_core`` at 900 MHz, with an AHB-Lite slave on ``clk_fabric`` and full scan on four shift clocks. What is
 seen at its ports and registers is given in the interface specification. These notes give what the chip must provide

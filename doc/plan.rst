@@ -6,7 +6,7 @@ takes the misses of four L1 TLBs and answers each from two banks of a four-way L
 them, or from a walk of four-level page tables (4 KB and 2 MB pages) over an AXI4 read port. What is seen at its ports
 and registers is given in the interface specification. We build it as one level, ``wallaby_tlb``, placed flat in ASAP7
 with ten SRAM macros and about 82,000 standard cells, on ``clk_core`` at 900 MHz (1111 ps), with full scan on four
-staggered shift clocks. The core is 270.4 x 180.4 um.
+staggered shift clocks. The core is 267.84 x 178.74 um, fixed at RTL freeze.
 
 Two reference documents shape the storage. The victim buffer follows the thesis "Hot Superpage Buffers to Reduce
 Translation Overhead for Long Term Reused Pages", chapter 3. The walk-type entries in the banks, their pressure-aware
@@ -226,7 +226,9 @@ The excess over the estimate comes from three places:
 
 The outline is fixed from the measured area. The synthesized cell area of 11,411 um2, plus 1,158 um2 for the swap to
 scan flops and 15% growth for the tree, repair and taps, and 11,372 um2 of macros, give 48,728 um2 at 53%. A 3:2
-rectangle of that area is 270.4 x 180.4 um on the site grid. The routed block fills 52.2% of it (run 003).
+rectangle of that area is 270.4 x 180.4 um on the site grid. The routed block filled 52.2% of it (run 003) and
+51.9% in run 005, so at RTL freeze the outline was set from the routed area of run 005 (25,329 um2 of cells with taps,
+buffers and the tree, plus the macros): 47,790 um2 at 53%, or 267.84 x 178.74 um on the site and row grid.
 
 =====================================================  ==========
 Item                                                   um2
@@ -272,8 +274,8 @@ Band width                                             um
 one bank, 4 x 16.72 + 2 x 18 + 0.86 (inner gap)        103.7
 two banks                                              207.5
 two edge channels                                      12.0
-centre column                                          50.9
-core width                                             270.4
+centre column                                          48.3
+core width                                             267.8
 =====================================================  ==========
 
 A compare channel (18 x 84 um, 1,512 um2) holds the read registers of two ways (194 flops), their translation and prefix
@@ -282,10 +284,10 @@ The rest carries the wires of the 534 macro pins that face the channel, and lets
 their pins.
 
 The centre column holds the victim-buffer macro toward the north, the walk-cache macro toward the south, the
-victim-buffer CAM and the walk-cache tags. At 50.9 um it gives them about 4,300 um2, and the floorplan script stops if
+victim-buffer CAM and the walk-cache tags. At 48.3 um it gives them about 4,000 um2, and the floorplan script stops if
 the column falls below 10 um.
 
-The macro band is centred and leaves 96.4 um of height for the north and south bands, 48.2 um each. The north band
+The macro band is centred and leaves 94.7 um of height for the north and south bands, 47.4 um each. The north band
 holds the skid buffers, the crossbar, the response queues and the RRPV arrays above their banks. The register file and
 the AHB slave sit at the west edge, and the clock roots and root gates at the centre. Pins follow the data flow: 440 L1
 pins on the north edge (port 0 west to port 3 east), 124 AXI and 56 shootdown pins on the south edge, and 86 AHB pins,
