@@ -84,10 +84,11 @@ What failed and what follows:
   interface specification ignores on purpose. They are now listed under ``[[allow]]`` with that reason; not re-run.
 * coverage: 88.4% of lines and 82.0% of branches, at least 90% each. The run's ``design.json`` listed only the
   workload run; the bench now has twelve runs, not yet measured for coverage.
-* drc: 148 markers of M4.S.2 (40 nm M4 spacing) along the victim-buffer macro's pin edge near (134.0, 122.6), in
-  the 107 of 532 windows that the deck ran on. The kit ships no GDS for the fakeram macros, so the flow draws one
-  from the LEF with the pins on M4; the markers may lie between those pin shapes and the router's wires, which the
-  router, reading the LEF, holds apart. Not yet diagnosed. The other 14 rules with markers are those that stock
+* drc: 148 markers of M4.S.2 (40 nm M4 spacing) in the 107 of 532 windows that the deck ran on. They come in pairs
+  24 nm apart at x = 24.88, 95.06, 133.94, 179.10 and 231.38 um, which are the pin edges of the SRAM macros. The kit
+  ships no GDS for the fakeram macros, so the flow draws one from the LEF with the pins on M4, and the markers lie
+  between those drawn pins and the router's wires at them. The drawing of the pins is the first suspect; not yet
+  fixed. The other 14 rules with markers are those that stock
   blocks break too.
 * ir: VDD drops 2.65% at 1.0 times the workload (limit 2.4%), at the victim-buffer macro in the centre column. VSS
   passes. The feed points give each VDD bump 3 points on one M9 strap and each VSS bump 6 on two, so VDD is fed
