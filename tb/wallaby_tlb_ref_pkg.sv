@@ -69,8 +69,6 @@ package wallaby_tlb_ref_pkg;
     logic [1:0]   rresp [logic [44:0]];   // error response injected at a PTE address
     longint       freed [logic [35:0]];   // table frame, edge from which it may not be read
     bit           table_frame [logic [35:0]];
-    logic [35:0]  next_frame;
-    logic [35:0]  next_page;
 
     bit           ctx_valid [16];
     logic [15:0]  ctx_asid  [16];
@@ -85,8 +83,6 @@ package wallaby_tlb_ref_pkg;
     old_t old_answers [$];
 
     function new();
-      next_frame = 36'h0_0010_0000;
-      next_page  = 36'h0_4000_0000;
       clear_contexts();
     endfunction
 
@@ -98,20 +94,19 @@ package wallaby_tlb_ref_pkg;
       end
     endfunction
 
+    // frames are drawn at random so that every address and PPN bit moves
     function logic [35:0] new_table();
       logic [35:0] frame;
-      frame = next_frame;
-      next_frame += 1;
+      do frame = {4'($urandom()), 32'($urandom())};
+      while (table_frame.exists(frame) || frame == 36'd0);
       table_frame[frame] = 1'b1;
       return frame;
     endfunction
 
-    // a fresh data frame number, 2 MB aligned when asked
     function logic [35:0] new_page(bit aligned_2m);
       logic [35:0] page;
-      if (aligned_2m) next_page = (next_page + 36'h1ff) & ~36'h1ff;
-      page = next_page;
-      next_page += aligned_2m ? 36'h200 : 36'h1;
+      page = {4'($urandom()), 32'($urandom())};
+      if (aligned_2m) page[8:0] = 9'd0;
       return page;
     endfunction
 

@@ -738,7 +738,7 @@ class wallaby_tlb_bench;
     if (trace) $display("[%0d] ports open (core_rst_n rose at %0d, fell at %0d)", cycle, core_rise_edge, core_fall_edge);
   endtask
 
-  // LOOKUP HELPERS
+  // LOOKUPS
   // One request on its own: waits for its answer and returns the AXI reads made for it.
   task lookup(int p, logic [15:0] asid, logic [35:0] vpn, output int reads, output int latency,
                         output logic [47:0] addresses [$]);

@@ -1,15 +1,39 @@
+  // A case named by +skip=NAME is left out, for measurements that need the other cases alone.
+  function bit skipped(string name);
+    string list;
+    if (!$value$plusargs("skip=%s", list)) return 1'b0;
+    return list == name;
+  endfunction
+
   // ADDRESS SPACES
-  localparam logic [15:0] ASID_A = 16'h0005;
-  localparam logic [15:0] ASID_B = 16'h0009;
-  localparam logic [15:0] ASID_C = 16'h0007;
-  localparam logic [15:0] ASID_NONE = 16'h0bad;
+  // drawn per seed, so that every ASID and VPN bit takes both values over the runs
+  logic [15:0] ASID_A = 16'h0005;
+  logic [15:0] ASID_B = 16'h0009;
+  logic [15:0] ASID_C = 16'h0007;
+  logic [15:0] ASID_NONE = 16'h0bad;
+  logic [8:0]  salt4 = '0;
+  logic [8:0]  salt3 = '0;
+  logic [8:0]  salt2 = '0;
+  logic [8:0]  salt1 = '0;
+
+  function void draw_address_spaces();
+    ASID_A = 16'($urandom());
+    do ASID_B = 16'($urandom()); while (ASID_B == ASID_A);
+    do ASID_C = 16'($urandom()); while (ASID_C == ASID_A || ASID_C == ASID_B);
+    do ASID_NONE = 16'($urandom()); while (ASID_NONE == ASID_A || ASID_NONE == ASID_B || ASID_NONE == ASID_C);
+    salt4 = 9'($urandom());
+    salt3 = 9'($urandom());
+    salt2 = 9'($urandom());
+    salt1 = {8'($urandom()), 1'b0};
+  endfunction
 
   logic [35:0] root_a;
   logic [35:0] root_b;
   logic [35:0] root_c;
 
+  // Indices are XORed with the salts, which keeps equal indices equal, different ones different and VPN[0] as given.
   function logic [35:0] vpn_at(int i4, int i3, int i2, int i1);
-    return {9'(i4), 9'(i3), 9'(i2), 9'(i1)};
+    return {9'(i4) ^ salt4, 9'(i3) ^ salt3, 9'(i2) ^ salt2, 9'(i1) ^ salt1};
   endfunction
 
   function logic [7:0] random_flags();
@@ -586,6 +610,7 @@
     remap(root_a, ASID_A, pages[3]);
     touch(ASID_A, pages);
     shootdown(0, ASID_A, pages[3], done);
+    foreach (pages[i]) if (i != 3) lookup_expect(i % 4, ASID_A, pages[i], 0, "page outside a page shootdown");
     touch(ASID_A, pages);
     touch(ASID_B, pages);
     read_counters(later);
@@ -614,6 +639,22 @@
       touch(ASID_A, '{vpn_at(42, 3, 3, 3), vpn_at(42, 3, 7, 7)});
     end
 
+    // a changed pointer at level 4, 3 or 2 on the path of the page is not followed from the old copy afterwards
+    for (int level = 4; level >= 2; level--) begin
+      logic [35:0] page;
+      logic [35:0] fresh_table;
+      begin_case($sformatf("shootdown page scope covers the level-%0d pointer", level));
+      page = vpn_at(42, 4 + level, 5 + level, 6 + level);
+      map_page(root_a, page);
+      touch(ASID_A, '{page});
+      model.keep_old(ASID_A, page);
+      fresh_table = model.new_table();
+      model.set_pte(root_a, page, level, make_pte({8'd0, fresh_table}, PTE_V));
+      map_page(root_a, page);
+      shootdown(0, ASID_A, page, done);
+      lookup_expect(level % 4, ASID_A, page, 4, "walk after a pointer changed");
+    end
+
     begin_case("shootdown ASID scope");
     foreach (pages[i]) remap(root_a, ASID_A, pages[i]);
     shootdown(1, ASID_A, '0, done);
@@ -639,8 +680,15 @@
     set_axi(150, 150);
     response_stall[1] = 95;
     send(1, ASID_A, v);
-    core_cycles(30);
-    remap(root_a, ASID_A, v);
+    // move the page's level-4 pointer once the walk has read it, so the walk answers from the old tables
+    core_cycles(175);
+    begin
+      logic [35:0] fresh_table;
+      model.keep_old(ASID_A, v);
+      fresh_table = model.new_table();
+      model.set_pte(root_a, v, 4, make_pte({8'd0, fresh_table}, PTE_V));
+      map_page(root_a, v);
+    end
     fork
       shootdown(1, ASID_A, '0, done);
       begin
@@ -652,6 +700,31 @@
     drain();
     response_stall[1] = 0;
     lookup_expect(2, ASID_A, v, -1, "page walked during the shootdown");
+
+    // the request for the shot-down page itself waits for completion, whatever its VPN bits
+    begin_case("shootdown page scope holds its own page");
+    for (int k = 0; k < 8; k++) begin
+      logic [35:0] page;
+      logic [35:0] slow;
+      page = {$urandom(), 4'($urandom())};
+      slow = vpn_at(45, 8 + k, k, 2 * k);
+      map_page(root_a, page);
+      map_page(root_a, slow);
+      touch(ASID_A, '{page});
+      remap(root_a, ASID_A, page);
+      set_axi(60, 60);
+      send(3, ASID_A, slow);
+      core_cycles(4);
+      set_axi(4, 10);
+      fork
+        shootdown(0, ASID_A, page, done);
+        begin
+          core_cycles(3);
+          send(k % 3, ASID_A, page);
+        end
+      join
+      drain();
+    end
 
     // R9: a page shootdown waits on a slow ASID-5 walk while ASID-7 hits keep their latency
     begin_case("R9 other requests keep their latency");
@@ -795,6 +868,77 @@
 
     setup_contexts();
     set_axi(4, 8);
+
+    // A full set of five leaves one page in the victim buffer. Each round hits every page once, so the buffered
+    // page reaches a threshold of three on the third round; a newly buffered page is taken to start cold.
+    begin_case("promotion");
+    set_control(16, 3, 15);
+    begin
+      logic [35:0] five [$];
+      int first;
+      colliding_pages(66, 0, 5, 8'h5a, 9'h0b4, five);
+      foreach (five[i]) begin
+        map_page(root_a, five[i]);
+        send(0, ASID_A, five[i]);
+        drain();
+      end
+      first = 0;
+      read_counters(earlier);
+      for (int round = 1; round <= 6 && first == 0; round++) begin
+        foreach (five[i]) begin
+          lookup(0, ASID_A, five[i], reads, latency, addresses);
+          if (reads != 0) fail($sformatf("page of a full set walked in round %0d", round));
+        end
+        read_counters(later);
+        if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) first = round;
+      end
+      if (first != 3) fail($sformatf("first promotion in round %0d with PROMOTE_THRESHOLD 3, expected round 3", first));
+    end
+
+    // Halving between the third and fourth rounds keeps the buffered page below a threshold of four.
+    begin_case("halving");
+    set_control(16, 4, 15);
+    begin
+      logic [35:0] five [$];
+      logic [35:0] plain [$];
+      colliding_pages(67, 0, 5, 8'h5b, 9'h0b7, five);
+      for (int i = 0; i < 8; i++) begin
+        map_page(root_a, vpn_at(68, 0, 0, 2 * i + 1));
+        plain.push_back(vpn_at(68, 0, 0, 2 * i + 1));
+      end
+      touch(ASID_A, plain);
+      foreach (five[i]) begin
+        map_page(root_a, five[i]);
+        send(1, ASID_A, five[i]);
+        drain();
+      end
+      for (int round = 1; round <= 3; round++) begin
+        foreach (five[i]) begin
+          probe(1, ASID_A, five[i], where, latency);
+          if (trace) $display("halving round %0d page %0d where %0d latency %0d", round, i, where, latency);
+        end
+      end
+      if ($test$plusargs("experiment")) begin
+        for (int round = 4; round <= 7; round++) begin
+          foreach (five[i]) lookup(1, ASID_A, five[i], reads, latency, addresses);
+          read_counters(later);
+          $display("experiment round %0d promotions %0d", round, later[CNT_PROMOTE]);
+        end
+      end
+      read_counters(earlier);
+      if (earlier[CNT_PROMOTE] != 32'd1) fail($sformatf("%0d promotions before halving, expected only the earlier one", earlier[CNT_PROMOTE]));
+      set_control(16, 4, 0);
+      for (int i = 0; i < 1200; i++) send(1 + 2 * (i % 2), ASID_A, plain[i % 8]);
+      drain();
+      set_control(16, 4, 15);
+      foreach (five[i]) begin
+        probe(1, ASID_A, five[i], where, latency);
+        if (trace) $display("halving round 4 page %0d where %0d latency %0d", i, where, latency);
+      end
+      read_counters(later);
+      if (trace) $display("promotions %0d -> %0d", earlier[CNT_PROMOTE], later[CNT_PROMOTE]);
+      if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) fail("page promoted on its fourth hit although its hotness was halved");
+    end
     set_control(16, 15, 15);
 
     begin_case("victim-buffer insertion");
@@ -862,45 +1006,10 @@
     end
 
     // find the pages now in the victim buffer of bank 0
-    begin_case("promotion");
     in_buffer[0].delete();
     foreach (group[0][i]) begin
       probe(0, ASID_A, group[0][i], where, latency);
       if (where == 2) in_buffer[0].push_back(group[0][i]);
-    end
-    set_control(16, 6, 15);
-    hits_to_promote = 0;
-    if (in_buffer[0].size() < 3) fail("fewer than three victim-buffer pages to work with");
-    else begin
-      read_counters(earlier);
-      for (int n = 1; n <= 16 && hits_to_promote == 0; n++) begin
-        lookup(0, ASID_A, in_buffer[0][0], reads, latency, addresses);
-        read_counters(later);
-        if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) hits_to_promote = n;
-      end
-      if (hits_to_promote == 0) fail("no promotion after 16 hits with PROMOTE_THRESHOLD 6");
-      else if (hits_to_promote > 6) fail($sformatf("promotion after %0d hits with PROMOTE_THRESHOLD 6", hits_to_promote));
-      core_cycles(10);
-      probe(0, ASID_A, in_buffer[0][0], where, latency);
-      if (where != 1) fail("promoted page is not a bank hit");
-
-      // halving: one page just below the threshold is halved, so one more hit does not promote it
-      begin_case("halving");
-      if (hits_to_promote > 1) begin
-        for (int n = 0; n < hits_to_promote - 1; n++) lookup(1, ASID_A, in_buffer[0][1], reads, latency, addresses);
-        set_control(16, 6, 0);
-        read_counters(earlier);
-        for (int r = 0; r < 4; r++) begin
-          foreach (group[1][i]) send(r % 2 == 0 ? 1 : 3, ASID_A, group[1][i]);
-          for (int i = 0; i < 150; i++) send(i % 2 == 0 ? 1 : 3, ASID_A, group[1][i % 4 == 0 ? 0 : 1]);
-          drain();
-        end
-        set_control(16, 6, 15);
-        probe(0, ASID_A, in_buffer[0][1], where, latency);
-        read_counters(later);
-        if (where != 2) fail("halved page left the victim buffer");
-        if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) fail("page promoted by one hit after its hotness was halved");
-      end
     end
 
     // minimum-hotness replacement: a hot victim outlives a flood of cold ones
@@ -926,6 +1035,31 @@
       drain();
       probe(3, ASID_A, hot, where, latency);
       if (where != 2) fail($sformatf("hot victim-buffer page replaced by cold victims (%s)", where == 0 ? "walked" : "bank"));
+
+      // pages one VPN bit or one ASID bit away from buffered and banked pages have translations of their own
+      begin_case("neighbours of cached pages");
+      begin
+        logic [35:0] near [$];
+        foreach (flood[i]) begin
+          logic [35:0] v;
+          v = flood[i] ^ (36'd1 << ((i * 7) % 36));
+          if (model.walk(ASID_A, v).cause != 0) map_page(root_a, v);
+          near.push_back(v);
+        end
+        touch(ASID_A, flood);
+        touch(ASID_A, near);
+        for (int k = 0; k < 16; k++) begin
+          logic [15:0] other;
+          logic [35:0] other_root;
+          other = ASID_A ^ (16'd1 << k);
+          if (other == ASID_B || other == ASID_C) continue;
+          other_root = model.new_table();
+          for (int i = 0; i < 4; i++) map_page(other_root, flood[(5 * k + i) % flood.size()]);
+          set_context(8 + k % 8, other, other_root);
+          for (int i = 0; i < 4; i++) send(i, other, flood[(5 * k + i) % flood.size()]);
+          drain();
+        end
+      end
     end
 
     // walk-type entries: level-2 pointers pushed out of the walk cache serve later walks from the banks
@@ -1063,6 +1197,37 @@
       ahb_expect(REG_CONTEXTS + 12'(16 * n + 8), 32'(n), 32'hf);
       ahb_expect(REG_CONTEXTS + 12'(16 * n + 12), 32'h0);
       ahb_write(REG_CONTEXTS + 12'(16 * n), 32'h0);
+    end
+
+    begin_case("writes to read-only registers");
+    begin
+      logic [11:0] read_only [$];
+      logic [31:0] counts [8];
+      read_only = '{REG_ID, REG_STATUS, REG_BIST_STATUS, REG_FAULT_INFO, REG_FAULT_VPN};
+      for (int i = 0; i < 8; i++) read_only.push_back(REG_COUNTERS + 12'(4 * i));
+      for (int n = 0; n < 16; n++) read_only.push_back(REG_CONTEXTS + 12'(16 * n + 12));
+      for (int n = 0; n < 16; n++) begin
+        ahb_write(REG_CONTEXTS + 12'(16 * n), 32'h8000_0000 | 32'(16'h0f0f ^ 16'(n * 16'h1357)));
+        ahb_write(REG_CONTEXTS + 12'(16 * n + 4), 32'h1234_5678 ^ 32'(n));
+        ahb_write(REG_CONTEXTS + 12'(16 * n + 8), 32'(n % 16));
+      end
+      ahb_write(REG_CONTROL, 32'h0000_3a5c);
+      read_counters(counts);
+      foreach (read_only[i]) ahb_write(read_only[i], 32'hffff_ffff ^ 32'(i));
+      ahb_expect(REG_ID, ID_VALUE);
+      ahb_expect(REG_STATUS, 32'h0, 32'h7);
+      ahb_expect(REG_BIST_STATUS, 32'h0, 32'h1_03ff);
+      ahb_expect(REG_FAULT_INFO, 32'h0, 32'h80);
+      for (int i = 0; i < 8; i++) ahb_expect(REG_COUNTERS + 12'(4 * i), counts[i]);
+      ahb_expect(REG_CONTROL, 32'h0000_3a5c, 32'hffff);
+      for (int n = 0; n < 16; n++) begin
+        ahb_expect(REG_CONTEXTS + 12'(16 * n), 32'h8000_0000 | 32'(16'h0f0f ^ 16'(n * 16'h1357)), 32'h8000_ffff);
+        ahb_expect(REG_CONTEXTS + 12'(16 * n + 4), 32'h1234_5678 ^ 32'(n));
+        ahb_expect(REG_CONTEXTS + 12'(16 * n + 8), 32'(n % 16), 32'hf);
+        ahb_expect(REG_CONTEXTS + 12'(16 * n + 12), 32'h0);
+        ahb_write(REG_CONTEXTS + 12'(16 * n), 32'h0);
+      end
+      ahb_write(REG_CONTROL, 32'h0000_4810);
     end
 
     begin_case("AHB error responses");
@@ -1269,17 +1434,46 @@
     set_context(0, ASID_B, root_b);
     touch(ASID_B, fresh);
 
-    // an AHB transfer that starts once the ports have opened again is no longer in the reset
-    begin_case("AHB transfer just after the bank clear");
-    for (int d = 0; d < 8; d++) begin
+    // a fabric reset that ends while the core is still clearing leaves AHB refusing core registers
+    begin_case("fabric reset during the bank clear");
+    core_reset(2);
+    core_cycles(40);
+    pins.fabric_rst_n = 1'b0;
+    fabric_cycles(2);
+    pins.fabric_rst_n = 1'b1;
+    begin
       logic [31:0] rdata;
       bit error;
       bit lost;
-      core_reset(2 + d % 3);
+      ahb_transfer(1'b0, REG_CONTROL, '0, 3'd2, rdata, error, lost);
+      if (!error) fail("AHB read in the bank clear, just after a fabric reset, answered OKAY");
+    end
+    wait_ports_open();
+    ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+
+    // an AHB transfer that starts once the ports have opened again is no longer in the reset
+    begin_case("AHB transfer just after the bank clear");
+    // The reset length moves the phase of clk_fabric against the end of the clear from one pass to the next.
+    for (int d = 0; d < 12 && !skipped("ahb_after_clear"); d++) begin
+      logic [31:0] rdata;
+      bit error;
+      bit lost;
+      // old reads come back around the end of the clear in every other pass
+      if (d % 2 == 1) begin
+        set_context(0, ASID_B, root_b);
+        set_axi(250 + d, 270 + d);
+        for (int i = 0; i < 4; i++) begin
+          map_page(root_b, vpn_at(85, d, i, 0));
+          send(i, ASID_B, vpn_at(85, d, i, 0));
+        end
+        core_cycles(12);
+        if (axi_pending.size() == 0) fail("no read outstanding before the reset");
+      end
+      core_reset(2 + d);
+      set_axi(3, 10);
       wait_ports_open();
-      core_cycles(d / 3);
       ahb_transfer(1'b1, REG_CONTROL, 32'h0000_4820 + 32'(d), 3'd2, rdata, error, lost);
-      if (error) fail($sformatf("AHB write started %0d core cycles after the ports opened answered ERROR", d / 3));
+      if (error) fail($sformatf("AHB write started as the ports opened (reset %0d cycles) answered ERROR", 2 + d));
       else ahb_expect(REG_CONTROL, 32'h0000_4820 + 32'(d), 32'hffff);
     end
     set_context(0, ASID_B, root_b);
@@ -1535,6 +1729,7 @@
   endtask
 
   task run_test();
+    draw_address_spaces();
     case (test_name)
       "workload":  test_workload();
       "walks":     test_walks();
