@@ -77,3 +77,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
      - -
      - -
+   * - `007 <007_mutants.rst>`_
+     - 76f72b9
+     - mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
