@@ -68,7 +68,7 @@ The survivors, each of which needs a better test:
      - ``rtl/victim_buffer.sv:408``: u_victim_buffer.halve stuck at 0 as the condition of 'entry_hotness[entry] <= entry_hotness[entry] >> 1;'
    * - 106
      - control
-     - ``rtl/wallaby_tlb.sv:285``: u_victim_buffer.busy inverted in 'assign wake = core_reset | ~core_open | |l1_req_valid | frontend_busy | shootdown_valid | axi_rvalid'
+     - ``rtl/wallaby_tlb.sv:285``: ``u_victim_buffer.busy`` inverted in the root gates' ``wake``
    * - 107
      - control
      - ``rtl/page_walker.sv:638``: 'state_q[t] != THREAD_DRAIN' inverted in 'fenced_q[t] && (state_q[t] != THREAD_IDLE) && (state_q[t] != THREAD_DRAIN)'
