@@ -87,3 +87,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
      - -
      - -
+   * - `008 <008_freeze_outline.rst>`_
+     - 31e69c9
+     - final views with the frozen outline, flow timing
+     - +40.0
+     - 0
+     - +1.8 (shift FF)
+     - -
+     - -
+     - 92,461
+     - 13,722
