@@ -91,36 +91,36 @@ counterexample of the same name in the next section within a few seconds.
      - fault of
    * - a held miss-queue entry keeps a result from before the shootdown past the handshake
      - the pulse ends the hold of every in-scope entry, and a fenced walk's leader is not held
-     - contract (miss queue)
+     - design rules (miss queue)
    * - a walker fill, promotion or walk-cache victim waiting for its bank, or a walk-cache write buffer entry, is
        written after the handshake
      - the pulse drops every in-scope fill and write at every stage (walker fill output, promotion, walk-cache victim
        queue, the bank's accepted fill, the walk-cache write buffer), and retires a dropped walker fill
-     - contract (fills, walk cache)
+     - design rules (fills, walk cache)
    * - a walk that ended before the shootdown leaves its answer in the miss queue, outside the response queues that
        the answer drain counts, and it reaches the L1 after the handshake
      - the shootdown waits until the miss queue holds no in-scope answer before it takes its answer snapshot
-     - contract (shootdown, issue case 1)
+     - design rules (shootdown, second review case S1)
    * - a fenced walk that read level 3 before the shootdown hands a level-2 pointer from the old tables to its region
        followers after the pulse, as their start
      - a fenced walk hands no level-2 pointer on; its region followers become waiting leaders without a start
-     - contract (miss queue)
+     - design rules (miss queue)
    * - an out-of-scope lookup reads a walk-type row covering the scope before the bank's invalidation write, and its
        stale start reaches the miss queue after the pulse
      - while a shootdown runs, the miss queue stores no start inside its scope, and the bank's invalidation stays
        busy until lookups that read before its write slot have left cycle 3 and the allocation register
-     - contract (bank, miss queue)
+     - design rules (bank, miss queue)
    * - a miss between cycle 3 and the miss queue crosses the whole shootdown with its start
      - the drain covers the miss-queue allocation register (12 cycles do, see below)
-     - model (the contract's drain already covers it in time)
+     - model (the design's drain already covers it in time)
 
-The pipeline model passed with the contract's rules. With a rule weakened it found:
+The pipeline model passed with the design's rules. With a rule weakened it found:
 
 - with no hold after the write slot, a lookup that read the set one cycle before the write allocates a second walk
-  (duplicate walk). A hold of one cycle is enough with the allocation register, so the contract's three cycles leave
+  (duplicate walk). A hold of one cycle is enough with the allocation register, so the design's three cycles leave
   two cycles for a registered ``fill_retire``;
 - with admission always on, two victim-buffer hits a cycle for two cycles overflow a read queue of two
-  (issue case 3). The contract's credit (queue entries plus lookups issued and not yet through the CAM plus the two
+  (second review case S3). The design's credit (queue entries plus lookups issued and not yet through the CAM plus the two
   of the next cycle) holds;
 - with no drain, a victim-buffer read of a lookup issued before the shootdown is still queued at the pulse.
   The drain must be at least the three pipeline cycles, the allocation register and the read-queue depth;
@@ -132,7 +132,7 @@ Decisions
 
 - Staleness is per scope. A 4 KB translation read through a pointer that is stale for another page of the region is
   not stale, because the L1 owner must shoot down every page whose mapping it changed.
-- A page shootdown clears miss-queue starts by ASID and region, as the contract states, and not by page.
+- A page shootdown clears miss-queue starts by ASID and region, as the design states, and not by page.
 - Answers of a fenced walk go out before the handshake, and may be stale, since the requester asked before it.
 - The join rules of the miss queue are checked as written. The oldest-first order of the walker is replaced by any
   waiting leader, which covers it.

@@ -11,7 +11,7 @@ const
   MQ_SIZE: 3;
   SHOOTDOWNS: 1;
 
-  -- rules found by this model, beyond the contract (false gives the contract as first written)
+  -- rules found by this model, beyond the first design (false gives the design as first written)
   FENCE_DROPS_START: true;    -- a fenced walk hands no level-2 pointer to its region followers
   FENCE_ENDS_HOLD: true;      -- a fenced leader is not held, and the pulse frees in-scope held entries
   DRAIN_MQ_ANSWERS: true;     -- fenced walks count as busy until the miss queue has pushed their answers
