@@ -20,7 +20,7 @@ bench-build: $(BENCH_DIR)/Vwallaby_tlb_tb
 
 # a run passes when its last line is BENCH PASS
 bench: $(BENCH_DIR)/Vwallaby_tlb_tb
-	@passed=0; failed=0; \
+	@set -f; passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/run.$$run.log; \
 	  $(BENCH_DIR)/Vwallaby_tlb_tb $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \

@@ -76,7 +76,7 @@ class wallaby_tlb_bench;
 
   // BENCH STATE
   ref_model model = new();
-  longint   cycle = 0;                  // pins.clk_core edges since time zero
+  longint   cycle = 0;                  // clk_core edges since time zero
   longint   fabric_cycle = 0;
   string    test_name = "workload";
   int       seed = 1;
@@ -109,8 +109,8 @@ class wallaby_tlb_bench;
   endfunction
 
   // RESET CONTROL
-  longint core_fall_edge = -1;          // first edge after pins.core_rst_n fell
-  longint core_rise_edge = -1;          // first edge after pins.core_rst_n rose
+  longint core_fall_edge = -1;          // first edge after core_rst_n fell
+  longint core_rise_edge = -1;          // first edge after core_rst_n rose
   bit     core_quiet = 1'b0;            // outputs must be low
   bit     core_reopen_due = 1'b0;
   longint accepted_at_reset = 0;
@@ -136,7 +136,7 @@ class wallaby_tlb_bench;
   bit       tag_offered [4][64];
   int       next_tag [4];
   bit       request_taken [4];
-  int       response_stall [4];         // percent of cycles with pins.l1_rsp_ready low
+  int       response_stall [4];         // percent of cycles with l1_rsp_ready low
   int       request_gap [4];            // idle cycles between requests
   int       gap_left [4];
   longint   accepted_total = 0;
@@ -290,7 +290,7 @@ class wallaby_tlb_bench;
     e = cycle;
     cycle++;
 
-    // reset window: outputs are low from the third edge that sees pins.core_rst_n low
+    // reset window: outputs are low from the third edge that sees core_rst_n low
     if (core_fall_edge >= 0 && e == core_fall_edge + 3) begin
       forget_owed();
       model.clear_contexts();
@@ -494,6 +494,15 @@ class wallaby_tlb_bench;
       shootdown_taken = 1'b0;
       pins.shootdown_valid = 1'b0;
     end
+    if (shootdown_pending && !pins.shootdown_valid) begin
+      pins.shootdown_valid = 1'b1;
+      pins.shootdown_scope = 2'(shootdown_next.scope);
+      pins.shootdown_asid  = shootdown_next.asid;
+      pins.shootdown_vpn   = shootdown_next.vpn;
+      shootdown_next.offered = cycle;
+      shootdown_log.push_back(shootdown_next);
+      shootdown_pending = 1'b0;
+    end
   endfunction
 
   // FABRIC-SIDE MONITOR
@@ -682,23 +691,21 @@ class wallaby_tlb_bench;
   endtask
 
   // SHOOTDOWN REQUESTER
+  // The driver raises valid at its next falling edge, in the same step as any request queued with it.
+  bit          shootdown_pending = 1'b0;
+  shootdown_record_t shootdown_next;
+
   task shootdown(int scope, logic [15:0] asid, logic [35:0] vpn, output longint completed);
-    shootdown_record_t s;
     int k;
-    @(negedge pins.clk_core);
-    pins.shootdown_valid = 1'b1;
-    pins.shootdown_scope = 2'(scope);
-    pins.shootdown_asid  = asid;
-    pins.shootdown_vpn   = vpn;
-    s.scope     = scope;
-    s.asid      = asid;
-    s.vpn       = vpn;
-    s.offered   = cycle;
-    s.completed = NEVER;
-    shootdown_log.push_back(s);
-    if (trace) $display("[%0d] shootdown offered: scope %0d ASID %h VPN %h", cycle, scope, asid, vpn);
-    k = shootdown_log.size() - 1;
+    shootdown_next.scope     = scope;
+    shootdown_next.asid      = asid;
+    shootdown_next.vpn       = vpn;
+    shootdown_next.completed = NEVER;
     shootdown_completed_edge = -1;
+    shootdown_pending = 1'b1;
+    while (shootdown_pending) @(negedge pins.clk_core);
+    if (trace) $display("[%0d] shootdown offered: scope %0d ASID %h VPN %h", shootdown_next.offered, scope, asid, vpn);
+    k = shootdown_log.size() - 1;
     for (int n = 0; shootdown_completed_edge < 0; n++) begin
       if (n == 30000) begin
         fail($sformatf("shootdown scope %0d ASID %h VPN %h never completed", scope, asid, vpn));

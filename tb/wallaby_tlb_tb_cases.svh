@@ -2,7 +2,10 @@
   function bit skipped(string name);
     string list;
     if (!$value$plusargs("skip=%s", list)) return 1'b0;
-    return list == name;
+    for (int i = 0; i + name.len() <= list.len(); i++) begin
+      if (list.substr(i, i + name.len() - 1) == name) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // ADDRESS SPACES
@@ -409,6 +412,24 @@
     end
     lookup_expect(2, ASID_A, vpn_at(9, 0, 0, 1), 4, "context 0 again");
 
+    // six answers wait on each port behind a channel held off, then leave
+    begin_case("full response queues");
+    pages.delete();
+    for (int i = 0; i < 24; i++) begin
+      logic [35:0] v;
+      v = vpn_at(11, 0, 0, i);
+      model.map_4k(root_a, v, model.new_page(1'b0) ^ (36'h1 << (i % 36)), PTE_R | PTE_W);
+      pages.push_back(v);
+    end
+    touch(ASID_A, pages);
+    for (int r = 0; r < 6; r++) begin
+      set_stalls(100);
+      foreach (pages[i]) send(i % 4, ASID_A, pages[(i + 5 * r) % 24]);
+      core_cycles(40);
+      set_stalls(0);
+      drain();
+    end
+
     // R8 bank-balanced coverage on a random mix of answers with stalled response channels
     begin_case("response channel stalls");
     pages.delete();
@@ -611,10 +632,21 @@
     touch(ASID_A, pages);
     shootdown(0, ASID_A, pages[3], done);
     foreach (pages[i]) if (i != 3) lookup_expect(i % 4, ASID_A, pages[i], 0, "page outside a page shootdown");
+    begin
+      logic [35:0] full [$];
+      colliding_pages(39, 0, 8, 8'h2c, 9'h058, full);
+      foreach (full[i]) begin
+        map_page(root_a, full[i]);
+        send(0, ASID_A, full[i]);
+        drain();
+      end
+      shootdown(0, ASID_A, pages[5], done);
+      foreach (full[i]) lookup_expect(0, ASID_A, full[i], 0, "banked or buffered page outside a page shootdown");
+    end
     touch(ASID_A, pages);
     touch(ASID_B, pages);
     read_counters(later);
-    if (later[CNT_SHOOTDOWN] - earlier[CNT_SHOOTDOWN] != 1) fail("shootdown counter did not count the page shootdown");
+    if (later[CNT_SHOOTDOWN] - earlier[CNT_SHOOTDOWN] != 2) fail("shootdown counter did not count the page shootdowns");
 
     begin_case("shootdown page scope covers a 2 MB page");
     map_large(root_a, vpn_at(41, 0, 0, 0));
@@ -639,21 +671,51 @@
       touch(ASID_A, '{vpn_at(42, 3, 3, 3), vpn_at(42, 3, 7, 7)});
     end
 
-    // a changed pointer at level 4, 3 or 2 on the path of the page is not followed from the old copy afterwards
+    // A pointer cached by the walk of one page is on the path of its neighbours too: shooting down a neighbour
+    // below the changed pointer must drop it, so the neighbour then walks the new tables.
     for (int level = 4; level >= 2; level--) begin
-      logic [35:0] page;
+      logic [35:0] walked;
+      logic [35:0] neighbour;
       logic [35:0] fresh_table;
       begin_case($sformatf("shootdown page scope covers the level-%0d pointer", level));
-      page = vpn_at(42, 4 + level, 5 + level, 6 + level);
-      map_page(root_a, page);
-      touch(ASID_A, '{page});
-      model.keep_old(ASID_A, page);
+      walked = vpn_at(130 + level, 3, 4, 6);
+      neighbour = vpn_at(130 + level, level == 4 ? 9 : 3, level >= 3 ? 11 : 4, 13);
+      map_page(root_a, walked);
+      map_page(root_a, neighbour);
+      touch(ASID_A, '{walked});
+      model.keep_old(ASID_A, walked);
+      model.keep_old(ASID_A, neighbour);
       fresh_table = model.new_table();
-      model.set_pte(root_a, page, level, make_pte({8'd0, fresh_table}, PTE_V));
-      map_page(root_a, page);
-      shootdown(0, ASID_A, page, done);
-      lookup_expect(level % 4, ASID_A, page, 4, "walk after a pointer changed");
+      model.set_pte(root_a, walked, level, make_pte({8'd0, fresh_table}, PTE_V));
+      map_page(root_a, walked);
+      map_page(root_a, neighbour);
+      shootdown(0, ASID_A, neighbour, done);
+      lookup_expect(level % 4, ASID_A, neighbour, -1, "neighbour after its pointer changed");
     end
+
+    // Pointers of other ASIDs stay cached. The interface leaves open whether pointers off the path of a shot-down
+    // page stay, so the reads of those walks are reported and only their answers are judged.
+    begin_case("pointers outside a shootdown");
+    map_page(root_a, vpn_at(140, 1, 1, 1));
+    map_page(root_a, vpn_at(140, 1, 1, 5));
+    map_page(root_a, vpn_at(140, 1, 3, 0));
+    map_page(root_a, vpn_at(140, 2, 2, 2));
+    map_page(root_a, vpn_at(141, 1, 1, 1));
+    map_page(root_a, vpn_at(141, 1, 1, 7));
+    lookup_expect(0, ASID_A, vpn_at(140, 1, 1, 1), 4, "first walk below a fresh level-4 entry");
+    shootdown(0, ASID_A, vpn_at(140, 2, 2, 2), done);
+    begin
+      int reads;
+      int latency;
+      logic [47:0] addresses [$];
+      lookup(1, ASID_A, vpn_at(140, 1, 1, 5), reads, latency, addresses);
+      $display("FIGURE offpath_level2_reads %0d", reads);
+      lookup(2, ASID_A, vpn_at(140, 1, 3, 0), reads, latency, addresses);
+      $display("FIGURE offpath_level3_reads %0d", reads);
+    end
+    lookup_expect(3, ASID_A, vpn_at(141, 1, 1, 1), 4, "walk below another level-4 entry");
+    shootdown(1, ASID_B, '0, done);
+    lookup_expect(0, ASID_A, vpn_at(141, 1, 1, 7), 1, "pointer of another ASID than the shot-down one");
 
     begin_case("shootdown ASID scope");
     foreach (pages[i]) remap(root_a, ASID_A, pages[i]);
@@ -703,7 +765,7 @@
 
     // the request for the shot-down page itself waits for completion, whatever its VPN bits
     begin_case("shootdown page scope holds its own page");
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 12; k++) begin
       logic [35:0] page;
       logic [35:0] slow;
       page = {$urandom(), 4'($urandom())};
@@ -716,10 +778,13 @@
       send(3, ASID_A, slow);
       core_cycles(4);
       set_axi(4, 10);
+      // the request goes out with the offer, one cycle after it or three
+      if (k % 3 == 0 && skipped("same_cycle_hold")) continue;
       fork
         shootdown(0, ASID_A, page, done);
         begin
-          core_cycles(3);
+          if (k % 3 == 1) core_cycles(1);
+          if (k % 3 == 2) core_cycles(3);
           send(k % 3, ASID_A, page);
         end
       join
@@ -916,13 +981,6 @@
         foreach (five[i]) begin
           probe(1, ASID_A, five[i], where, latency);
           if (trace) $display("halving round %0d page %0d where %0d latency %0d", round, i, where, latency);
-        end
-      end
-      if ($test$plusargs("experiment")) begin
-        for (int round = 4; round <= 7; round++) begin
-          foreach (five[i]) lookup(1, ASID_A, five[i], reads, latency, addresses);
-          read_counters(later);
-          $display("experiment round %0d promotions %0d", round, later[CNT_PROMOTE]);
         end
       end
       read_counters(earlier);
@@ -1527,7 +1585,10 @@
       n++;
     end while (!result[16] && n < 200);
     if (!result[16]) fail("BIST did not finish");
-    ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
+      ahb_expect(REG_STATUS, 32'h0, 32'h1);
+    end
   endtask
 
   task test_bist();
