@@ -320,8 +320,10 @@ shootdown covers the 4 KB translation of (ASID, VPN), any 2 MB translation of th
 pointer of that ASID on the path to it. An ASID shootdown covers everything of that ASID, and scope all covers
 everything.
 
-A shootdown takes effect in the cycle after it is first offered while the ports are open. From then until its
-completion:
+A shootdown takes effect in the cycle after it is first offered while the ports are open. A request accepted in the
+cycle in which the shootdown is first offered is ordered before it: it may be answered from the old state, and its
+answer is then one of those that the shootdown waits for (last point below). From the next cycle until the
+shootdown's completion:
 
 * requests in its scope (for scope all, every request) are held in the block and looked up after completion;
   other requests run as usual, and their latency does not change for a page shootdown;

@@ -246,7 +246,7 @@ class wallaby_tlb_bench;
                      show(expected)));
     end
     foreach (shootdown_log[i]) begin
-      if (request_in_scope(shootdown_log[i], o.asid, o.vpn) && o.accepted >= shootdown_log[i].offered &&
+      if (request_in_scope(shootdown_log[i], o.asid, o.vpn) && o.accepted > shootdown_log[i].offered &&
           edge_number <= shootdown_log[i].completed) begin
         fail($sformatf("port %0d ASID %h VPN %h accepted at %0d during a shootdown (offered %0d) answered at %0d, before completion",
                        p, o.asid, o.vpn, o.accepted, shootdown_log[i].offered, edge_number));
