@@ -7,6 +7,9 @@ EQCHECK      ?= eqcheck
 POPPY        ?= poppy
 TOOL_THREADS ?= 8
 
+# Four-state simulation of the RTL testbench (make bench-four-state)
+SIM_FOUR_STATE ?= $(POPPY) sim --threads 2 --build-threads 2
+
 # TOOL CHECK
 .PHONY: tools-check
 tools-check:
