@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and every 6.24 um on M9 keep their share to some 6 mV. M7 (0.544 um every 10.8 um), M6 and M5 (every 5.4 um)
 # bring it down to the rails in under 1 um of strap per connection, and M5 also crosses the macros' M4 supply pins.
 #
-# The bump columns stand 3.8 um past a multiple of 12.48 um from the core's edge. On M9 the VDD straps lie 3.12 um
-# either side of each column and VSS straps on it and 6.24 um off it, so every 16 um pad of either rail lands on
-# two straps or more. With one VDD strap a pad, VDD drop read 2.65% against the 2.4% limit.
+# The bump columns stand 3.8 um past a multiple of 12.48 um from the core's edge. On M9 the VDD straps lie on
+# each column and 6.24 um either side of it, and the VSS straps 3.12 um either side, so every 16 um pad of either
+# rail lands on two straps or more. With one VDD strap a pad, VDD drop read 2.65% against the 2.4% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

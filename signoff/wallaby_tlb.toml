@@ -23,77 +23,119 @@ gds = "$layout/wallaby_tlb.gds"
 # own net under its 16 um pad (points written by flow/backend_bumps.tcl)
 [power]
 sources.VDD = [
-  ["M9", 36.360, 86.340],
-  ["M9", 36.360, 92.340],
-  ["M9", 36.360, 98.340],
-  ["M9", 86.280, 36.340],
-  ["M9", 86.280, 42.340],
-  ["M9", 86.280, 48.340],
-  ["M9", 86.280, 136.340],
-  ["M9", 86.280, 142.340],
-  ["M9", 86.280, 148.340],
-  ["M9", 136.200, 86.340],
-  ["M9", 136.200, 92.340],
-  ["M9", 136.200, 98.340],
-  ["M9", 186.120, 36.340],
-  ["M9", 186.120, 42.340],
-  ["M9", 186.120, 48.340],
-  ["M9", 186.120, 136.340],
-  ["M9", 186.120, 142.340],
-  ["M9", 186.120, 148.340],
-  ["M9", 236.040, 86.340],
-  ["M9", 236.040, 92.340],
-  ["M9", 236.040, 98.340],
+  ["M9", 42.600, 85.530],
+  ["M9", 42.600, 91.530],
+  ["M9", 42.600, 97.530],
+  ["M9", 36.360, 85.530],
+  ["M9", 36.360, 91.530],
+  ["M9", 36.360, 97.530],
+  ["M9", 30.120, 85.530],
+  ["M9", 30.120, 91.530],
+  ["M9", 30.120, 97.530],
+  ["M9", 92.520, 35.530],
+  ["M9", 92.520, 41.530],
+  ["M9", 92.520, 47.530],
+  ["M9", 86.280, 35.530],
+  ["M9", 86.280, 41.530],
+  ["M9", 86.280, 47.530],
+  ["M9", 80.040, 35.530],
+  ["M9", 80.040, 41.530],
+  ["M9", 80.040, 47.530],
+  ["M9", 92.520, 135.530],
+  ["M9", 92.520, 141.530],
+  ["M9", 92.520, 147.530],
+  ["M9", 86.280, 135.530],
+  ["M9", 86.280, 141.530],
+  ["M9", 86.280, 147.530],
+  ["M9", 80.040, 135.530],
+  ["M9", 80.040, 141.530],
+  ["M9", 80.040, 147.530],
+  ["M9", 142.440, 85.530],
+  ["M9", 142.440, 91.530],
+  ["M9", 142.440, 97.530],
+  ["M9", 136.200, 85.530],
+  ["M9", 136.200, 91.530],
+  ["M9", 136.200, 97.530],
+  ["M9", 129.960, 85.530],
+  ["M9", 129.960, 91.530],
+  ["M9", 129.960, 97.530],
+  ["M9", 192.360, 35.530],
+  ["M9", 192.360, 41.530],
+  ["M9", 192.360, 47.530],
+  ["M9", 186.120, 35.530],
+  ["M9", 186.120, 41.530],
+  ["M9", 186.120, 47.530],
+  ["M9", 179.880, 35.530],
+  ["M9", 179.880, 41.530],
+  ["M9", 179.880, 47.530],
+  ["M9", 192.360, 135.530],
+  ["M9", 192.360, 141.530],
+  ["M9", 192.360, 147.530],
+  ["M9", 186.120, 135.530],
+  ["M9", 186.120, 141.530],
+  ["M9", 186.120, 147.530],
+  ["M9", 179.880, 135.530],
+  ["M9", 179.880, 141.530],
+  ["M9", 179.880, 147.530],
+  ["M9", 242.280, 85.530],
+  ["M9", 242.280, 91.530],
+  ["M9", 242.280, 97.530],
+  ["M9", 236.040, 85.530],
+  ["M9", 236.040, 91.530],
+  ["M9", 236.040, 97.530],
+  ["M9", 229.800, 85.530],
+  ["M9", 229.800, 91.530],
+  ["M9", 229.800, 97.530],
 ]
 sources.VSS = [
-  ["M9", 42.600, 36.340],
-  ["M9", 42.600, 42.340],
-  ["M9", 42.600, 48.340],
-  ["M9", 30.120, 36.340],
-  ["M9", 30.120, 42.340],
-  ["M9", 30.120, 48.340],
-  ["M9", 42.600, 136.340],
-  ["M9", 42.600, 142.340],
-  ["M9", 42.600, 148.340],
-  ["M9", 30.120, 136.340],
-  ["M9", 30.120, 142.340],
-  ["M9", 30.120, 148.340],
-  ["M9", 92.520, 86.340],
-  ["M9", 92.520, 92.340],
-  ["M9", 92.520, 98.340],
-  ["M9", 80.040, 86.340],
-  ["M9", 80.040, 92.340],
-  ["M9", 80.040, 98.340],
-  ["M9", 142.440, 36.340],
-  ["M9", 142.440, 42.340],
-  ["M9", 142.440, 48.340],
-  ["M9", 129.960, 36.340],
-  ["M9", 129.960, 42.340],
-  ["M9", 129.960, 48.340],
-  ["M9", 142.440, 136.340],
-  ["M9", 142.440, 142.340],
-  ["M9", 142.440, 148.340],
-  ["M9", 129.960, 136.340],
-  ["M9", 129.960, 142.340],
-  ["M9", 129.960, 148.340],
-  ["M9", 192.360, 86.340],
-  ["M9", 192.360, 92.340],
-  ["M9", 192.360, 98.340],
-  ["M9", 179.880, 86.340],
-  ["M9", 179.880, 92.340],
-  ["M9", 179.880, 98.340],
-  ["M9", 242.280, 36.340],
-  ["M9", 242.280, 42.340],
-  ["M9", 242.280, 48.340],
-  ["M9", 229.800, 36.340],
-  ["M9", 229.800, 42.340],
-  ["M9", 229.800, 48.340],
-  ["M9", 242.280, 136.340],
-  ["M9", 242.280, 142.340],
-  ["M9", 242.280, 148.340],
-  ["M9", 229.800, 136.340],
-  ["M9", 229.800, 142.340],
-  ["M9", 229.800, 148.340],
+  ["M9", 39.480, 35.530],
+  ["M9", 39.480, 41.530],
+  ["M9", 39.480, 47.530],
+  ["M9", 33.240, 35.530],
+  ["M9", 33.240, 41.530],
+  ["M9", 33.240, 47.530],
+  ["M9", 39.480, 135.530],
+  ["M9", 39.480, 141.530],
+  ["M9", 39.480, 147.530],
+  ["M9", 33.240, 135.530],
+  ["M9", 33.240, 141.530],
+  ["M9", 33.240, 147.530],
+  ["M9", 89.400, 85.530],
+  ["M9", 89.400, 91.530],
+  ["M9", 89.400, 97.530],
+  ["M9", 83.160, 85.530],
+  ["M9", 83.160, 91.530],
+  ["M9", 83.160, 97.530],
+  ["M9", 139.320, 35.530],
+  ["M9", 139.320, 41.530],
+  ["M9", 139.320, 47.530],
+  ["M9", 133.080, 35.530],
+  ["M9", 133.080, 41.530],
+  ["M9", 133.080, 47.530],
+  ["M9", 139.320, 135.530],
+  ["M9", 139.320, 141.530],
+  ["M9", 139.320, 147.530],
+  ["M9", 133.080, 135.530],
+  ["M9", 133.080, 141.530],
+  ["M9", 133.080, 147.530],
+  ["M9", 189.240, 85.530],
+  ["M9", 189.240, 91.530],
+  ["M9", 189.240, 97.530],
+  ["M9", 183.000, 85.530],
+  ["M9", 183.000, 91.530],
+  ["M9", 183.000, 97.530],
+  ["M9", 239.160, 35.530],
+  ["M9", 239.160, 41.530],
+  ["M9", 239.160, 47.530],
+  ["M9", 232.920, 35.530],
+  ["M9", 232.920, 41.530],
+  ["M9", 232.920, 47.530],
+  ["M9", 239.160, 135.530],
+  ["M9", 239.160, 141.530],
+  ["M9", 239.160, 147.530],
+  ["M9", 232.920, 135.530],
+  ["M9", 232.920, 141.530],
+  ["M9", 232.920, 147.530],
 ]
 
 # MODES
