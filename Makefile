@@ -20,7 +20,9 @@ include tools/backend.mk
 include flow/backend.mk
 
 # SIGN-OFF
-# Everything from a clean checkout: synthesis to GDS, the ECO round, a whole sign-off run and the own checks
+# Everything from a clean checkout: synthesis to GDS, the ECO round, a whole sign-off run and the own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
@@ -30,8 +32,8 @@ signoff:
 	$(MAKE) route
 	$(MAKE) final
 	$(MAKE) eco
-	signoff run signoff/wallaby_tlb.toml -j 8
-	$(MAKE) own-checks OWN_STAGE=final
+	status=0; signoff run signoff/wallaby_tlb.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks OWN_STAGE=final || status=1; exit $$status
 
 # The README's picture, made from the routed layout's
 .PHONY: picture-readme
