@@ -202,13 +202,6 @@ names = ["scan_lockup*"]
 reason = "lockup latches where a chain passes between clk_core and clk_fabric flops"
 
 # CROSSINGS
-# Placed before the handshake's entries, so that it takes the AHB slave's flops that end phase-0 chains
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.*"]
-to = ["scan_out*"]
-reason = "the scan outputs show the last flop of each chain in every mode, but the tester reads them only in shift, and in the other modes nothing samples them"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.reg_req"]
