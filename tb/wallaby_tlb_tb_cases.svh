@@ -763,6 +763,75 @@
     response_stall[1] = 0;
     lookup_expect(2, ASID_A, v, -1, "page walked during the shootdown");
 
+    // S1: a bank hit waits in port 2's response queue while a page shootdown of its page runs. Port 2 is released
+    // long after the completion would otherwise be due, then during the settle, then with the page behind two answers.
+    begin_case("S1 shootdown waits for a queued bank hit");
+    for (int round = 0; round < 3; round++) begin
+      int hold;
+      int where;
+      int latency;
+      int first_log;
+      longint accepted;
+      longint taken;
+      longint released;
+      logic [35:0] ahead [$];
+      hold = round == 0 ? 150 : round == 1 ? 24 : 60;
+      v = vpn_at(143, round, 0, 2);
+      map_page(root_a, v);
+      ahead.delete();
+      if (round == 2) begin
+        for (int i = 0; i < 2; i++) begin
+          map_page(root_a, vpn_at(143, round, 1, 4 + 2 * i));
+          ahead.push_back(vpn_at(143, round, 1, 4 + 2 * i));
+        end
+        touch(ASID_A, ahead);
+      end
+      touch(ASID_A, '{v});
+      probe(2, ASID_A, v, where, latency);
+      if (where != 1) fail($sformatf("round %0d: page %h is not a bank hit before the shootdown (%0d)", round, v, where));
+      read_counters(earlier);
+      first_log = answer_log.size();
+      response_stall[2] = 100;
+      foreach (ahead[i]) send(2, ASID_A, ahead[i]);
+      send(2, ASID_A, v);
+      for (int n = 0; n < 40 && owed_count[2] < ahead.size() + 1; n++) core_cycles(1);
+      core_cycles(8);
+      if (owed_count[2] != ahead.size() + 1 || !pins.l1_rsp_valid[2]) begin
+        fail($sformatf("round %0d: %0d answers owed on port 2, valid %b", round, owed_count[2], pins.l1_rsp_valid[2]));
+      end
+      accepted = -1;
+      for (int t = 0; t < 64; t++) begin
+        if (owed_valid[2][t] && owed[2][t].vpn == v && owed[2][t].asid == ASID_A) accepted = owed[2][t].accepted;
+      end
+      remap(root_a, ASID_A, v);
+      released = -1;
+      fork
+        shootdown(0, ASID_A, v, done);
+        begin
+          core_cycles(hold);
+          released = cycle;
+          if (trace) $display("[%0d] port 2 released", released);
+          response_stall[2] = 0;
+        end
+      join
+      drain();
+      read_counters(later);
+      if (later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT] != ahead.size() + 1) begin
+        fail($sformatf("round %0d: %0d bank hits for %0d requests held on port 2", round,
+                       later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT], ahead.size() + 1));
+      end
+      taken = -1;
+      for (int i = first_log; i < answer_log.size(); i++) begin
+        if (answer_log[i].port == 2 && answer_log[i].vpn == v && answer_log[i].accepted == accepted) taken = answer_log[i].answered;
+      end
+      if (taken < 0) fail($sformatf("round %0d: the queued answer for page %h was not seen", round, v));
+      else if (done <= taken) begin
+        fail($sformatf("round %0d: shootdown completed at %0d, before port 2 took the queued answer at %0d (released at %0d)",
+                       round, done, taken, released));
+      end
+      lookup_expect(2, ASID_A, v, -1, "shot-down page after a queued bank hit");
+    end
+
     // the request for the shot-down page itself waits for completion, whatever its VPN bits
     begin_case("shootdown page scope holds its own page");
     for (int k = 0; k < 12; k++) begin
