@@ -1132,11 +1132,63 @@
       if (window_max[4] > 6) fail($sformatf("two victim-buffer hits beside a fill: answer in cycle %0d", window_max[4]));
     end
 
-    // find the pages now in the victim buffer of bank 0
-    in_buffer[0].delete();
-    foreach (group[0][i]) begin
-      probe(0, ASID_A, group[0][i], where, latency);
-      if (where == 2) in_buffer[0].push_back(group[0][i]);
+    // find the pages now in the victim buffer
+    for (int b = 0; b < 2; b++) begin
+      in_buffer[b].delete();
+      foreach (group[b][i]) begin
+        probe(b, ASID_A, group[b][i], where, latency);
+        if (where == 2) in_buffer[b].push_back(group[b][i]);
+      end
+    end
+
+    // S3: ports 0 and 1 send victim-buffer pages of banks 0 and 1 in every cycle, so pairs of hits meet in successive
+    // cycles and fill the read queue. Promotion is off to keep every page in the buffer.
+    begin_case("S3 victim-buffer hit pairs in successive cycles");
+    if (in_buffer[0].size() == 0 || in_buffer[1].size() == 0) begin
+      fail($sformatf("%0d and %0d pages in the victim buffer of banks 0 and 1, at least one each needed",
+                     in_buffer[0].size(), in_buffer[1].size()));
+    end else begin
+      int first_log;
+      longint first_accept;
+      int first_pair;
+      set_control(16, 0, 15);
+      for (int round = 0; round < 4; round++) begin
+        read_counters(earlier);
+        first_log = answer_log.size();
+        keep_answer_log = 1'b1;
+        for (int j = 0; j < 10; j++) begin
+          send(0, ASID_A, in_buffer[0][(j + round) % in_buffer[0].size()]);
+          send(1, ASID_A, in_buffer[1][(j + 2 * round) % in_buffer[1].size()]);
+        end
+        drain();
+        read_counters(later);
+        if (later[CNT_VB_HIT] - earlier[CNT_VB_HIT] != 20 || later[CNT_BANK_HIT] != earlier[CNT_BANK_HIT] ||
+            later[CNT_WALK] != earlier[CNT_WALK] || later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) begin
+          fail($sformatf("round %0d: 20 buffered pages gave %0d victim-buffer hits, %0d bank hits, %0d walks, %0d promotions",
+                         round, later[CNT_VB_HIT] - earlier[CNT_VB_HIT], later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT],
+                         later[CNT_WALK] - earlier[CNT_WALK], later[CNT_PROMOTE] - earlier[CNT_PROMOTE]));
+        end
+        // the first pair meets no other hit
+        first_accept = NEVER;
+        for (int i = first_log; i < answer_log.size(); i++) begin
+          if (answer_log[i].accepted < first_accept) first_accept = answer_log[i].accepted;
+        end
+        first_pair = 0;
+        for (int i = first_log; i < answer_log.size(); i++) begin
+          if (answer_log[i].accepted == first_accept) begin
+            first_pair++;
+            if (answer_log[i].answered - answer_log[i].accepted > 6) begin
+              fail($sformatf("round %0d: first pair of victim-buffer hits answered in cycle %0d", round,
+                             answer_log[i].answered - answer_log[i].accepted));
+            end
+          end
+        end
+        if (answer_log.size() - first_log != 20 || first_pair != 2) begin
+          fail($sformatf("round %0d: %0d answers, %0d accepted in the first cycle", round, answer_log.size() - first_log,
+                         first_pair));
+        end
+      end
+      set_control(16, 15, 15);
     end
 
     // minimum-hotness replacement: a hot victim outlives a flood of cold ones
