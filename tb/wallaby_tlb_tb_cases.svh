@@ -987,6 +987,141 @@
   endtask
 
   // VICTIM BUFFER, REPLACEMENT AND PROMOTION
+  // Groups of six 2 MB pages meet in the two region ways of one set, so four groups fill the sixteen entries of an
+  // empty victim buffer in order and group 3's victims sit above entry 11. Their walks add no level-2 pointer, so no
+  // walk-type entry takes a way. The coldest entry must be the one replaced, and after halving to zero one hit may not
+  // reach a threshold of two in any entry.
+  task victim_every_entry();
+    logic [35:0] groups [4][$];
+    logic [35:0] buffered [$];
+    logic [35:0] banked [$];
+    logic [35:0] chosen;
+    logic [35:0] fresh;
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    int where;
+    int latency;
+
+    begin_case("victim-buffer coldest replacement");
+    set_control(16, 0, 15);
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < 6; j++) groups[g].push_back(vpn_at(69, j, 8'h40 + g, 9'h0a0 + 2 * g + g % 2));
+      foreach (groups[g][i]) begin
+        map_large(root_a, groups[g][i]);
+        send(g % 2, ASID_A, groups[g][i]);
+        drain();
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      int in_buffer;
+      in_buffer = 0;
+      foreach (groups[g][i]) begin
+        probe(g % 2, ASID_A, groups[g][i], where, latency);
+        if (where == 2) begin
+          in_buffer++;
+          if (g == 3 && in_buffer == 1) chosen = groups[g][i];
+          else buffered.push_back(groups[g][i]);
+        end else if (where == 1) begin
+          if (g > 0) banked.push_back(groups[g][i]);
+        end else fail($sformatf("2 MB page %h of full set %0d %s", groups[g][i], g, where == 0 ? "walked again" : "not found"));
+      end
+      if (in_buffer != 4) fail($sformatf("full set %0d left %0d pages in the victim buffer, expected 4", g, in_buffer));
+    end
+    if (buffered.size() != 15) return;
+    for (int round = 0; round < 2; round++) begin
+      foreach (buffered[i]) send(2 * round + buffered[i][0], ASID_A, buffered[i]);
+      drain();
+    end
+    send(chosen[0], ASID_A, chosen);
+    drain();
+
+    // Hotness is now 3 in fifteen entries and 2 in the chosen one. A victim of group 0's set must replace the chosen
+    // one, and an odd count read one lower would tie with it.
+    fresh = vpn_at(69, 6, 8'h40, 9'h0a0);
+    map_large(root_a, fresh);
+    lookup_expect(0, ASID_A, fresh, -1, "new 2 MB page of a full set");
+    foreach (buffered[i]) begin
+      probe(buffered[i][0], ASID_A, buffered[i], where, latency);
+      if (where != 2) fail($sformatf("victim-buffer page %h of hotness 3 left while a page of hotness 2 stayed (%0d)",
+                                     buffered[i], where));
+    end
+    foreach (groups[0][i]) begin
+      bit known;
+      probe(0, ASID_A, groups[0][i], where, latency);
+      known = 1'b0;
+      foreach (buffered[j]) if (buffered[j] == groups[0][i]) known = 1'b1;
+      if (where == 2 && !known) buffered.push_back(groups[0][i]);
+    end
+    if (buffered.size() != 16) fail($sformatf("%0d victim-buffer pages after the replacement, expected 16", buffered.size()));
+
+    begin_case("victim-buffer halving in every entry");
+    set_control(16, 0, 0);
+    for (int i = 0; i < 1200; i++) send(i % 4, ASID_A, banked[i % banked.size()]);
+    drain();
+    set_control(16, 2, 15);
+    read_counters(earlier);
+    foreach (buffered[i]) begin
+      send(buffered[i][0], ASID_A, buffered[i]);
+      drain();
+    end
+    read_counters(later);
+    if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE] || later[CNT_VB_HIT] - earlier[CNT_VB_HIT] != buffered.size()) begin
+      fail($sformatf("one hit after halving to zero gave %0d promotions and %0d victim-buffer hits for %0d pages",
+                     later[CNT_PROMOTE] - earlier[CNT_PROMOTE], later[CNT_VB_HIT] - earlier[CNT_VB_HIT], buffered.size()));
+    end
+    set_control(16, 8, 4);
+  endtask
+
+  // A fill chooses its way from the rows of its own set even when other lookups of the bank ran since its miss, so a
+  // full set still keeps four pages in the bank and four in the victim buffer.
+  task victim_insertion_under_traffic();
+    logic [35:0] group [$];
+    logic [35:0] others [$];
+    int where;
+    int latency;
+    int banked;
+    int buffered;
+
+    begin_case("victim-buffer insertion under bank traffic");
+    set_control(16, 0, 15);
+    for (int b = 0; b < 2; b++) begin
+      colliding_pages(70, 0, 8, 8'h51, 9'h0c2 + b, group);
+      others.delete();
+      for (int k = 0; k < 12; k++) begin
+        map_page(root_a, vpn_at(71, 0, 0, 4 * k + 8 + b));
+        others.push_back(vpn_at(71, 0, 0, 4 * k + 8 + b));
+      end
+      touch(ASID_A, others);
+      foreach (group[i]) begin
+        map_page(root_a, group[i]);
+        send(1, ASID_A, group[i]);
+        for (int k = 0; k < 60; k++) begin
+          send(2, ASID_A, others[k % others.size()]);
+          send(3, ASID_A, others[(k + 5) % others.size()]);
+        end
+        drain();
+      end
+      banked = 0;
+      buffered = 0;
+      foreach (group[i]) begin
+        probe(b, ASID_A, group[i], where, latency);
+        if (where == 1) banked++;
+        else if (where == 2) buffered++;
+        else fail($sformatf("bank %0d: page %h of a full set %s", b, group[i], where == 0 ? "walked again" : "not found"));
+      end
+      if (banked != 4 || buffered != 4) begin
+        fail($sformatf("bank %0d: %0d pages in the bank and %0d in the victim buffer, expected 4 and 4", b, banked, buffered));
+      end
+    end
+    set_control(16, 8, 4);
+  endtask
+
+  // empties the banks, the victim buffer and the walk cache
+  task clear_caches();
+    longint done;
+    shootdown(2, '0, '0, done);
+  endtask
+
   task test_victim();
     logic [35:0] group [2][$];
     logic [35:0] flood [$];
@@ -1002,6 +1137,10 @@
 
     setup_contexts();
     set_axi(4, 8);
+    victim_every_entry();
+    clear_caches();
+    victim_insertion_under_traffic();
+    clear_caches();
 
     // A full set of five leaves one page in the victim buffer. Each round hits every page once, so the buffered
     // page reaches a threshold of three on the third round; a newly buffered page is taken to start cold.
