@@ -1069,6 +1069,38 @@
       fail($sformatf("one hit after halving to zero gave %0d promotions and %0d victim-buffer hits for %0d pages",
                      later[CNT_PROMOTE] - earlier[CNT_PROMOTE], later[CNT_VB_HIT] - earlier[CNT_VB_HIT], buffered.size()));
     end
+
+    // With fifteen entries hot, each new victim replaces the one before it. A lookup of the buffered page is sent at a
+    // moving offset after the miss whose victim replaces it, so one lookup meets the write in its compare cycle.
+    begin_case("victim-buffer write against a hit of the replaced entry");
+    set_control(16, 0, 15);
+    for (int round = 0; round < 2; round++) begin
+      foreach (buffered[i]) send(2 * round + buffered[i][0], ASID_A, buffered[i]);
+      drain();
+    end
+    set_axi(6, 6, 0, 1'b1);
+    for (int k = 0; k < 32 && !skipped("victim_write_hit"); k++) begin
+      logic [35:0] set_pages [4];
+      logic [35:0] victim;
+      for (int j = 0; j < 4; j++) begin
+        set_pages[j] = vpn_at(73, j, 8'h60 + k, 9'h0e0);
+        map_large(root_a, set_pages[j]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        send(0, ASID_A, set_pages[j]);
+        drain();
+      end
+      read_counters(earlier);
+      send(0, ASID_A, set_pages[0]);
+      drain();
+      read_counters(later);
+      victim = (later[CNT_VB_HIT] != earlier[CNT_VB_HIT]) ? set_pages[0] : set_pages[1];
+      send(0, ASID_A, set_pages[3]);
+      core_cycles(k);
+      send(2, ASID_A, victim);
+      drain();
+    end
+    set_axi(4, 8);
     set_control(16, 8, 4);
   endtask
 
