@@ -201,6 +201,7 @@ class wallaby_tlb_bench;
   axi_log_t  axi_log [$];
   int        axi_max_outstanding = 0;
   bit        axi_hold = 1'b0;           // stop returning beats
+  int        axi_address_latency [logic [47:0]];  // fixed latency of reads of one PTE address
 
   // AHB MASTER
   int        ahb_max_wait = 400;
@@ -372,6 +373,7 @@ class wallaby_tlb_bench;
         r.id      = pins.axi_arid;
         r.address = pins.axi_araddr;
         r.due     = e + $urandom_range(axi_latency_max, axi_latency_min);
+        if (axi_address_latency.exists(pins.axi_araddr)) r.due = e + axi_address_latency[pins.axi_araddr];
         r.epoch   = core_epoch;
         axi_pending.push_back(r);
         axi_id_busy[pins.axi_arid] = 1'b1;

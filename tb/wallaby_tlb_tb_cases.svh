@@ -606,6 +606,157 @@
     map_page(root, vpn);
   endfunction
 
+  function bit ports_idle(int first, int last);
+    for (int p = first; p <= last; p++) begin
+      if (request_queue[p].size() > 0 || pins.l1_req_valid[p] || owed_count[p] > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Holds a page shootdown open: the answer to an in-scope request waits on port 3, whose channel is held off.
+  task hold_answer_on_port_3(logic [15:0] asid, logic [35:0] vpn);
+    response_stall[3] = 100;
+    send(3, asid, vpn);
+    for (int n = 0; n < 100 && !pins.l1_rsp_valid[3]; n++) core_cycles(1);
+    if (!pins.l1_rsp_valid[3]) fail("no answer waits on port 3 to hold the shootdown open");
+  endtask
+
+  // Thirty walks need one read each from a level-2 pointer in the full walk cache, and two faulting walks one read
+  // each from the level-3 and level-4 pointers. Run during a page shootdown of another ASID, they must keep their
+  // reads, because a page shootdown leaves the latency of other requests unchanged.
+  task shootdown_keeps_other_pointers();
+    logic [35:0] probes [$];
+    logic [35:0] held;
+    longint reads_before;
+    longint done;
+
+    begin_case("page shootdown keeps the pointers of another ASID");
+    clear_caches();
+    for (int j = 0; j < 30; j++) begin
+      map_page(root_c, vpn_at(160, 0, j, 0));
+      send(j % 4, ASID_C, vpn_at(160, 0, j, 0));
+      drain();
+    end
+    for (int j = 0; j < 30; j++) begin
+      map_page(root_c, vpn_at(160, 0, j, 2));
+      probes.push_back(vpn_at(160, 0, j, 2));
+    end
+    model.set_pte(root_c, vpn_at(160, 0, 30, 0), 2, 64'h0);
+    probes.push_back(vpn_at(160, 0, 30, 0));
+    model.set_pte(root_c, vpn_at(160, 1, 0, 0), 3, 64'h0);
+    probes.push_back(vpn_at(160, 1, 0, 0));
+
+    held = vpn_at(161, 0, 0, 0);
+    hold_answer_on_port_3(ASID_NONE, held);
+    reads_before = axi_reads;
+    fork
+      shootdown(0, ASID_NONE, held, done);
+      begin
+        core_cycles(30);
+        foreach (probes[i]) send(i % 3, ASID_C, probes[i]);
+        for (int n = 0; n < 3000 && !ports_idle(0, 2); n++) core_cycles(1);
+        if (axi_reads - reads_before != probes.size()) begin
+          fail($sformatf("%0d walks of ASID %h during a page shootdown of ASID %h made %0d PTE reads, expected %0d",
+                         probes.size(), ASID_C, ASID_NONE, axi_reads - reads_before, probes.size()));
+        end
+        if (shootdown_completed_edge >= 0) fail("page shootdown completed while port 3 held an answer in its scope");
+        response_stall[3] = 0;
+      end
+    join
+    drain();
+  endtask
+
+  // Every skid entry holds a request for the shot-down page, two on each port, for a page and then its complement, so
+  // every VPN bit of the compare meets both values.
+  task shootdown_holds_every_entry();
+    logic [35:0] page;
+    longint done;
+
+    begin_case("page shootdown holds requests in every skid entry");
+    page = {4'($urandom()), 32'($urandom())};
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) page = ~page;
+      map_page(root_a, page);
+      touch(ASID_A, '{page});
+      remap(root_a, ASID_A, page);
+      hold_answer_on_port_3(ASID_A, page);
+      fork
+        shootdown(0, ASID_A, page, done);
+        begin
+          core_cycles(2);
+          for (int p = 0; p < 4; p++) begin
+            send(p, ASID_A, page);
+            send(p, ASID_A, page);
+          end
+          core_cycles(80);
+          response_stall[3] = 0;
+        end
+      join
+      drain();
+    end
+  endtask
+
+  // A walk of ASID 5 whose level-3 read is slow has read its level-4 PTE when the pointer moves, so it answers from
+  // the old tables, and a page shootdown of its page must wait for it. Short walks taken just before it occupy the
+  // lower threads, so over eight passes the slow walk is the last one in flight on every thread.
+  task shootdown_waits_for_every_thread();
+    logic [35:0] regions [$];
+    longint done;
+
+    begin_case("shootdown waits for a fenced walk on every thread");
+    keep_answer_log = 1'b1;
+    for (int j = 0; j < 7; j++) begin
+      map_page(root_a, vpn_at(151, 0, j, 0));
+      regions.push_back(vpn_at(151, 0, j, 0));
+    end
+    touch(ASID_A, regions);
+    for (int t = 0; t < 8; t++) begin
+      logic [35:0] slow;
+      logic [35:0] fresh_table;
+      walk_t w;
+      int first_log;
+      bit seen;
+      first_log = answer_log.size();
+      slow = vpn_at(152 + t, 0, 0, 1);
+      map_page(root_a, slow);
+      w = model.walk(ASID_A, slow);
+      axi_address_latency[w.address[3]] = 300;
+      // the short walks take their threads before the slow one arrives, and end long before it
+      for (int j = 0; j < t; j++) begin
+        logic [35:0] short_page;
+        walk_t short_walk;
+        short_page = vpn_at(151, 0, j, 2 + 2 * t);
+        map_page(root_a, short_page);
+        short_walk = model.walk(ASID_A, short_page);
+        axi_address_latency[short_walk.address[1]] = 60;
+        send(j % 4, ASID_A, short_page);
+      end
+      core_cycles(16);
+      send(3, ASID_A, slow);
+      for (int n = 0; n < 200 && !axi_read_count.exists(w.address[3]); n++) core_cycles(1);
+      if (!axi_read_count.exists(w.address[3])) fail($sformatf("pass %0d: slow walk has not read its level-3 PTE", t));
+      axi_address_latency.delete(w.address[3]);
+      model.keep_old(ASID_A, slow);
+      fresh_table = model.new_table();
+      model.set_pte(root_a, slow, 4, make_pte({8'd0, fresh_table}, PTE_V));
+      map_page(root_a, slow);
+      shootdown(0, ASID_A, slow, done);
+      drain();
+      seen = 1'b0;
+      for (int k = first_log; k < answer_log.size(); k++) begin
+        if (answer_log[k].vpn == slow && answer_log[k].asid == ASID_A) begin
+          seen = 1'b1;
+          if (answer_log[k].answered >= done) begin
+            fail($sformatf("pass %0d: walk of %h in flight at the shootdown answered at %0d, after its completion at %0d", t,
+                           slow, answer_log[k].answered, done));
+          end
+        end
+      end
+      if (!seen) fail($sformatf("pass %0d: no answer for %h", t, slow));
+      lookup_expect(t % 4, ASID_A, slow, -1, "page walked during the shootdown");
+    end
+  endtask
+
   task test_shootdown();
     logic [35:0] pages [$];
     logic [35:0] others [$];
@@ -976,6 +1127,10 @@
     set_axi(4, 10);
     foreach (pages[i]) lookup_expect(i % 4, ASID_A, pages[i], -1, "in-scope page after the shootdown");
     touch(ASID_C, others);
+
+    shootdown_keeps_other_pointers();
+    shootdown_holds_every_entry();
+    shootdown_waits_for_every_thread();
 
     begin_case("shootdown counter and status");
     read_counters(earlier);
