@@ -2019,7 +2019,9 @@
     return 4 * b + w;
   endfunction
 
+  // BIST is busy until it has reopened the ports, so STATUS must not read idle before BIST_STATUS shows done
   task run_bist(output logic [31:0] result, output longint started);
+    logic [31:0] status;
     int n;
     ahb_write(REG_BIST_CONTROL, 32'h1);
     started = cycle;
@@ -2027,11 +2029,12 @@
     ahb_expect(REG_STATUS, 32'h1, 32'h1);
     n = 0;
     do begin
-      fabric_cycles(200);
-      ahb_read(REG_BIST_STATUS, result);
+      ahb_read(REG_STATUS, status);
       n++;
-    end while (!result[16] && n < 200);
-    if (!result[16]) fail("BIST did not finish");
+    end while (status[0] && n < 4000);
+    ahb_read(REG_BIST_STATUS, result);
+    if (status[0]) fail("BIST did not finish");
+    else if (!result[16]) fail($sformatf("STATUS read BIST idle after %0d reads while BIST_STATUS %h shows no done", n, result));
     for (int i = 0; i < 4; i++) begin
       ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
       ahb_expect(REG_STATUS, 32'h0, 32'h1);
