@@ -1224,38 +1224,6 @@
       fail($sformatf("one hit after halving to zero gave %0d promotions and %0d victim-buffer hits for %0d pages",
                      later[CNT_PROMOTE] - earlier[CNT_PROMOTE], later[CNT_VB_HIT] - earlier[CNT_VB_HIT], buffered.size()));
     end
-
-    // With fifteen entries hot, each new victim replaces the one before it. A lookup of the buffered page is sent at a
-    // moving offset after the miss whose victim replaces it, so one lookup meets the write in its compare cycle.
-    begin_case("victim-buffer write against a hit of the replaced entry");
-    set_control(16, 0, 15);
-    for (int round = 0; round < 2; round++) begin
-      foreach (buffered[i]) send(2 * round + buffered[i][0], ASID_A, buffered[i]);
-      drain();
-    end
-    set_axi(6, 6, 0, 1'b1);
-    for (int k = 0; k < 32 && !skipped("victim_write_hit"); k++) begin
-      logic [35:0] set_pages [4];
-      logic [35:0] victim;
-      for (int j = 0; j < 4; j++) begin
-        set_pages[j] = vpn_at(73, j, 8'h60 + k, 9'h0e0);
-        map_large(root_a, set_pages[j]);
-      end
-      for (int j = 0; j < 3; j++) begin
-        send(0, ASID_A, set_pages[j]);
-        drain();
-      end
-      read_counters(earlier);
-      send(0, ASID_A, set_pages[0]);
-      drain();
-      read_counters(later);
-      victim = (later[CNT_VB_HIT] != earlier[CNT_VB_HIT]) ? set_pages[0] : set_pages[1];
-      send(0, ASID_A, set_pages[3]);
-      core_cycles(k);
-      send(2, ASID_A, victim);
-      drain();
-    end
-    set_axi(4, 8);
     set_control(16, 8, 4);
   endtask
 
@@ -1300,6 +1268,54 @@
         fail($sformatf("bank %0d: %0d pages in the bank and %0d in the victim buffer, expected 4 and 4", b, banked, buffered));
       end
     end
+    set_control(16, 8, 4);
+  endtask
+
+  // Four groups of six 2 MB pages fill the victim buffer, and three hits on every page make all sixteen entries hot,
+  // so each new victim replaces the one before it. A lookup of the buffered page is sent at a moving offset after the
+  // miss whose victim replaces it, so one lookup meets the victim write in its compare cycle.
+  task victim_write_against_hit();
+    logic [35:0] pages [$];
+    logic [31:0] earlier;
+    logic [31:0] later;
+
+    begin_case("victim-buffer write against a hit of the replaced entry");
+    set_control(16, 0, 15);
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < 6; j++) begin
+        pages.push_back(vpn_at(74, j, 8'h48 + g, 9'h0e0 + 2 * g + g % 2));
+        map_large(root_a, pages[$]);
+        send(g % 2, ASID_A, pages[$]);
+        drain();
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (pages[i]) send(2 * (round % 2) + pages[i][0], ASID_A, pages[i]);
+      drain();
+    end
+    set_axi(6, 6, 0, 1'b1);
+    for (int k = 0; k < 32; k++) begin
+      logic [35:0] set_pages [4];
+      logic [35:0] victim;
+      for (int j = 0; j < 4; j++) begin
+        set_pages[j] = vpn_at(73, j, 8'h60 + k, 9'h0e0);
+        map_large(root_a, set_pages[j]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        send(0, ASID_A, set_pages[j]);
+        drain();
+      end
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_VB_HIT), earlier);
+      send(0, ASID_A, set_pages[0]);
+      drain();
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_VB_HIT), later);
+      victim = (later != earlier) ? set_pages[0] : set_pages[1];
+      send(0, ASID_A, set_pages[3]);
+      core_cycles(k);
+      send(2, ASID_A, victim);
+      drain();
+    end
+    set_axi(4, 8);
     set_control(16, 8, 4);
   endtask
 
@@ -1543,7 +1559,7 @@
 
       // pages one VPN bit or one ASID bit away from buffered and banked pages have translations of their own
       begin_case("neighbours of cached pages");
-      begin
+      if (!skipped("neighbours_of_cached")) begin
         logic [35:0] near [$];
         foreach (flood[i]) begin
           logic [35:0] v;
@@ -1617,6 +1633,12 @@
       if (best != 1) fail($sformatf("protected walk-type entry lost: walk took %0d reads", best));
     end
     set_control(16, 8, 4);
+
+    // kept last, so that the other cases run the same whether it is skipped or not
+    if (!skipped("victim_write_hit")) begin
+      clear_caches();
+      victim_write_against_hit();
+    end
   endtask
 
   // REGISTERS AND THE FABRIC SIDE
