@@ -261,6 +261,43 @@
   endtask
 
   // WALKS
+  // After the walk cache is emptied, 2 MB walks from the root leave a level-4 and a level-3 pointer each in the next
+  // free entries, so level-4 pointers fill the even entries, and the odd ones from entry 3 when a 4 KB walk goes first.
+  // A walk below each of them, to a level-3 PTE that is invalid, must read only that PTE.
+  task walk_cache_level4_entries();
+    begin_case("walk-cache level-4 pointers in every entry");
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [35:0] probes [$];
+      longint reads_before;
+      int base;
+      base = 170 + 16 * pass;
+      clear_caches();
+      if (pass == 1) begin
+        map_page(root_a, vpn_at(base, 0, 0, 0));
+        lookup_expect(0, ASID_A, vpn_at(base, 0, 0, 0), 4, "4 KB walk from the root");
+      end
+      for (int r = pass; r < 16 - pass; r++) begin
+        if (pass == 0 || r > 0) begin
+          map_large(root_a, vpn_at(base + r, 0, 0, 0));
+          lookup_expect(r % 4, ASID_A, vpn_at(base + r, 0, 0, 0), 3, "2 MB walk from the root");
+        end
+        model.set_pte(root_a, vpn_at(base + r, 1, 0, 0), 3, 64'h0);
+        probes.push_back(vpn_at(base + r, 1, 0, 0));
+      end
+      if (pass == 1) begin
+        map_page(root_a, vpn_at(base, 0, 1, 0));
+        lookup_expect(1, ASID_A, vpn_at(base, 0, 1, 0), 2, "walk below a level-3 pointer");
+      end
+      reads_before = axi_reads;
+      foreach (probes[i]) send(i % 4, ASID_A, probes[i]);
+      drain();
+      if (axi_reads - reads_before != probes.size()) begin
+        fail($sformatf("pass %0d: %0d walks below cached level-4 pointers made %0d PTE reads, expected %0d", pass,
+                       probes.size(), axi_reads - reads_before, probes.size()));
+      end
+    end
+  endtask
+
   task test_walks();
     logic [35:0] pages [$];
     logic [31:0] earlier [8];
@@ -411,6 +448,8 @@
       shootdown(1, ASID_A, '0, done);
     end
     lookup_expect(2, ASID_A, vpn_at(9, 0, 0, 1), 4, "context 0 again");
+
+    walk_cache_level4_entries();
 
     // six answers wait on each port behind a channel held off, then leave
     begin_case("full response queues");
