@@ -652,7 +652,7 @@
     return 1'b1;
   endfunction
 
-  // Holds a page shootdown open: the answer to an in-scope request waits on port 3, whose channel is held off.
+  // Holds a page shootdown open with the answer to an in-scope request waiting on port 3, whose channel is held off.
   task hold_answer_on_port_3(logic [15:0] asid, logic [35:0] vpn);
     response_stall[3] = 100;
     send(3, asid, vpn);
