@@ -261,6 +261,43 @@
   endtask
 
   // WALKS
+  // After the walk cache is emptied, 2 MB walks from the root leave a level-4 and a level-3 pointer each in the next
+  // free entries, so level-4 pointers fill the even entries, and the odd ones from entry 3 when a 4 KB walk goes first.
+  // A walk below each of them, to a level-3 PTE that is invalid, must read only that PTE.
+  task walk_cache_level4_entries();
+    begin_case("walk-cache level-4 pointers in every entry");
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [35:0] probes [$];
+      longint reads_before;
+      int base;
+      base = 170 + 16 * pass;
+      clear_caches();
+      if (pass == 1) begin
+        map_page(root_a, vpn_at(base, 0, 0, 0));
+        lookup_expect(0, ASID_A, vpn_at(base, 0, 0, 0), 4, "4 KB walk from the root");
+      end
+      for (int r = pass; r < 16 - pass; r++) begin
+        if (pass == 0 || r > 0) begin
+          map_large(root_a, vpn_at(base + r, 0, 0, 0));
+          lookup_expect(r % 4, ASID_A, vpn_at(base + r, 0, 0, 0), 3, "2 MB walk from the root");
+        end
+        model.set_pte(root_a, vpn_at(base + r, 1, 0, 0), 3, 64'h0);
+        probes.push_back(vpn_at(base + r, 1, 0, 0));
+      end
+      if (pass == 1) begin
+        map_page(root_a, vpn_at(base, 0, 1, 0));
+        lookup_expect(1, ASID_A, vpn_at(base, 0, 1, 0), 2, "walk below a level-3 pointer");
+      end
+      reads_before = axi_reads;
+      foreach (probes[i]) send(i % 4, ASID_A, probes[i]);
+      drain();
+      if (axi_reads - reads_before != probes.size()) begin
+        fail($sformatf("pass %0d: %0d walks below cached level-4 pointers made %0d PTE reads, expected %0d", pass,
+                       probes.size(), axi_reads - reads_before, probes.size()));
+      end
+    end
+  endtask
+
   task test_walks();
     logic [35:0] pages [$];
     logic [31:0] earlier [8];
@@ -411,6 +448,8 @@
       shootdown(1, ASID_A, '0, done);
     end
     lookup_expect(2, ASID_A, vpn_at(9, 0, 0, 1), 4, "context 0 again");
+
+    walk_cache_level4_entries();
 
     // six answers wait on each port behind a channel held off, then leave
     begin_case("full response queues");
@@ -606,6 +645,157 @@
     map_page(root, vpn);
   endfunction
 
+  function bit ports_idle(int first, int last);
+    for (int p = first; p <= last; p++) begin
+      if (request_queue[p].size() > 0 || pins.l1_req_valid[p] || owed_count[p] > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Holds a page shootdown open with the answer to an in-scope request waiting on port 3, whose channel is held off.
+  task hold_answer_on_port_3(logic [15:0] asid, logic [35:0] vpn);
+    response_stall[3] = 100;
+    send(3, asid, vpn);
+    for (int n = 0; n < 100 && !pins.l1_rsp_valid[3]; n++) core_cycles(1);
+    if (!pins.l1_rsp_valid[3]) fail("no answer waits on port 3 to hold the shootdown open");
+  endtask
+
+  // Thirty walks need one read each from a level-2 pointer in the full walk cache, and two faulting walks one read
+  // each from the level-3 and level-4 pointers. Run during a page shootdown of another ASID, they must keep their
+  // reads, because a page shootdown leaves the latency of other requests unchanged.
+  task shootdown_keeps_other_pointers();
+    logic [35:0] probes [$];
+    logic [35:0] held;
+    longint reads_before;
+    longint done;
+
+    begin_case("page shootdown keeps the pointers of another ASID");
+    clear_caches();
+    for (int j = 0; j < 30; j++) begin
+      map_page(root_c, vpn_at(160, 0, j, 0));
+      send(j % 4, ASID_C, vpn_at(160, 0, j, 0));
+      drain();
+    end
+    for (int j = 0; j < 30; j++) begin
+      map_page(root_c, vpn_at(160, 0, j, 2));
+      probes.push_back(vpn_at(160, 0, j, 2));
+    end
+    model.set_pte(root_c, vpn_at(160, 0, 30, 0), 2, 64'h0);
+    probes.push_back(vpn_at(160, 0, 30, 0));
+    model.set_pte(root_c, vpn_at(160, 1, 0, 0), 3, 64'h0);
+    probes.push_back(vpn_at(160, 1, 0, 0));
+
+    held = vpn_at(161, 0, 0, 0);
+    hold_answer_on_port_3(ASID_NONE, held);
+    reads_before = axi_reads;
+    fork
+      shootdown(0, ASID_NONE, held, done);
+      begin
+        core_cycles(30);
+        foreach (probes[i]) send(i % 3, ASID_C, probes[i]);
+        for (int n = 0; n < 3000 && !ports_idle(0, 2); n++) core_cycles(1);
+        if (axi_reads - reads_before != probes.size()) begin
+          fail($sformatf("%0d walks of ASID %h during a page shootdown of ASID %h made %0d PTE reads, expected %0d",
+                         probes.size(), ASID_C, ASID_NONE, axi_reads - reads_before, probes.size()));
+        end
+        if (shootdown_completed_edge >= 0) fail("page shootdown completed while port 3 held an answer in its scope");
+        response_stall[3] = 0;
+      end
+    join
+    drain();
+  endtask
+
+  // Every skid entry holds a request for the shot-down page, two on each port, for a page and then its complement, so
+  // every VPN bit of the compare meets both values.
+  task shootdown_holds_every_entry();
+    logic [35:0] page;
+    longint done;
+
+    begin_case("page shootdown holds requests in every skid entry");
+    page = {4'($urandom()), 32'($urandom())};
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) page = ~page;
+      map_page(root_a, page);
+      touch(ASID_A, '{page});
+      remap(root_a, ASID_A, page);
+      hold_answer_on_port_3(ASID_A, page);
+      fork
+        shootdown(0, ASID_A, page, done);
+        begin
+          core_cycles(2);
+          for (int p = 0; p < 4; p++) begin
+            send(p, ASID_A, page);
+            send(p, ASID_A, page);
+          end
+          core_cycles(80);
+          response_stall[3] = 0;
+        end
+      join
+      drain();
+    end
+  endtask
+
+  // A walk of ASID 5 whose level-3 read is slow has read its level-4 PTE when the pointer moves, so it answers from
+  // the old tables, and a page shootdown of its page must wait for it. Short walks taken just before it occupy the
+  // lower threads, so over eight passes the slow walk is the last one in flight on every thread.
+  task shootdown_waits_for_every_thread();
+    logic [35:0] regions [$];
+    longint done;
+
+    begin_case("shootdown waits for a fenced walk on every thread");
+    keep_answer_log = 1'b1;
+    for (int j = 0; j < 7; j++) begin
+      map_page(root_a, vpn_at(151, 0, j, 0));
+      regions.push_back(vpn_at(151, 0, j, 0));
+    end
+    touch(ASID_A, regions);
+    for (int t = 0; t < 8; t++) begin
+      logic [35:0] slow;
+      logic [35:0] fresh_table;
+      walk_t w;
+      int first_log;
+      bit seen;
+      first_log = answer_log.size();
+      slow = vpn_at(152 + t, 0, 0, 1);
+      map_page(root_a, slow);
+      w = model.walk(ASID_A, slow);
+      axi_address_latency[w.address[3]] = 300;
+      // the short walks take their threads before the slow one arrives, and end long before it
+      for (int j = 0; j < t; j++) begin
+        logic [35:0] short_page;
+        walk_t short_walk;
+        short_page = vpn_at(151, 0, j, 2 + 2 * t);
+        map_page(root_a, short_page);
+        short_walk = model.walk(ASID_A, short_page);
+        axi_address_latency[short_walk.address[1]] = 60;
+        send(j % 4, ASID_A, short_page);
+      end
+      core_cycles(16);
+      send(3, ASID_A, slow);
+      for (int n = 0; n < 200 && !axi_read_count.exists(w.address[3]); n++) core_cycles(1);
+      if (!axi_read_count.exists(w.address[3])) fail($sformatf("pass %0d: slow walk has not read its level-3 PTE", t));
+      axi_address_latency.delete(w.address[3]);
+      model.keep_old(ASID_A, slow);
+      fresh_table = model.new_table();
+      model.set_pte(root_a, slow, 4, make_pte({8'd0, fresh_table}, PTE_V));
+      map_page(root_a, slow);
+      shootdown(0, ASID_A, slow, done);
+      drain();
+      seen = 1'b0;
+      for (int k = first_log; k < answer_log.size(); k++) begin
+        if (answer_log[k].vpn == slow && answer_log[k].asid == ASID_A) begin
+          seen = 1'b1;
+          if (answer_log[k].answered >= done) begin
+            fail($sformatf("pass %0d: walk of %h in flight at the shootdown answered at %0d, after its completion at %0d", t,
+                           slow, answer_log[k].answered, done));
+          end
+        end
+      end
+      if (!seen) fail($sformatf("pass %0d: no answer for %h", t, slow));
+      lookup_expect(t % 4, ASID_A, slow, -1, "page walked during the shootdown");
+    end
+  endtask
+
   task test_shootdown();
     logic [35:0] pages [$];
     logic [35:0] others [$];
@@ -763,6 +953,75 @@
     response_stall[1] = 0;
     lookup_expect(2, ASID_A, v, -1, "page walked during the shootdown");
 
+    // S1: a bank hit waits in port 2's response queue while a page shootdown of its page runs. Port 2 is released
+    // long after the completion would otherwise be due, then during the settle, then with the page behind two answers.
+    begin_case("S1 shootdown waits for a queued bank hit");
+    for (int round = 0; round < 3; round++) begin
+      int hold;
+      int where;
+      int latency;
+      int first_log;
+      longint accepted;
+      longint taken;
+      longint released;
+      logic [35:0] ahead [$];
+      hold = round == 0 ? 150 : round == 1 ? 24 : 60;
+      v = vpn_at(143, round, 0, 2);
+      map_page(root_a, v);
+      ahead.delete();
+      if (round == 2) begin
+        for (int i = 0; i < 2; i++) begin
+          map_page(root_a, vpn_at(143, round, 1, 4 + 2 * i));
+          ahead.push_back(vpn_at(143, round, 1, 4 + 2 * i));
+        end
+        touch(ASID_A, ahead);
+      end
+      touch(ASID_A, '{v});
+      probe(2, ASID_A, v, where, latency);
+      if (where != 1) fail($sformatf("round %0d: page %h is not a bank hit before the shootdown (%0d)", round, v, where));
+      read_counters(earlier);
+      first_log = answer_log.size();
+      response_stall[2] = 100;
+      foreach (ahead[i]) send(2, ASID_A, ahead[i]);
+      send(2, ASID_A, v);
+      for (int n = 0; n < 40 && owed_count[2] < ahead.size() + 1; n++) core_cycles(1);
+      core_cycles(8);
+      if (owed_count[2] != ahead.size() + 1 || !pins.l1_rsp_valid[2]) begin
+        fail($sformatf("round %0d: %0d answers owed on port 2, valid %b", round, owed_count[2], pins.l1_rsp_valid[2]));
+      end
+      accepted = -1;
+      for (int t = 0; t < 64; t++) begin
+        if (owed_valid[2][t] && owed[2][t].vpn == v && owed[2][t].asid == ASID_A) accepted = owed[2][t].accepted;
+      end
+      remap(root_a, ASID_A, v);
+      released = -1;
+      fork
+        shootdown(0, ASID_A, v, done);
+        begin
+          core_cycles(hold);
+          released = cycle;
+          if (trace) $display("[%0d] port 2 released", released);
+          response_stall[2] = 0;
+        end
+      join
+      drain();
+      read_counters(later);
+      if (later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT] != ahead.size() + 1) begin
+        fail($sformatf("round %0d: %0d bank hits for %0d requests held on port 2", round,
+                       later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT], ahead.size() + 1));
+      end
+      taken = -1;
+      for (int i = first_log; i < answer_log.size(); i++) begin
+        if (answer_log[i].port == 2 && answer_log[i].vpn == v && answer_log[i].accepted == accepted) taken = answer_log[i].answered;
+      end
+      if (taken < 0) fail($sformatf("round %0d: the queued answer for page %h was not seen", round, v));
+      else if (done <= taken) begin
+        fail($sformatf("round %0d: shootdown completed at %0d, before port 2 took the queued answer at %0d (released at %0d)",
+                       round, done, taken, released));
+      end
+      lookup_expect(2, ASID_A, v, -1, "shot-down page after a queued bank hit");
+    end
+
     // the request for the shot-down page itself waits for completion, whatever its VPN bits
     begin_case("shootdown page scope holds its own page");
     for (int k = 0; k < 12; k++) begin
@@ -908,6 +1167,10 @@
     foreach (pages[i]) lookup_expect(i % 4, ASID_A, pages[i], -1, "in-scope page after the shootdown");
     touch(ASID_C, others);
 
+    shootdown_keeps_other_pointers();
+    shootdown_holds_every_entry();
+    shootdown_waits_for_every_thread();
+
     begin_case("shootdown counter and status");
     read_counters(earlier);
     shootdown(0, ASID_B, vpn_at(1, 1, 1, 1), done);
@@ -918,6 +1181,189 @@
   endtask
 
   // VICTIM BUFFER, REPLACEMENT AND PROMOTION
+  // Groups of six 2 MB pages meet in the two region ways of one set, so four groups fill the sixteen entries of an
+  // empty victim buffer in order and group 3's victims sit above entry 11. Their walks add no level-2 pointer, so no
+  // walk-type entry takes a way. The coldest entry must be the one replaced, and after halving to zero one hit may not
+  // reach a threshold of two in any entry.
+  task victim_every_entry();
+    logic [35:0] groups [4][$];
+    logic [35:0] buffered [$];
+    logic [35:0] banked [$];
+    logic [35:0] chosen;
+    logic [35:0] fresh;
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    int where;
+    int latency;
+
+    begin_case("victim-buffer coldest replacement");
+    set_control(16, 0, 15);
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < 6; j++) groups[g].push_back(vpn_at(69, j, 8'h40 + g, 9'h0a0 + 2 * g + g % 2));
+      foreach (groups[g][i]) begin
+        map_large(root_a, groups[g][i]);
+        send(g % 2, ASID_A, groups[g][i]);
+        drain();
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      int in_buffer;
+      in_buffer = 0;
+      foreach (groups[g][i]) begin
+        probe(g % 2, ASID_A, groups[g][i], where, latency);
+        if (where == 2) begin
+          in_buffer++;
+          if (g == 3 && in_buffer == 1) chosen = groups[g][i];
+          else buffered.push_back(groups[g][i]);
+        end else if (where == 1) begin
+          if (g > 0) banked.push_back(groups[g][i]);
+        end else fail($sformatf("2 MB page %h of full set %0d %s", groups[g][i], g, where == 0 ? "walked again" : "not found"));
+      end
+      if (in_buffer != 4) fail($sformatf("full set %0d left %0d pages in the victim buffer, expected 4", g, in_buffer));
+    end
+    if (buffered.size() != 15) return;
+    for (int round = 0; round < 2; round++) begin
+      foreach (buffered[i]) send(2 * round + buffered[i][0], ASID_A, buffered[i]);
+      drain();
+    end
+    send(chosen[0], ASID_A, chosen);
+    drain();
+
+    // Hotness is now 3 in fifteen entries and 2 in the chosen one. A victim of group 0's set must replace the chosen
+    // one, and an odd count read one lower would tie with it.
+    fresh = vpn_at(69, 6, 8'h40, 9'h0a0);
+    map_large(root_a, fresh);
+    lookup_expect(0, ASID_A, fresh, -1, "new 2 MB page of a full set");
+    foreach (buffered[i]) begin
+      probe(buffered[i][0], ASID_A, buffered[i], where, latency);
+      if (where != 2) fail($sformatf("victim-buffer page %h of hotness 3 left while a page of hotness 2 stayed (%0d)",
+                                     buffered[i], where));
+    end
+    foreach (groups[0][i]) begin
+      bit known;
+      probe(0, ASID_A, groups[0][i], where, latency);
+      known = 1'b0;
+      foreach (buffered[j]) if (buffered[j] == groups[0][i]) known = 1'b1;
+      if (where == 2 && !known) buffered.push_back(groups[0][i]);
+    end
+    if (buffered.size() != 16) fail($sformatf("%0d victim-buffer pages after the replacement, expected 16", buffered.size()));
+
+    begin_case("victim-buffer halving in every entry");
+    set_control(16, 0, 0);
+    for (int i = 0; i < 1200; i++) send(i % 4, ASID_A, banked[i % banked.size()]);
+    drain();
+    set_control(16, 2, 15);
+    read_counters(earlier);
+    foreach (buffered[i]) begin
+      send(buffered[i][0], ASID_A, buffered[i]);
+      drain();
+    end
+    read_counters(later);
+    if (later[CNT_PROMOTE] != earlier[CNT_PROMOTE] || later[CNT_VB_HIT] - earlier[CNT_VB_HIT] != buffered.size()) begin
+      fail($sformatf("one hit after halving to zero gave %0d promotions and %0d victim-buffer hits for %0d pages",
+                     later[CNT_PROMOTE] - earlier[CNT_PROMOTE], later[CNT_VB_HIT] - earlier[CNT_VB_HIT], buffered.size()));
+    end
+    set_control(16, 8, 4);
+  endtask
+
+  // A fill chooses its way from the rows of its own set even when other lookups of the bank ran since its miss, so a
+  // full set still keeps four pages in the bank and four in the victim buffer.
+  task victim_insertion_under_traffic();
+    logic [35:0] group [$];
+    logic [35:0] others [$];
+    int where;
+    int latency;
+    int banked;
+    int buffered;
+
+    begin_case("victim-buffer insertion under bank traffic");
+    set_control(16, 0, 15);
+    for (int b = 0; b < 2; b++) begin
+      colliding_pages(70, 0, 8, 8'h51, 9'h0c2 + b, group);
+      others.delete();
+      for (int k = 0; k < 12; k++) begin
+        map_page(root_a, vpn_at(71, 0, 0, 4 * k + 8 + b));
+        others.push_back(vpn_at(71, 0, 0, 4 * k + 8 + b));
+      end
+      touch(ASID_A, others);
+      foreach (group[i]) begin
+        map_page(root_a, group[i]);
+        send(1, ASID_A, group[i]);
+        for (int k = 0; k < 60; k++) begin
+          send(2, ASID_A, others[k % others.size()]);
+          send(3, ASID_A, others[(k + 5) % others.size()]);
+        end
+        drain();
+      end
+      banked = 0;
+      buffered = 0;
+      foreach (group[i]) begin
+        probe(b, ASID_A, group[i], where, latency);
+        if (where == 1) banked++;
+        else if (where == 2) buffered++;
+        else fail($sformatf("bank %0d: page %h of a full set %s", b, group[i], where == 0 ? "walked again" : "not found"));
+      end
+      if (banked != 4 || buffered != 4) begin
+        fail($sformatf("bank %0d: %0d pages in the bank and %0d in the victim buffer, expected 4 and 4", b, banked, buffered));
+      end
+    end
+    set_control(16, 8, 4);
+  endtask
+
+  // Four groups of six 2 MB pages fill the victim buffer, and three hits on every page make all sixteen entries hot,
+  // so each new victim replaces the one before it. A lookup of the buffered page is sent at a moving offset after the
+  // miss whose victim replaces it, so one lookup meets the victim write in its compare cycle.
+  task victim_write_against_hit();
+    logic [35:0] pages [$];
+    logic [31:0] earlier;
+    logic [31:0] later;
+
+    begin_case("victim-buffer write against a hit of the replaced entry");
+    set_control(16, 0, 15);
+    for (int g = 0; g < 4; g++) begin
+      for (int j = 0; j < 6; j++) begin
+        pages.push_back(vpn_at(74, j, 8'h48 + g, 9'h0e0 + 2 * g + g % 2));
+        map_large(root_a, pages[$]);
+        send(g % 2, ASID_A, pages[$]);
+        drain();
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (pages[i]) send(2 * (round % 2) + pages[i][0], ASID_A, pages[i]);
+      drain();
+    end
+    set_axi(6, 6, 0, 1'b1);
+    for (int k = 0; k < 32; k++) begin
+      logic [35:0] set_pages [4];
+      logic [35:0] victim;
+      for (int j = 0; j < 4; j++) begin
+        set_pages[j] = vpn_at(73, j, 8'h60 + k, 9'h0e0);
+        map_large(root_a, set_pages[j]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        send(0, ASID_A, set_pages[j]);
+        drain();
+      end
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_VB_HIT), earlier);
+      send(0, ASID_A, set_pages[0]);
+      drain();
+      ahb_read(REG_COUNTERS + 12'(4 * CNT_VB_HIT), later);
+      victim = (later != earlier) ? set_pages[0] : set_pages[1];
+      send(0, ASID_A, set_pages[3]);
+      core_cycles(k);
+      send(2, ASID_A, victim);
+      drain();
+    end
+    set_axi(4, 8);
+    set_control(16, 8, 4);
+  endtask
+
+  // empties the banks, the victim buffer and the walk cache
+  task clear_caches();
+    longint done;
+    shootdown(2, '0, '0, done);
+  endtask
+
   task test_victim();
     logic [35:0] group [2][$];
     logic [35:0] flood [$];
@@ -933,6 +1379,10 @@
 
     setup_contexts();
     set_axi(4, 8);
+    victim_every_entry();
+    clear_caches();
+    victim_insertion_under_traffic();
+    clear_caches();
 
     // A full set of five leaves one page in the victim buffer. Each round hits every page once, so the buffered
     // page reaches a threshold of three on the third round; a newly buffered page is taken to start cold.
@@ -1063,11 +1513,63 @@
       if (window_max[4] > 6) fail($sformatf("two victim-buffer hits beside a fill: answer in cycle %0d", window_max[4]));
     end
 
-    // find the pages now in the victim buffer of bank 0
-    in_buffer[0].delete();
-    foreach (group[0][i]) begin
-      probe(0, ASID_A, group[0][i], where, latency);
-      if (where == 2) in_buffer[0].push_back(group[0][i]);
+    // find the pages now in the victim buffer
+    for (int b = 0; b < 2; b++) begin
+      in_buffer[b].delete();
+      foreach (group[b][i]) begin
+        probe(b, ASID_A, group[b][i], where, latency);
+        if (where == 2) in_buffer[b].push_back(group[b][i]);
+      end
+    end
+
+    // S3: ports 0 and 1 send victim-buffer pages of banks 0 and 1 in every cycle, so pairs of hits meet in successive
+    // cycles and fill the read queue. Promotion is off to keep every page in the buffer.
+    begin_case("S3 victim-buffer hit pairs in successive cycles");
+    if (in_buffer[0].size() == 0 || in_buffer[1].size() == 0) begin
+      fail($sformatf("%0d and %0d pages in the victim buffer of banks 0 and 1, at least one each needed",
+                     in_buffer[0].size(), in_buffer[1].size()));
+    end else begin
+      int first_log;
+      longint first_accept;
+      int first_pair;
+      set_control(16, 0, 15);
+      for (int round = 0; round < 4; round++) begin
+        read_counters(earlier);
+        first_log = answer_log.size();
+        keep_answer_log = 1'b1;
+        for (int j = 0; j < 10; j++) begin
+          send(0, ASID_A, in_buffer[0][(j + round) % in_buffer[0].size()]);
+          send(1, ASID_A, in_buffer[1][(j + 2 * round) % in_buffer[1].size()]);
+        end
+        drain();
+        read_counters(later);
+        if (later[CNT_VB_HIT] - earlier[CNT_VB_HIT] != 20 || later[CNT_BANK_HIT] != earlier[CNT_BANK_HIT] ||
+            later[CNT_WALK] != earlier[CNT_WALK] || later[CNT_PROMOTE] != earlier[CNT_PROMOTE]) begin
+          fail($sformatf("round %0d: 20 buffered pages gave %0d victim-buffer hits, %0d bank hits, %0d walks, %0d promotions",
+                         round, later[CNT_VB_HIT] - earlier[CNT_VB_HIT], later[CNT_BANK_HIT] - earlier[CNT_BANK_HIT],
+                         later[CNT_WALK] - earlier[CNT_WALK], later[CNT_PROMOTE] - earlier[CNT_PROMOTE]));
+        end
+        // the first pair meets no other hit
+        first_accept = NEVER;
+        for (int i = first_log; i < answer_log.size(); i++) begin
+          if (answer_log[i].accepted < first_accept) first_accept = answer_log[i].accepted;
+        end
+        first_pair = 0;
+        for (int i = first_log; i < answer_log.size(); i++) begin
+          if (answer_log[i].accepted == first_accept) begin
+            first_pair++;
+            if (answer_log[i].answered - answer_log[i].accepted > 6) begin
+              fail($sformatf("round %0d: first pair of victim-buffer hits answered in cycle %0d", round,
+                             answer_log[i].answered - answer_log[i].accepted));
+            end
+          end
+        end
+        if (answer_log.size() - first_log != 20 || first_pair != 2) begin
+          fail($sformatf("round %0d: %0d answers, %0d accepted in the first cycle", round, answer_log.size() - first_log,
+                         first_pair));
+        end
+      end
+      set_control(16, 15, 15);
     end
 
     // minimum-hotness replacement: a hot victim outlives a flood of cold ones
@@ -1096,7 +1598,7 @@
 
       // pages one VPN bit or one ASID bit away from buffered and banked pages have translations of their own
       begin_case("neighbours of cached pages");
-      begin
+      if (!skipped("neighbours_of_cached")) begin
         logic [35:0] near [$];
         foreach (flood[i]) begin
           logic [35:0] v;
@@ -1170,6 +1672,12 @@
       if (best != 1) fail($sformatf("protected walk-type entry lost: walk took %0d reads", best));
     end
     set_control(16, 8, 4);
+
+    // kept last, so that the other cases run the same whether it is skipped or not
+    if (!skipped("victim_write_hit")) begin
+      clear_caches();
+      victim_write_against_hit();
+    end
   endtask
 
   // REGISTERS AND THE FABRIC SIDE
@@ -1572,7 +2080,9 @@
     return 4 * b + w;
   endfunction
 
+  // BIST is busy until it has reopened the ports, so STATUS must not read idle before BIST_STATUS shows done
   task run_bist(output logic [31:0] result, output longint started);
+    logic [31:0] status;
     int n;
     ahb_write(REG_BIST_CONTROL, 32'h1);
     started = cycle;
@@ -1580,11 +2090,12 @@
     ahb_expect(REG_STATUS, 32'h1, 32'h1);
     n = 0;
     do begin
-      fabric_cycles(200);
-      ahb_read(REG_BIST_STATUS, result);
+      ahb_read(REG_STATUS, status);
       n++;
-    end while (!result[16] && n < 200);
-    if (!result[16]) fail("BIST did not finish");
+    end while (status[0] && n < 4000);
+    ahb_read(REG_BIST_STATUS, result);
+    if (status[0]) fail("BIST did not finish");
+    else if (!result[16]) fail($sformatf("STATUS read BIST idle after %0d reads while BIST_STATUS %h shows no done", n, result));
     for (int i = 0; i < 4; i++) begin
       ahb_expect(REG_BIST_CONTROL, 32'h0, 32'h1);
       ahb_expect(REG_STATUS, 32'h0, 32'h1);
