@@ -523,6 +523,9 @@ Where requests meet
        second walk for the same page within three cycles of the fill
    * - two victim-buffer hits in one cycle, and further hits in the next cycles
      - every hit is answered, each within six cycles of acceptance when no other hits contend; later hits may wait
+   * - a lookup meets the victim buffer's replacement of the entry that it hits
+     - the replaced translation is gone from the cycle of the replacement: the lookup misses and walks, and is never
+       answered with the new victim's translation
    * - a fill against a shootdown
      - a fill in the shootdown's scope is dropped while the shootdown runs
    * - a shootdown against walks in flight

@@ -111,6 +111,7 @@ module victim_buffer
   logic [1:0][DEPTH-1:0]       translation_equal;
   logic [1:0][DEPTH-1:0]       entry_match;
   logic [DEPTH-1:0]            entry_inval;
+  logic [DEPTH-1:0]            entry_write;
   logic [1:0][1:0]             buffer_asid_equal;
   logic [1:0][1:0]             buffer_translation_equal;
   logic [1:0][1:0]             buffer_match;
@@ -121,7 +122,8 @@ module victim_buffer
       assign asid_equal[port][entry]        = entry_asid[entry] == cam_asid[port];
       assign translation_equal[port][entry] = entry_vpn[entry][35:9] == cam_vpn[port][35:9]
                                               && (entry_2m[entry] || entry_vpn[entry][8:0] == cam_vpn[port][8:0]);
-      assign entry_match[port][entry]       = entry_valid[entry] & asid_equal[port][entry] & translation_equal[port][entry];
+      assign entry_match[port][entry]       = entry_valid[entry] & ~entry_write[entry] & asid_equal[port][entry]
+                                              & translation_equal[port][entry];
     end
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -386,8 +388,8 @@ module victim_buffer
   end
 
   // ENTRIES
-  logic [DEPTH-1:0]            entry_write;
-
+  // The entry being replaced matches nothing in its write cycle: a hit then would wait in the queue and read the new
+  // victim's word, so that lookup misses and walks instead
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry_state
     assign entry_write[entry] = drain & (replace_index == INDEX_W'(entry));
 
