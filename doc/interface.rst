@@ -233,6 +233,27 @@ promotion off. While the walk cache's
 share of walks that miss at level 2 over a window of 64 walk-cache lookups is above ``PRESSURE_THRESHOLD``, walk-type
 entries in the banks are protected from replacement.
 
+Bank replacement
+~~~~~~~~~~~~~~~~
+
+Each bank has four ways of 256 sets. Ways 0 and 1 are indexed by ``VPN[8:1]`` and ways 2 and 3 by ``VPN[16:9]``. A 4 KB
+translation can be placed in any of the four ways, and a 2 MB translation or a walk-type entry only in ways 2 and 3.
+A level-2 pointer that leaves the walk cache is written into both banks as a walk-type entry, tagged with its ASID and
+``VPN[35:9]``. While it stays in a bank, a walk of a request of that bank in its 2 MB region starts from it and reads
+only the level-1 PTE. Pointers of levels 3 and 4 that leave the walk cache are dropped.
+
+Every entry has a 2-bit re-reference value (RRPV). A fill chooses its way among the candidate ways of its set:
+
+#. the lowest-numbered candidate that is empty or has bad parity;
+#. otherwise the lowest-numbered eligible candidate with the highest RRPV. If that RRPV is below 3, the RRPV of every
+   eligible candidate is first raised by the difference.
+
+While walk-type entries are protected (see `Caching`_), they are not eligible unless every candidate is one, and then
+every candidate is eligible, so a fill is never dropped for want of a way. A new entry gets RRPV 2, and a walk-type entry
+gets 0 while protected. A translation hit sets its entry's RRPV to 0. A walk-prefix hit on a walk-type entry sets it to
+0, or while protected lowers it by 2, not below 0. A valid 4 KB or 2 MB translation that is replaced moves to the
+victim buffer, and a replaced walk-type entry is dropped.
+
 AXI4 read master
 ----------------
 
