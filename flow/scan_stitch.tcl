@@ -83,11 +83,16 @@ proc root_of {net} {
 
 # Fabric roots for the other phases are copies of the fabric root's mux, select included, placed beside it with
 # the phase's shift clock on the shift input. A copy is made when the first fabric flop of its phase needs it.
+# The select gates are found by name, because timing repair in placement may buffer the mux's select inputs.
 proc fabric_root {phase} {
   if {[dict exists $::scan_roots "fabric $phase"]} { return [dict get $::scan_roots "fabric $phase"] }
   set mux $::scan_fabric_mux
-  set select [driver_of [[$mux findITerm B2] getNet]]
-  set select_n [driver_of [[$mux findITerm A2] getNet]]
+  set block [ord::get_db_block]
+  set select [$block findInst u_fabric_root.u_select]
+  set select_n [$block findInst u_fabric_root.u_select_n]
+  if {$select eq "NULL" || $select_n eq "NULL"} {
+    utl::error FLW 928 "the fabric root's select gates u_fabric_root.u_select and u_select_n are missing"
+  }
   lassign [$mux getLocation] x y
   set step [expr {$phase * [[$mux getMaster] getWidth]}]
   set prefix "u_fabric_root_phase$phase"
