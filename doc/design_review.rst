@@ -120,7 +120,9 @@ say.
      - After the invalidation, the fenced walks and an 18-cycle settle, the shootdown completes only once every answer
        queued at that point has left. The L1s must accept answers without waiting for a shootdown (integration notes).
      - bench run ``test=shootdown``, Murphi message model
-     - model passes; case shootdown waits for walks and answers passes (a walk's answer held by a stalled port); a bank hit held in a stalled queue has no directed case yet
+     - model passes; cases shootdown waits for walks and answers (a walk's answer held by a stalled port) and S1 (a
+       bank hit held in port 2's stalled queue across a page shootdown of its page, released at three points) pass.
+       The S1 case fails, as it should, on a copy of the shootdown unit that ignores the answer drain
    * - S2
      - A second core reset while a probe read is outstanding sends a second probe. The thread ends its discard at the
        first probe's last beat and takes the second probe's beats as PTE data.
@@ -136,7 +138,10 @@ say.
        replaced, and the registered credit admits lookups only while the next queue count plus the lookups issued in the
        cycle is at most 3.
      - bench run ``test=victim``, Murphi pipeline model
-     - model passes; the R7 cases and the workload's 48 colliding victim-buffer hits pass; pairs in successive cycles have no directed case yet
+     - model passes; the R7 cases, the workload's colliding victim-buffer hits and the S3 case (pairs of hits in
+       both banks in successive cycles, four rounds of 20, every answer and the counters checked) pass. A further
+       case found that a hit in the cycle of a victim write to the same entry read the new victim's word; since
+       commit a3015d0 the entry being written matches nothing in that cycle, and the case passes
    * - S4
      - With shift phases by placement region, every flop near one bump switches on one edge, so the local current peak
        is as high as with one phase.
