@@ -97,3 +97,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
      - 92,461
      - 13,722
+   * - `009 <009_grid_and_macro_edges.rst>`_
+     - 9bbfc8c
+     - GDS and ECO; whole sign-off run stopped after 90 minutes
+     - +59.1
+     - 0
+     - +2.5 (shift FF)
+     - -
+     - 0 router violations, 170 M4.S.2
+     - -
+     - -
