@@ -1358,6 +1358,51 @@
     set_control(16, 8, 4);
   endtask
 
+  // BANK REPLACEMENT
+  // Two regions share VPN[16:9], so when their level-2 pointers leave the walk cache the first takes way 2 and the
+  // second way 3 of that set in both banks. Every pointer present before the flood of new regions is replaced once the
+  // walk cache has turned over twice. A pressure threshold of 0 keeps walk-type entries protected from then on.
+  task walk_type_region_ways(int top, int flood_bank, bit one_at_a_time, bit fill_check);
+    logic [35:0] flood [$];
+    logic [35:0] large_pages [2];
+    logic [31:0] earlier [8];
+
+    set_control(0, 0, 15);
+    for (int r = 0; r < 2; r++) begin
+      map_page(root_a, vpn_at(top, r, 7, 2 + 2 * r));
+      lookup_expect(0, ASID_A, vpn_at(top, r, 7, 2 + 2 * r), -1, "first walk of a region");
+    end
+    for (int i = 0; i < 96; i++) begin
+      map_page(root_a, vpn_at(top + 1, i / 32, 32 + i % 32, 16 + flood_bank));
+      flood.push_back(vpn_at(top + 1, i / 32, 32 + i % 32, 16 + flood_bank));
+    end
+    foreach (flood[i]) begin
+      send(one_at_a_time ? flood_bank : i % 4, ASID_A, flood[i]);
+      if (one_at_a_time || i % 4 == 3) drain();
+    end
+    drain();
+    for (int b = 0; b < 2; b++) begin
+      for (int r = 0; r < 2; r++) begin
+        map_page(root_a, vpn_at(top, r, 7, 6 + 2 * r + b));
+        lookup_expect(b, ASID_A, vpn_at(top, r, 7, 6 + 2 * r + b), 1,
+                      $sformatf("bank-%0d walk below the walk-type entry of region %0d", b, r));
+      end
+    end
+    if (!fill_check) return;
+
+    // Both region ways now hold protected walk-type entries, and a fill may still not be dropped.
+    begin_case("2 MB fill into a set of protected walk-type entries");
+    for (int b = 0; b < 2; b++) begin
+      large_pages[b] = vpn_at(top, 2 + b, 7, b);
+      map_large(root_a, large_pages[b]);
+      lookup_expect(b, ASID_A, large_pages[b], -1, "walk of a 2 MB page");
+      read_counters(earlier);
+      lookup_expect(b, ASID_A, large_pages[b], 0, $sformatf("bank-%0d 2 MB page filled over walk-type entries", b));
+      expect_counter_delta(earlier, CNT_BANK_HIT, 1, $sformatf("bank-%0d 2 MB page filled over walk-type entries", b));
+      expect_counter_delta(earlier, CNT_WALK, 0, $sformatf("bank-%0d 2 MB page filled over walk-type entries", b));
+    end
+  endtask
+
   // empties the banks, the victim buffer and the walk cache
   task clear_caches();
     longint done;
@@ -1671,6 +1716,14 @@
       end
       if (best != 1) fail($sformatf("protected walk-type entry lost: walk took %0d reads", best));
     end
+    set_control(16, 8, 4);
+
+    // the flood walks one at a time with slow reads, so each bank takes every walk-type entry before the next leaves
+    clear_caches();
+    begin_case("walk-type entries in both region ways");
+    set_axi(10, 12);
+    walk_type_region_ways(90, 1, 1'b1, 1'b1);
+    set_axi(4, 8);
     set_control(16, 8, 4);
 
     // kept last, so that the other cases run the same whether it is skipped or not
