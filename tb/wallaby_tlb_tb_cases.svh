@@ -1403,6 +1403,34 @@
     end
   endtask
 
+  // Two 2 MB pages fill the region ways of an empty set, way 2 first, and a hit on the first leaves RRPVs of 0 and 2.
+  // A third page must age both by one and replace the way-3 page, which moves to the victim buffer.
+  task region_way_rrpv();
+    logic [35:0] pages [3];
+    int where;
+    int latency;
+
+    begin_case("SRRIP choice between the region ways");
+    set_control(255, 0, 15);
+    for (int b = 0; b < 2; b++) begin
+      for (int j = 0; j < 3; j++) begin
+        pages[j] = vpn_at(92, 3 * b + j, 9, 2 * j + b);
+        map_large(root_a, pages[j]);
+      end
+      lookup_expect(b, ASID_A, pages[0], -1, "first 2 MB page of the set");
+      lookup_expect(b, ASID_A, pages[1], -1, "second 2 MB page of the set");
+      lookup_expect(b, ASID_A, pages[0], 0, "hit on the way-2 page");
+      lookup_expect(b, ASID_A, pages[2], -1, "third 2 MB page of the set");
+      probe(b, ASID_A, pages[0], where, latency);
+      if (where != 1) fail($sformatf("bank %0d: page of RRPV 0 %s after a fill of its set, expected a bank hit", b,
+                                     where == 2 ? "moved to the victim buffer" : where == 0 ? "walked again" : "not found"));
+      probe(b, ASID_A, pages[1], where, latency);
+      if (where != 2) fail($sformatf("bank %0d: page of RRPV 2 %s after a fill of its set, expected a victim-buffer hit", b,
+                                     where == 1 ? "stayed in the bank" : where == 0 ? "walked again" : "not found"));
+    end
+    set_control(16, 8, 4);
+  endtask
+
   // empties the banks, the victim buffer and the walk cache
   task clear_caches();
     longint done;
@@ -1725,6 +1753,8 @@
     walk_type_region_ways(90, 1, 1'b1, 1'b1);
     set_axi(4, 8);
     set_control(16, 8, 4);
+    clear_caches();
+    region_way_rrpv();
 
     // kept last, so that the other cases run the same whether it is skipped or not
     if (!skipped("victim_write_hit")) begin
