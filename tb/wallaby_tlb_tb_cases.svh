@@ -1763,6 +1763,16 @@
     end
   endtask
 
+  // Four walks at a time keep bank 0 filling while walk-type entries leave the walk cache. Run on its own, outside
+  // the bench runs, because the RTL drops a walk-type entry that a busy bank has not taken before the next one leaves.
+  task test_walk_type_traffic();
+    setup_contexts();
+    set_axi(4, 8);
+    begin_case("walk-type entries in both banks under bank traffic");
+    walk_type_region_ways(94, 0, 1'b0, 1'b0);
+    set_control(16, 8, 4);
+  endtask
+
   // REGISTERS AND THE FABRIC SIDE
   task ahb_error_case(bit write, logic [11:0] address, logic [2:0] size, string what);
     logic [31:0] rdata;
@@ -2391,6 +2401,7 @@
       "faults":    test_faults();
       "shootdown": test_shootdown();
       "victim":    test_victim();
+      "walk_type_traffic": test_walk_type_traffic();
       "registers": test_registers();
       "reset":     test_reset();
       "bist":      test_bist();
