@@ -238,9 +238,11 @@ Bank replacement
 
 Each bank has four ways of 256 sets. Ways 0 and 1 are indexed by ``VPN[8:1]`` and ways 2 and 3 by ``VPN[16:9]``. A 4 KB
 translation can be placed in any of the four ways, and a 2 MB translation or a walk-type entry only in ways 2 and 3.
-A level-2 pointer that leaves the walk cache is written into both banks as a walk-type entry, tagged with its ASID and
-``VPN[35:9]``. While it stays in a bank, a walk of a request of that bank in its 2 MB region starts from it and reads
-only the level-1 PTE. Pointers of levels 3 and 4 that leave the walk cache are dropped.
+A level-2 pointer that leaves the walk cache is offered to both banks as a walk-type entry, tagged with its ASID and
+``VPN[35:9]``. Each bank takes it when its fill port is free, and a bank that has not taken it by the time the next
+pointer leaves the walk cache drops it, so under steady walk fills a bank may miss some walk-type entries. While it
+stays in a bank, a walk of a request of that bank in its 2 MB region starts from it and reads only the level-1 PTE.
+Pointers of levels 3 and 4 that leave the walk cache are dropped.
 
 Every entry has a 2-bit re-reference value (RRPV). A fill chooses its way among the candidate ways of its set:
 
