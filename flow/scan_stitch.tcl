@@ -268,9 +268,27 @@ proc order_half {members east} {
   return $order
 }
 
+# A synchronizer's second stage, named after its first
+proc sync_partner {inst} {
+  set name [string map {first_stage q {stages\[0\]} {stages\[1\]} {stages[0]} {stages[1]}} [$inst getName]]
+  if {$name eq [$inst getName]} { return NULL }
+  return [[ord::get_db_block] findInst $name]
+}
+
+set ::sync_stages {}
+dict for {inst value} $::scan_flops {
+  if {![regexp $sync_first_stage [$inst getName]]} continue
+  lappend ::sync_stages $inst [sync_partner $inst]
+}
+
+proc sync_stage {inst} {
+  return [expr {[lsearch -exact $::sync_stages $inst] >= 0}]
+}
+
 set lengths {}
 set lockups 0
 set ends_moved 0
+set syncs_paired 0
 for {set phase 0} {$phase < 4} {incr phase} {
   set members {}
   dict for {inst value} $phase_of {
@@ -285,14 +303,36 @@ for {set phase 0} {$phase < 4} {incr phase} {
     set ::scan_domain core
     set order [concat [order_half [lrange $part $half end] 1] [order_half [lrange $part 0 [expr {$half - 1}]] 0]]
 
+    # A synchronizer's first stage shifts straight into its second stage, so that it drives no other flop or latch
+    foreach inst $order {
+      if {![regexp $sync_first_stage [$inst getName]]} continue
+      set partner [sync_partner $inst]
+      if {$partner eq "NULL" || [lsearch -exact $order $partner] < 0} {
+        utl::warn FLW 929 "[$inst getName] and its second stage are not in one chain"
+        continue
+      }
+      set index [lsearch -exact $order $inst]
+      set order [lreplace $order $index $index]
+      set order [linsert $order [lsearch -exact $order $partner] $inst]
+      incr syncs_paired
+    }
+
     # Both ends on clk_core flops, and the last not a synchronizer's first stage. The scan ports are timed
     # against clk_core in func mode, so a fabric flop at either end would make a crossing under the core period.
     # Where an end misses this, the nearest core flop that fits is moved there.
-    set first [lsearch -exact [lmap inst $order { dict get $::scan_flops $inst domain }] core]
+    # Neither end is a synchronizer stage, which keeps each pair together.
+    set first -1
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      if {[dict get $::scan_flops $inst domain] eq "core" && ![sync_stage $inst]} {
+        set first $index
+        break
+      }
+    }
     set last -1
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       set inst [lindex $order $index]
-      if {[dict get $::scan_flops $inst domain] eq "core" && ![regexp $sync_first_stage [$inst getName]]} {
+      if {[dict get $::scan_flops $inst domain] eq "core" && ![sync_stage $inst]} {
         set last $index
         break
       }
@@ -376,7 +416,7 @@ foreach inst [$block getInsts] {
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-utl::info FLW 925 "Chains: 16, lengths $shortest to $longest, $lockups lockup latches, $ends_moved chain ends moved"
+utl::info FLW 925 "Chains: 16, lengths $shortest to $longest, $lockups lockup latches, $ends_moved chain ends moved, $syncs_paired synchronizers paired"
 
 # SCAN ENABLE TREE
 # Buffers that placement put on scan_en are taken out, and the enable pins are driven again from the port:
