@@ -1,7 +1,9 @@
 # MACRO CLOCK PINS
 # Each macro is hung on the register tree of its own gated clock: a copy of the leaf buffer whose registers lie
 # nearest drives it from the same net, so that the macro is clocked with the registers that feed and read it and
-# the leaf keeps its own load.
+# the leaf keeps its own load. The scan phases may have moved the registers beside a macro onto a phase copy of
+# its gate, so the copies' trees are searched too. In functional mode every phase root carries clk_core and the
+# copies share the gate's enable, and a macro 145 um from its leaf was 100 ps late at SS.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -52,7 +54,12 @@ foreach {name net_name} $::backend_macro_clocks {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e30
-  foreach net [leaf_nets [$block findNet $net_name]] {
+  set trees [list [$block findNet $net_name]]
+  for {set phase 0} {$phase < 4} {incr phase} {
+    set copy [$block findNet "${net_name}_phase$phase"]
+    if {$copy ne "NULL"} { lappend trees $copy }
+  }
+  foreach net [concat {*}[lmap tree $trees { leaf_nets $tree }]] {
     set d [distance_to $net $x $y]
     if {$d < $best_distance} {
       set best $net
