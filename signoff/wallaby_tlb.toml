@@ -1,6 +1,10 @@
 include = "signoff/wallaby_tlb.limits.toml"
 design = "design.json"
 
+# The constraint audits walk 722 ports one at a time: in run 010 the shift audit needed about two hours, and the
+# default time-out stopped all three modes after 60 minutes
+patience = 8
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
