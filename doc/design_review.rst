@@ -111,8 +111,10 @@ say.
        workload.
      - moderate
      - A separate worst-workload window with eight walks in flight, the R channel busy, fills and promotions.
-     - IR run on the worst-workload window of ``test=workload`` (run 003)
-     - 2.24% VDD, 1.80% VSS
+     - IR runs on the worst-workload window of ``test=workload``: sign-off's at 1.0 times (run 010), the own script
+       at 1.25 times (runs 003, 011)
+     - sign-off VDD 2.32%, VSS 2.27% against 2.4% (run 010); own script 1.50% at worst (run 011; 2.24% VDD in run
+       003); the walker, miss queue and walk cache are active in the window (run 010's power instance list)
    * - S1
      - A shootdown completes while an answer from the old tables still waits in a response queue, and the L1 receives
        the old translation after the completion.
@@ -149,6 +151,6 @@ say.
      - Phases are dealt per 25 um placement tile, aligned with the bump areas, by clock-gate group in the scan
        script, and the fabric flops get a root copy for each phase, so each bump's area switches in four steps.
      - own phase-balance script (runs 004 and 006); shift IR run (run 003)
-     - the worst bump area had 34.6% of its flops on one phase with 20 um tiles (run 004, fails the 31.25% bound) and
-       26.2% with the aligned tiles (run 006, passes). Shift IR 0.83% VDD and 0.56% VSS is static and cannot show the
+     - the worst bump area had 34.6% of its flops on one phase with 20 um tiles (run 004, fails the 31.25% bound),
+       26.2% with the aligned tiles (run 006, passes), and 25.6% on the layout of run 011 (passes). Shift IR 0.83% VDD and 0.56% VSS is static and cannot show the
        local peak per edge
