@@ -107,3 +107,23 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, 170 M4.S.2
      - -
      - -
+   * - `010 <010_whole_signoff.rst>`_
+     - 937e71b
+     - GDS, ECO, whole sign-off run and own scripts
+     - +32.8
+     - 0
+     - +1.5 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 81,346 synthesized
+     - 13,771
+   * - `011 <011_macro_clocks.rst>`_
+     - c945f0f
+     - tree to ECO again, sign-off layout and timing checks, own scripts
+     - +37.1
+     - 0
+     - +6.5 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - -
+     - -
