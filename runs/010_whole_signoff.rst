@@ -1,7 +1,7 @@
 010: a whole sign-off run, with the victim-buffer fix and the new bench
 =========================================================================
 
-Commit 937e71b was rebuilt from synthesis to the ECO round in a clean checkout by
+Commit 937e71b (the flow started at 94b6509, which differs only in the pending list) was rebuilt from synthesis to the ECO round in a clean checkout by
 ``make signoff SIGNOFF_ARGS=--record`` on eight threads, and the whole sign-off run followed on the same layout. It
 holds the victim-buffer fix of commit a3015d0, the bench cases for the second review and the bank replacement rules,
 the scan stitch that pairs each synchronizer's stages, the M9 pattern of run 009 and the cut-back macro drawing.
@@ -9,7 +9,7 @@ Two earlier starts stopped: one in placement, where the stitch took an inverter 
 fabric root's select for the select gate (fixed in dc381f4), and one whose crossings check failed on a lockup latch
 behind ``u_ahb_slave.u_ack_sync.first_stage`` (fixed in 94b6509).
 
-Synthesis gave 81,356 cells with 16,047 flops. Placement stitched 16 chains of 1,001 to 1,002 flops with 26 lockup
+Synthesis gave 81,346 cells besides the ten macros (sign-off's count), with 16,047 flops. Placement stitched 16 chains of 1,001 to 1,002 flops with 26 lockup
 latches, and the router ended with no violation.
 
 The run ended ``SIGNOFF FAIL wallaby_tlb (not signed off): 22 passed; failed: mutants, clocks, sdc, constrained,
@@ -23,7 +23,8 @@ exceptions, record``. The whole run, synthesis included, took 1 hour 57 minutes.
 * The four constraint audits (clocks, sdc, constrained, exceptions) ran into their time-out:
   ``error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)``. They walk the 722
   ports one at a time in each mode; func had done about 300 of its second pass, and shift about 450 of its first.
-  ``patience`` is now 8, and the audits were started again on run 011's layout.
+  ``patience`` is now 8. A rerun of the four on run 011's layout had finished its timing sessions and started
+  the func port walk when it was stopped, unfinished, at the end of the session.
 
 .. list-table::
    :header-rows: 1
