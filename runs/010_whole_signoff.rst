@@ -1,13 +1,13 @@
 010: a whole sign-off run, with the victim-buffer fix and the new bench
 =========================================================================
 
-Commit 937e71b (the flow started at 94b6509, which differs only in the pending list) was rebuilt from synthesis to the ECO round in a clean checkout by
-``make signoff SIGNOFF_ARGS=--record`` on eight threads, and the whole sign-off run followed on the same layout. It
-holds the victim-buffer fix of commit a3015d0, the bench cases for the second review and the bank replacement rules,
-the scan stitch that pairs each synchronizer's stages, the M9 pattern of run 009 and the cut-back macro drawing.
-Two earlier starts stopped: one in placement, where the stitch took an inverter that timing repair had put on the
-fabric root's select for the select gate (fixed in dc381f4), and one whose crossings check failed on a lockup latch
-behind ``u_ahb_slave.u_ack_sync.first_stage`` (fixed in 94b6509).
+Commit 937e71b (the flow started at 94b6509, which differs only in the pending list) was rebuilt from synthesis to the
+ECO round in a clean checkout by ``make signoff SIGNOFF_ARGS=--record`` on eight threads, and the whole sign-off run
+followed on the same layout. It holds the victim-buffer fix of commit a3015d0, the bench cases for the second review
+and the bank replacement rules, the scan stitch that pairs each synchronizer's stages, the M9 pattern of run 009 and
+the cut-back macro drawing. Two earlier starts stopped: one in placement, where the stitch took an inverter that
+timing repair had put on the fabric root's select for the select gate (fixed in dc381f4), and one whose crossings
+check failed on a lockup latch behind ``u_ahb_slave.u_ack_sync.first_stage`` (fixed in 94b6509).
 
 Synthesis gave 81,346 cells besides the ten macros (sign-off's count), with 16,047 flops. Placement stitched 16 chains of 1,001 to 1,002 flops with 26 lockup
 latches, and the router ended with no violation.
