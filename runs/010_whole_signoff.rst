@@ -9,8 +9,8 @@ the cut-back macro drawing. Two earlier starts stopped: one in placement, where 
 timing repair had put on the fabric root's select for the select gate (fixed in dc381f4), and one whose crossings
 check failed on a lockup latch behind ``u_ahb_slave.u_ack_sync.first_stage`` (fixed in 94b6509).
 
-Synthesis gave 81,346 cells besides the ten macros (sign-off's count), with 16,047 flops. Placement stitched 16 chains of 1,001 to 1,002 flops with 26 lockup
-latches, and the router ended with no violation.
+Synthesis gave 81,346 cells besides the ten macros (sign-off's count), with 16,047 flops. Placement stitched 16 chains
+of 1,001 to 1,002 flops with 26 lockup latches, and the router ended with no violation.
 
 The run ended ``SIGNOFF FAIL wallaby_tlb (not signed off): 22 passed; failed: mutants, clocks, sdc, constrained,
 exceptions, record``. The whole run, synthesis included, took 1 hour 57 minutes.
