@@ -54,7 +54,10 @@ set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
-# Both resets are asserted asynchronously and pass two-flop synchronizers in each domain that uses them. The
+# Both resets are asserted asynchronously and pass two-flop synchronizers in each domain that uses them. Each
+# is launched by the clock of its own domain at the ports' mean arrival, so that its paths have a start; the
 # bound of one core period keeps the release inside one cycle of the first stage.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

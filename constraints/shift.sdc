@@ -51,6 +51,8 @@ set_output_delay {*}$shift -min 0 $functional_outputs
 # The roots select the shift clocks, so the functional clock inputs reach no register while the chains shift
 set_case_analysis 0 [get_ports {clk_core clk_fabric}]
 
-# Both resets are held inactive while the chains shift, and their synchronizers shift like any other flop
+# Both resets are held inactive while the chains shift, and their synchronizers shift like any other flop.
+# They are launched by phase 0 like the functional inputs, so that their paths have a start.
+set_input_delay {*}$shift 0 [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
