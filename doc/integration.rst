@@ -21,6 +21,10 @@ Clock                           Frequency                                     Us
                                 and 3750 ps, high for half the period
 ==============================  ============================================  ==============================================
 
+Either functional clock may run slower than its figure, at any ratio to the other (``clk_core`` lowered for power,
+for instance). The register crossing waits for its acknowledge however long that takes, and a transfer ends in ERROR
+only when it meets a core reset, as the interface specification states.
+
 Every clock enters at the west edge. Inside, each phase root is a plain AND-OR mux between ``clk_core`` and one shift
 clock, selected by ``test_mode`` AND ``scan_en``. The mux has no glitch protection of its own, so the test controller
 must keep to this protocol:

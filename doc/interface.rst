@@ -144,6 +144,12 @@ Requests are sent to bank ``VPN[0]``. With two requests aimed at each bank in ev
 alternating banks), the block sustains two lookups per cycle on hits. With random ``VPN[0]`` the rate is lower, and is
 reported but not specified.
 
+Misses are answered as their walks hand their fills on. The walker has one fill register for both banks, and a walk
+ends (and its answer is sent) only while that register is empty. A bank takes a fill from it in the cycle in which the
+bank writes the fill before (or at once if it has none), reads the set two or more cycles later and writes three cycles
+after that read. While no lookup, invalidation or clear takes the bank's slots, the fills of one bank, and so the
+answers of misses whose walks all end in that bank, therefore follow each other every five cycles.
+
 Translation
 -----------
 
