@@ -243,6 +243,18 @@ check-scan-sim-bad: $(OWN_CELLS) $(OWN_NETLIST_DEP) $(OWN_DIR)/chains.stamp
 	  $(BAD_DIR)/scan/scan_sim $(OWN_SIM_RANDOM) > $(BAD_DIR)/scan_sim.log 2>&1; \
 	  s=$$?; grep -E "^(flush|capture)" $(BAD_DIR)/scan_sim.log; $(call expect_fail,$(BAD_DIR)/scan_sim.log,$$s,FAIL: the shift)
 
+# Survivor 20 of the mutation run (the fabric root's shift clock inverted) acts only in shift mode, on chains that exist
+# only after placement, so the shift simulation of the netlist is its test
+.PHONY: check-scan-sim-fabric-clock
+check-scan-sim-fabric-clock: $(OWN_CELLS) $(OWN_NETLIST_DEP) $(OWN_DIR)/chains.stamp
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/checks/bad_inputs.py fabric_shift_clock $(OWN_NETLIST) $(BAD_DIR)/fabric_shift_clock.v \
+	  && $(MAKE) --no-print-directory OWN_NETLIST=$(BAD_DIR)/fabric_shift_clock.v OWN_SCAN=$(BAD_DIR)/scan_clock/scan_sim \
+	    $(BAD_DIR)/scan_clock/scan_sim > $(BAD_DIR)/scan_clock_build.log 2>&1 || { tail -5 $(BAD_DIR)/scan_clock_build.log; exit 1; }; \
+	  $(BAD_DIR)/scan_clock/scan_sim $(OWN_SIM_RANDOM) > $(BAD_DIR)/scan_clock_sim.log 2>&1; \
+	  s=$$?; grep -E "^(flush|capture)" $(BAD_DIR)/scan_clock_sim.log; \
+	  $(call expect_fail,$(BAD_DIR)/scan_clock_sim.log,$$s,FAIL: the shift)
+
 check-bist-sim-bad: $(OWN_CELLS) $(OWN_NETLIST_DEP)
 	@mkdir -p $(BAD_DIR)
 	@python3 scripts/checks/bad_inputs.py write_enable $(OWN_NETLIST) $(BAD_DIR)/write_enable.v \

@@ -130,8 +130,20 @@ def reset(source, target):
     write(target, [text.replace("(core_rst_n)", "(core_rst_n_cut)")])
 
 
+# The fabric root takes its shift clock inverted, as the mutation run's survivor 20 does
+def fabric_shift_clock(source, target):
+    text = "".join(lines_of(source))
+    match = re.search(r"\\u_fabric_root\.u_mux\s+\((.*?)\);", text, re.S)
+    clock = re.search(r"\.B1\(([^)]*)\)", match.group(1)).group(1)
+    body = match.group(0).replace(f".B1({clock})", ".B1(fabric_shift_clock_n)")
+    inverter = f"wire fabric_shift_clock_n;\n INVx1_ASAP7_75t_R fabric_shift_inverter (.A({clock}), .Y(fabric_shift_clock_n));\n "
+    start = text.rfind("\n", 0, match.start()) + 1
+    write(target, [text[:start] + " " + inverter + text[start:match.start()].lstrip() + body + text[match.end():]])
+
+
 makers = {"rows": rows, "slvt": slvt, "hold": hold, "window": window, "grid": grid, "chains": chains,
-          "scan_input": scan_input, "write_enable": write_enable, "reset": reset}
+          "scan_input": scan_input, "write_enable": write_enable, "reset": reset,
+          "fabric_shift_clock": fabric_shift_clock}
 if len(sys.argv) < 4 or sys.argv[1] not in makers:
     sys.exit(f"usage: bad_inputs.py {'|'.join(makers)} SOURCE TARGET [CHAIN_FILE]")
 makers[sys.argv[1]](*sys.argv[2:])
