@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include formal/formal.mk
 include scripts/checks.mk
 include tools/backend.mk
 include flow/backend.mk

@@ -181,6 +181,7 @@ ci:
 	rm -rf $(CI_BUILD)
 	mkdir -p $(CI_LOGS)
 	@$(call ci_step,tools,tools,$(MAKE) --no-print-directory tools-check)
+	@$(call ci_step,front-end reset proof,formal,$(MAKE) --no-print-directory formal FORMAL_DIR=$(CI_BUILD)/formal)
 	@start=$$(date +%s); \
 	$(call ci_step,sign-off checks,signoff_checks,signoff run signoff/wallaby_tlb.toml -j 2 --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_checks) & checks=$$!; \
 	( $(call ci_step,synthesis,synthesis,$(CI_SYNTH) synth) || exit 1; \
