@@ -385,6 +385,10 @@ The AHB request synchronizer (``u_request_sync``) sits at the top on the ungated
 gate directly as well, so an access does not lose a cycle to the enable register. Only the front end's capture flops
 and ``l1_req_ready`` stay on an ungated root. Synthesis adds clock gates below the root gates for groups of held bits.
 
+Once every term of an enable is low, its gate passes no further edge from the second cycle on. In an idle window (ports
+quiet, no walk, shootdown, BIST or register access) all six root gates are therefore closed, and only the ungated root
+branches toggle.
+
 Each phase root gets one tree, built in one run through all of its gates, so that gated branches are balanced against
 each other. After the tree, delay cells pad the early gates and roots to one insertion delay. In functional mode the four
 trees must balance as one, with clk_core skew under 80 ps at the slow and fast corners. The macros' clock pins hang on
