@@ -524,13 +524,13 @@ Run                     Checks
                         ``FIGURE hit_latency_max`` (at most 6), the random-VPN[0] rate, the worst-workload window
                         and the idle window
 ``test=walks``          4 KB and 2 MB walks, walk-type entries, many pages of one 2 MB page from four ports, AXI reads
-                        out of order and stalled
+                        out of order and stalled, and the answers of misses to one bank at most five cycles apart
 ``test=faults``         every fault cause, ``FAULT_INFO`` and ``FAULT_VPN``, AXI error responses
 ``test=shootdown``      all three scopes under traffic and walks, state in transit, answer drain, latency outside
                         the scope
 ``test=victim``         insertion, hotness, halving, promotion, double and back-to-back hits, with and without fills
 ``test=registers``      register map, ERROR responses, counters, context changes, a fabric reset at every point of
-                        a transfer
+                        a transfer, and transfers with either clock about twelve times slower than the other
 ``test=reset``          core reset alone in mid-traffic with a slow AXI slave, twice in a row, and an access in the
                         first cycle after
 ``test=bist``           BIST under four-port traffic, and a stuck macro bit

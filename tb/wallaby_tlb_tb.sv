@@ -42,6 +42,10 @@ interface wallaby_tlb_pins (input logic clk_core, input logic clk_fabric);
 
   // one slave on the bus, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
+
+  // Clock periods live here so that a case can slow either clock. A change takes effect at the next clock edge.
+  realtime core_period   = 1.111;
+  realtime fabric_period = 2.0;
 endinterface
 
 import wallaby_tlb_ref_pkg::*;
@@ -802,6 +806,150 @@ class wallaby_tlb_bench;
 
   `include "wallaby_tlb_tb_cases.svh"
 
+  // REGISTERS AT OTHER CLOCK RATIOS
+  // The core is open throughout, so every transfer must end OKAY with its data, however slowly the acknowledge
+  // crosses. The core clock is not a multiple of the fabric clock, so the crossing meets every phase.
+  task registers_at_clock_ratios();
+    realtime nominal_core;
+    realtime nominal_fabric;
+    realtime core_periods [3];
+    realtime fabric_periods [3];
+
+    nominal_core = pins.core_period;
+    nominal_fabric = pins.fabric_period;
+    core_periods = '{9.03, 23.7, nominal_core};
+    fabric_periods = '{nominal_fabric, nominal_fabric, 14.3};
+
+    for (int setting = 0; setting < 3; setting++) begin
+      logic [35:0] pages [$];
+      logic [31:0] counts [8];
+      logic [31:0] pattern;
+
+      begin_case($sformatf("registers with clk_core at %.2f ns, clk_fabric at %.2f ns", core_periods[setting],
+                           fabric_periods[setting]));
+      pins.core_period = core_periods[setting];
+      pins.fabric_period = fabric_periods[setting];
+      core_cycles(4);
+      fabric_cycles(4);
+
+      // identity and control
+      ahb_expect(REG_ID, ID_VALUE);
+      pattern = 32'h0000_6a17 ^ 32'(setting * 16'h1111);
+      ahb_write(REG_CONTROL, pattern);
+      ahb_expect(REG_CONTROL, pattern, 32'hffff);
+      ahb_write(REG_CONTROL, 32'h0000_4810);
+      ahb_expect(REG_CONTROL, 32'h4810, 32'hffff);
+
+      // context table, on contexts no walk uses
+      for (int n = 12; n < 16; n++) begin
+        ahb_write(REG_CONTEXTS + 12'(16 * n), 32'(16'h2b00 + 16'(16 * setting + n)));
+        ahb_write(REG_CONTEXTS + 12'(16 * n + 4), 32'hc0de_0000 ^ 32'(256 * setting + n));
+        ahb_write(REG_CONTEXTS + 12'(16 * n + 8), 32'(n + setting));
+      end
+      for (int n = 12; n < 16; n++) begin
+        ahb_expect(REG_CONTEXTS + 12'(16 * n), 32'(16'h2b00 + 16'(16 * setting + n)), 32'h8000_ffff);
+        ahb_expect(REG_CONTEXTS + 12'(16 * n + 4), 32'hc0de_0000 ^ 32'(256 * setting + n));
+        ahb_expect(REG_CONTEXTS + 12'(16 * n + 8), 32'(n + setting), 32'hf);
+        ahb_expect(REG_CONTEXTS + 12'(16 * n + 12), 32'h0);
+      end
+
+      // counters over four walks and four hits, then cleared
+      for (int i = 0; i < 4; i++) begin
+        map_page(root_a, vpn_at(72 + setting, 0, 0, 3 * i));
+        pages.push_back(vpn_at(72 + setting, 0, 0, 3 * i));
+      end
+      read_counters(counts);
+      touch(ASID_A, pages);
+      touch(ASID_A, pages);
+      expect_counter_delta(counts, CNT_LOOKUP, 8, "lookups");
+      expect_counter_delta(counts, CNT_BANK_HIT, 4, "bank hits");
+      expect_counter_delta(counts, CNT_WALK, 4, "walks");
+      expect_counter_delta(counts, CNT_FAULT, 0, "faulting walks");
+      ahb_write(REG_COUNTER_CLEAR, 32'h1);
+      for (int i = 0; i < 8; i++) ahb_expect(REG_COUNTERS + 12'(4 * i), 32'h0);
+    end
+
+    pins.core_period = nominal_core;
+    pins.fabric_period = nominal_fabric;
+    core_cycles(4);
+  endtask
+
+  // MISS ANSWER PACING
+  // Every walk of the batch starts from the cached level-2 pointer of one region and reads a single PTE, which the
+  // slave returns in the next cycle, so finished walks queue for the fill register and the bank's fill slots set the
+  // pace. The bank takes fill k+1 in the cycle in which it writes fill k, reads the set two cycles later and writes
+  // three cycles after that read, which gives one fill, and so one answer, every five cycles.
+  task miss_answer_pacing();
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [35:0] pages [$];
+      longint      answered [$];
+      longint      last_accepted;
+      longint      reads_before;
+      int          log_start;
+      int          counted;
+      int          widest;
+      bit          warm;
+
+      begin_case($sformatf("miss answers of bank %0d five cycles apart", bank));
+      for (int i = 0; i < 24; i++) begin
+        map_page(root_a, vpn_at(13, 5, 9, 2 * i + bank));
+        pages.push_back(vpn_at(13, 5, 9, 2 * i + bank));
+      end
+
+      // Warm the region's pointer. Caching a pointer is allowed but not promised, so walks repeat until one reads a
+      // single PTE.
+      warm = 1'b0;
+      for (int attempt = 0; attempt < 4 && !warm; attempt++) begin
+        int          reads;
+        int          latency;
+        logic [47:0] addresses [$];
+        map_page(root_a, vpn_at(13, 5, 9, 200 + 2 * attempt + bank));
+        lookup(attempt, ASID_A, vpn_at(13, 5, 9, 200 + 2 * attempt + bank), reads, latency, addresses);
+        warm = reads == 1;
+        core_cycles(20);
+      end
+      if (!warm) fail($sformatf("bank %0d: no walk of the region started from its level-2 pointer", bank));
+
+      set_stalls(0);
+      set_axi(1, 1);
+      reads_before = axi_reads;
+      keep_answer_log = 1'b1;
+      log_start = answer_log.size();
+      foreach (pages[i]) send(i % 4, ASID_A, pages[i]);
+      drain();
+      set_axi(4, 12);
+      if (axi_reads - reads_before != pages.size()) begin
+        fail($sformatf("%0d misses below a cached level-2 pointer made %0d PTE reads", pages.size(),
+                       axi_reads - reads_before));
+      end
+
+      last_accepted = 0;
+      for (int i = log_start; i < answer_log.size(); i++) begin
+        answered.push_back(answer_log[i].answered);
+        if (answer_log[i].accepted > last_accepted) last_accepted = answer_log[i].accepted;
+      end
+      answered.sort();
+
+      // A lookup has read its bank by its hit answer in cycle 4, and a fill read it delayed writes three cycles
+      // later, so gaps that start eight cycles after the last acceptance are free of the batch's own lookups.
+      counted = 0;
+      widest = 0;
+      for (int i = 1; i < answered.size(); i++) begin
+        if (answered[i - 1] >= last_accepted + 8) begin
+          counted++;
+          if (answered[i] - answered[i - 1] > widest) widest = int'(answered[i] - answered[i - 1]);
+          if (answered[i] - answered[i - 1] > 5) begin
+            fail($sformatf("bank %0d: miss answers in cycles %0d and %0d, %0d apart", bank, answered[i - 1],
+                           answered[i], answered[i] - answered[i - 1]));
+          end
+        end
+      end
+      if (counted < 8) fail($sformatf("bank %0d: only %0d answer gaps after the last acceptance", bank, counted));
+      $display("[%0t] bank %0d: %0d answer gaps after the last acceptance, widest %0d", $realtime, bank, counted,
+               widest);
+    end
+  endtask
+
   function new(virtual wallaby_tlb_pins bus);
     pins = bus;
     for (int p = 0; p < 4; p++) begin
@@ -844,6 +992,8 @@ class wallaby_tlb_bench;
     wait_ports_open();
 
     run_test();
+    if (test_name == "registers") registers_at_clock_ratios();
+    if (test_name == "walks") miss_answer_pacing();
 
     core_cycles(20);
     foreach (case_order[i]) $display("CASE %-40s %s", case_order[i], case_errors[case_order[i]] == 0 ? "PASS" :
@@ -861,21 +1011,19 @@ endclass
 module wallaby_tlb_tb;
 
   // CLOCKS
-  realtime core_period   = 1.111;
-  realtime fabric_period = 2.0;
   real     period_arg    = 0.0;
   logic    clk_core      = 1'b0;
   logic    clk_fabric    = 1'b0;
 
   initial begin
-    if ($value$plusargs("period_ns=%f", period_arg)) core_period = period_arg;
+    if ($value$plusargs("period_ns=%f", period_arg)) pins.core_period = period_arg;
   end
 
-  always #(core_period / 2.0) clk_core = ~clk_core;
+  always #(pins.core_period / 2.0) clk_core = ~clk_core;
 
   initial begin
     #(0.37);
-    forever #(fabric_period / 2.0) clk_fabric = ~clk_fabric;
+    forever #(pins.fabric_period / 2.0) clk_fabric = ~clk_fabric;
   end
 
   // PINS AND DUT
@@ -1030,7 +1178,7 @@ module wallaby_tlb_tb;
     longint limit;
     limit = 400000;
     void'($value$plusargs("watchdog=%d", limit));
-    #(limit * core_period);
+    #(limit * pins.core_period);
     $display("watchdog: stopped after %0d cycles", limit);
     $display("BENCH FAIL");
     $finish;
