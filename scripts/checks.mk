@@ -112,6 +112,13 @@ check-idle-power: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd scripts/checks/idle_power
 	  $(OWN_LAYOUT_RUN) scripts/checks/idle_power.tcl > $(OWN_DIR)/idle_power.log 2>&1; \
 	  s=$$?; $(call verdict,$(OWN_DIR)/idle_power.log,$$s)
 
+# IDLE ROOT GATES
+# The six root gates and their phase copies pass no edge in the workload run's idle window
+.PHONY: check-idle-gates
+check-idle-gates: $(OWN_NETLIST_DEP) $(OWN_DIR)/workload.vcd scripts/checks/idle_gates.py
+	@python3 scripts/checks/idle_gates.py $(OWN_NETLIST) $(OWN_DIR)/workload.vcd $(OWN_DIR)/workload.log wallaby_tlb_tb/dut \
+	  > $(OWN_DIR)/idle_gates.log 2>&1; s=$$?; $(call verdict,$(OWN_DIR)/idle_gates.log,$$s)
+
 # 6. IR MAPS
 # Functional at 1.25 times the worst workload and shift at 50% flop toggle; the maps stay in ir_func/ and ir_shift/
 .PHONY: check-ir
@@ -161,7 +168,7 @@ check-phase-balance: $(OWN_DEF_DEP) $(OWN_DIR)/chains.stamp scripts/checks/phase
 	  > $(OWN_DIR)/phase_balance.log 2>&1; s=$$?; $(call verdict,$(OWN_DIR)/phase_balance.log,$$s)
 
 # ALL
-OWN_CHECKS = skew utilization slvt hold-buffers idle-power ir chains scan-sim bist-sim reset-sim phase-balance
+OWN_CHECKS = skew utilization slvt hold-buffers idle-power idle-gates ir chains scan-sim bist-sim reset-sim phase-balance
 
 .PHONY: own-checks
 own-checks:
@@ -220,6 +227,27 @@ check-idle-power-bad: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd
 	  $(OWN_ENV) $(OWN_ACTIVITY) CHECK_RUN_LOG=$(BAD_DIR)/workload.log CHECK_LIBS="$(call corner_libs,TT)" \
 	    POWER_DIR=$(BAD_DIR)/power $(OWN_LAYOUT_RUN) scripts/checks/idle_power.tcl > $(BAD_DIR)/idle_power.log 2>&1; \
 	  s=$$?; $(call expect_fail,$(BAD_DIR)/idle_power.log,$$s,FAIL: idle cell power)
+
+# The idle window is given the worst window's times
+check-idle-gates-bad: $(OWN_NETLIST_DEP) $(OWN_DIR)/workload.vcd
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/checks/bad_inputs.py window $(OWN_DIR)/workload.log $(BAD_DIR)/workload.log; \
+	  python3 scripts/checks/idle_gates.py $(OWN_NETLIST) $(OWN_DIR)/workload.vcd $(BAD_DIR)/workload.log wallaby_tlb_tb/dut \
+	    > $(BAD_DIR)/idle_gates.log 2>&1; s=$$?; $(call expect_fail,$(BAD_DIR)/idle_gates.log,$$s,FAIL: 24 root gate)
+
+# Survivor 23 of the mutation run (the control gate's test enable stuck high) shows at no port, so the idle-gate check
+# of a netlist that carries it is its test
+.PHONY: check-idle-gates-control-gate
+check-idle-gates-control-gate: $(OWN_CELLS) $(OWN_NETLIST_DEP)
+	@mkdir -p $(BAD_DIR)/control_gate
+	@python3 scripts/checks/bad_inputs.py control_gate_test_enable $(OWN_NETLIST) $(BAD_DIR)/control_gate/wallaby_tlb.v \
+	  && $(MAKE) --no-print-directory OWN_NETLIST=$(BAD_DIR)/control_gate/wallaby_tlb.v OWN_BENCH=$(BAD_DIR)/control_gate/bench/bench \
+	    $(BAD_DIR)/control_gate/bench/bench > $(BAD_DIR)/control_gate/build.log 2>&1 || { tail -5 $(BAD_DIR)/control_gate/build.log; exit 1; }; \
+	  scripts/checks/bench_run.sh $(BAD_DIR)/control_gate/bench/bench $(BAD_DIR)/control_gate/workload.log workload $(OWN_SIM_RANDOM) \
+	    +dump_file=$(BAD_DIR)/control_gate/workload.vcd +dump_from_ns=0 > $(BAD_DIR)/control_gate/workload.verdict || true; \
+	  python3 scripts/checks/idle_gates.py $(BAD_DIR)/control_gate/wallaby_tlb.v $(BAD_DIR)/control_gate/workload.vcd \
+	    $(BAD_DIR)/control_gate/workload.log wallaby_tlb_tb/dut > $(BAD_DIR)/idle_gates_control.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(BAD_DIR)/idle_gates_control.log,$$s,MISS u_gate_control)
 
 # Stripes of M7 to M9 a tenth as wide, in shift
 check-ir-bad: $(OWN_VIEWS)

@@ -141,9 +141,19 @@ def fabric_shift_clock(source, target):
     write(target, [text[:start] + " " + inverter + text[start:match.start()].lstrip() + body + text[match.end():]])
 
 
+# The control gate and its copies have their test enable tied high, as the mutation run's survivor 23 does
+def control_gate_test_enable(source, target):
+    text = "".join(lines_of(source))
+    pattern = re.compile(r"(\\u_gate_control\.u_icg\w*\s+\(.*?)\.SE\([^)]*\)(.*?\);)", re.S)
+    text, count = pattern.subn(lambda match: match.group(1) + ".SE(1'b1)" + match.group(2), text)
+    if count == 0:
+        sys.exit("no control gate in the netlist")
+    write(target, [text])
+
+
 makers = {"rows": rows, "slvt": slvt, "hold": hold, "window": window, "grid": grid, "chains": chains,
           "scan_input": scan_input, "write_enable": write_enable, "reset": reset,
-          "fabric_shift_clock": fabric_shift_clock}
+          "fabric_shift_clock": fabric_shift_clock, "control_gate_test_enable": control_gate_test_enable}
 if len(sys.argv) < 4 or sys.argv[1] not in makers:
     sys.exit(f"usage: bad_inputs.py {'|'.join(makers)} SOURCE TARGET [CHAIN_FILE]")
 makers[sys.argv[1]](*sys.argv[2:])
