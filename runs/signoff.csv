@@ -17,12 +17,16 @@ wallaby_tlb,bench_worst_read_beats,438
 wallaby_tlb,bench_worst_reads_in_flight,8
 wallaby_tlb,bench_worst_start_ns,7735.4
 wallaby_tlb,bench_worst_walks,207
-wallaby_tlb,cell_area_um2,13770.6
+wallaby_tlb,cell_area_um2,13750.9
 wallaby_tlb,core_area_um2,47873.7
 wallaby_tlb,die_area_um2,49821.6
-wallaby_tlb,hold_slack_ns,0.001486
+wallaby_tlb,excepted_endpoints,4898
+wallaby_tlb,exceptions,17
+wallaby_tlb,hold_slack_ns,0.006333
+wallaby_tlb,max_delays_ns,2.361
 wallaby_tlb,period_ns,1.111
-wallaby_tlb,power_mw,62.5534
-wallaby_tlb,setup_slack_ns,0.032759
+wallaby_tlb,power_mw,62.5143
+wallaby_tlb,setup_slack_ns,0.023711
 wallaby_tlb,synth_cells,81346
-wallaby_tlb,wire_length_um,745227
+wallaby_tlb,timed_endpoints,102993
+wallaby_tlb,wire_length_um,746022
