@@ -127,3 +127,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - -
      - -
+   * - `012 <012_first_pass.rst>`_
+     - 2c72bd6
+     - clean checkout to ECO, whole sign-off run (SIGNOFF PASS), own scripts
+     - +23.7
+     - 0
+     - +6.3 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 92,234 placed
+     - 13,751
