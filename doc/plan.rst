@@ -547,3 +547,24 @@ deadlocks. Each counterexample becomes a case in the nearest bench run.
 On the final netlist we run the shift simulation through every chain, a shift, capture and shift sequence with the
 unloaded chains compared, the BIST, and a four-state simulation in which no control output is unknown after reset.
 Every netlist is also proved equal to the RTL.
+
+Sign-off's mutation run plants 30 mutants over all modules and 20 in control logic. Each mutant that outlived the bench
+got a test or a proof:
+
+========  ===============================================  ==============================================================
+Survivor  Change                                           Answer
+========  ===============================================  ==============================================================
+10        bank 0's round-robin mask resets to entry 0      proved equivalent from reset (``make formal``, a miter of
+                                                           two front ends); the same miter with entry 1 fails
+17        the AHB slave's copy of the core-open flag       ``test=registers`` at other clock ratios, where an
+          never rises                                      acknowledge takes more than six fabric cycles
+20        the fabric root takes its shift clock inverted   the shift, capture and shift simulation of the final netlist
+                                                           (``make check-scan-sim-fabric-clock OWN_STAGE=final``),
+                                                           since the chains exist only after placement
+23        the control gate's test enable is stuck high     the own check that the root gates are closed in the idle
+                                                           window of the netlist's workload run
+                                                           (``make check-idle-gates-control-gate OWN_STAGE=final``),
+                                                           since sign-off refuses a bench that reaches inside the design
+111       a bank takes its next fill a cycle after a       ``test=walks``, misses of one bank answered five cycles apart
+          write
+========  ===============================================  ==============================================================
