@@ -57,7 +57,7 @@ say.
      - moderate
      - The test controller holds every clock low while ``scan_en`` changes (integration notes), and the root mux is a
        plain AND-OR.
-     - own shift, capture and shift script on the routed netlist, unloaded chains compared (run 003)
+     - own shift, capture and shift script on the routed netlist, unloaded chains compared (runs 003 and 012)
      - passes
    * - R6
      - Sixteen 4 KB pages of a new 2 MB page, from four ports, start sixteen walks and fill duplicate copies.
@@ -79,7 +79,7 @@ say.
      - Each bank arbitrates over every skid entry. The figure is measured on bank-balanced traffic and the random rate
        is reported beside it.
      - bench run ``test=workload``
-     - passes: 2.000 lookups per cycle bank-balanced, 1.827 random, hit latency at most 6
+     - passes: 2.000 lookups per cycle bank-balanced, 1.831 random, hit latency at most 6 (run 012)
    * - R9
      - A shootdown parks every port for a whole walk time.
      - moderate
@@ -91,15 +91,18 @@ say.
      - serious
      - One tree per phase root through all its gates, delay padding of early gates and roots after the tree, and chain
        neighbours under one gate.
-     - clock tree of run 003
-     - skew 37.2 ps at SS and 25.2 ps at FF, ten gates padded, 2,659 hold buffers (1.6% of cell area)
+     - clock tree of runs 003 and 012, own skew script
+     - skew 37.2 ps at SS and 25.2 ps at FF, ten gates padded, 2,659 hold buffers (1.6% of cell area) in run 003;
+       73.4 ps at SS and 47.7 ps at FF over every register and macro clock pin, hold buffers 1.41% of cell area, in
+       run 012 with the scan phases and gate copies
    * - R11
      - An L1 input cannot open a root clock gate in the same cycle (gating slack of -8 to -58 ps).
      - serious
      - Every root-gate enable is a register (``core_active``, ``answer_active``, ``control_active``), and the L1 capture
        registers sit on an ungated root.
-     - gating setup at the root gates at SS after the tree (run 003)
-     - +436 ps worst
+     - gating setup at the root gates at SS after the tree (run 003), and sign-off's gating checks in every mode and
+       corner (run 012)
+     - +436 ps worst in run 003; the sign-off slack check passes in run 012
    * - R12
      - The cell count is about 53,000 at a victim-buffer depth of 32, not 47,000, and the first core about 243 x 162 um.
      - moderate
@@ -111,10 +114,11 @@ say.
        workload.
      - moderate
      - A separate worst-workload window with eight walks in flight, the R channel busy, fills and promotions.
-     - IR runs on the worst-workload window of ``test=workload``: sign-off's at 1.0 times (run 010), the own script
-       at 1.25 times (runs 003, 011)
-     - sign-off VDD 2.32%, VSS 2.27% against 2.4% (run 010); own script 1.50% at worst (run 011; 2.24% VDD in run
-       003); the walker, miss queue and walk cache are active in the window (run 010's power instance list)
+     - IR runs on the worst-workload window of ``test=workload``: sign-off's at 1.0 times (runs 010 and 012), the
+       own script at 1.25 times (runs 003, 011 and 012)
+     - sign-off VDD 2.32%, VSS 2.27% against 2.4% (run 012, as in run 010); own script 1.52% at worst (run 012;
+       2.24% VDD in run 003); the walker, miss queue and walk cache are active in the window (run 010's power
+       instance list)
    * - S1
      - A shootdown completes while an answer from the old tables still waits in a response queue, and the L1 receives
        the old translation after the completion.
@@ -152,5 +156,6 @@ say.
        script, and the fabric flops get a root copy for each phase, so each bump's area switches in four steps.
      - own phase-balance script (runs 004 and 006); shift IR run (run 003)
      - the worst bump area had 34.6% of its flops on one phase with 20 um tiles (run 004, fails the 31.25% bound),
-       26.2% with the aligned tiles (run 006, passes), and 25.6% on the layout of run 011 (passes). Shift IR 0.83% VDD and 0.56% VSS is static and cannot show the
+       26.2% with the aligned tiles (run 006, passes), 25.6% on the layout of run 011 and 26.0% on that of run 012
+       (both pass). Shift IR 0.83% VDD and 0.56% VSS is static and cannot show the
        local peak per edge
