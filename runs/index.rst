@@ -137,3 +137,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 92,234 placed
      - 13,751
+   * - `013 <013_release_check.rst>`_
+     - 8ccff13
+     - clean checkout to ECO, whole sign-off run with the record compared (SIGNOFF PASS), own scripts
+     - +23.7
+     - 0
+     - +6.3 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 92,234 placed
+     - 13,751
