@@ -11,10 +11,10 @@ eight threads, the sign-off run 2 hours 7 minutes, and the own scripts followed:
     SIGNOFF PASS wallaby_tlb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     own checks on the final design: 0 of 12 failed
 
-The final DEF and netlist are byte for byte those of run 012, as the flow repeats exactly at a fixed thread count. Every slack, the
-cell count and area, the power and the IR drop equal run 012's, and so do the own scripts' figures (skew 73.4 ps at
-SS and 47.7 ps at FF, utilization 52.92%, SLVT 3.76%, hold buffers 1.41%, idle power 4.94%, IR 1.52% and 0.59%).
-The new own check found every one of the 24 root-gate outputs still in the idle window.
+The final DEF and netlist are byte for byte those of run 012, as the flow repeats exactly at a fixed thread count.
+Every slack, the cell count and area, the power and the IR drop equal run 012's, and so do the own scripts' figures
+(skew 73.4 ps at SS and 47.7 ps at FF, utilization 52.92%, SLVT 3.76%, hold buffers 1.41%, idle power 4.94%, IR 1.52%
+and 0.59%). The new own check found every one of the 24 root-gate outputs still in the idle window.
 
 With the new bench cases the mutation run caught 27 of 30 mutants over all modules (90%) and 20 of 20 in control
 logic. Survivors 10, 20 and 23 remain for the bench, and each has its answer outside it (the implementation plan's
