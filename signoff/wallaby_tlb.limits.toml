@@ -83,3 +83,10 @@ min = 1.99
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 6
+
+# OUTLINE
+# Fixed at RTL freeze: the 3:2 block outline that 53% utilization gives
+[[goal]]
+figure = "die_area_um2"
+min = 49300
+max = 50300
