@@ -21,7 +21,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF
 # FLOORPLAN
 export FLOW_UTILIZATION    = 0.53
 export FLOW_CELL_GROWTH    = 0.15
-export FLOW_CORE_MARGIN    = 2.16
+# Margins east-west and north-south: 1.35 um (five rows) north and south makes the die 3:2 as well as the core
+export FLOW_CORE_MARGIN    = 2.16 1.35
 # Core fixed at RTL freeze: the routed area of run 005 (25,329 um2 of cells and macros) at 53% as a 3:2 rectangle
 export FLOW_CORE_SIZE      = 267.84 178.74
 export PRE_FLOORPLAN_TCL   = $(LAYOUT_DIR)/outline.tcl

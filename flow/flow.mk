@@ -158,6 +158,20 @@ check-layout-bad: $(PLACED_DB)
 	  echo "check-layout-bad: the broken settings failed, as they should"; \
 	fi
 
+# The layout check on the placed database with the first outlines' die (2.16 um margin all round) must fail
+.PHONY: check-layout-old-die
+check-layout-old-die: $(PLACED_DB) scripts/checks/old_die.tcl
+	@mkdir -p $(LAYOUT_BUILD)/bad
+	$(LAYOUT_ENV) LAYOUT_DB=$(PLACED_DB) OLD_DIE_DB=$(LAYOUT_BUILD)/bad/old_die.odb \
+	  $(LAYOUT_RUN) scripts/checks/old_die.tcl > $(LAYOUT_BUILD)/bad/old_die.log 2>&1
+	@$(MAKE) --no-print-directory check-layout PLACED_DB=$(LAYOUT_BUILD)/bad/old_die.odb > $(LAYOUT_BUILD)/bad/old_die.check 2>&1; \
+	if grep -q "^MISS die aspect" $(LAYOUT_BUILD)/bad/old_die.check; then \
+	  grep "^MISS die aspect" $(LAYOUT_BUILD)/bad/old_die.check; \
+	  echo "check-layout-old-die: the old die failed, as it should"; \
+	else \
+	  echo "check-layout-old-die: the old die's aspect was not refused"; exit 1; \
+	fi
+
 # CI
 # From a clean build folder of its own. The sign-off checks on the sources, mostly one long compile of the
 # testbench, run beside synthesis and layout. The proof of the synthesized netlist runs during placement, and the

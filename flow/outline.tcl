@@ -36,11 +36,11 @@ if {[info exists ::env(FLOW_CORE_SIZE)] && $::env(FLOW_CORE_SIZE) ne ""} {
   lassign $::env(FLOW_CORE_SIZE) core_width core_height
 }
 
-set margin $::env(FLOW_CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $::env(FLOW_CORE_MARGIN) margin_x margin_y
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report [format "cells_um2 %.1f\nflops %d\nscan_um2 %.1f\ngrown_cells_um2 %.1f\nmacros_um2 %.1f" \

@@ -31,6 +31,10 @@ if {[dict get $settings FLOW_UTILIZATION] != 0.53} { miss "utilization target [d
 set core [$block getCoreArea]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 if {abs($ratio - 1.5) > 0.01} { miss [format "core aspect %.3f, not 3:2" $ratio] }
+set die [$block getDieArea]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+puts [format "layout die %.3f x %.3f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $die_ratio]
+if {abs($die_ratio - 1.5) > 0.002} { miss [format "die aspect %.4f, not 3:2" $die_ratio] }
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -24,122 +24,122 @@ gds = "$layout/wallaby_tlb.gds"
 
 # SUPPLY
 # C4 bumps on a 50 um checkerboard centred on the die, VDD and VSS alternating; each feeds the M9 straps of its
-# own net under its 16 um pad (points written by flow/backend_bumps.tcl)
+# own net under its 16 um pad (points written by flow/backend_bumps.tcl, `make bumps`)
 [power]
 sources.VDD = [
-  ["M9", 42.600, 85.530],
-  ["M9", 42.600, 91.530],
-  ["M9", 42.600, 97.530],
-  ["M9", 36.360, 85.530],
-  ["M9", 36.360, 91.530],
-  ["M9", 36.360, 97.530],
-  ["M9", 30.120, 85.530],
-  ["M9", 30.120, 91.530],
-  ["M9", 30.120, 97.530],
-  ["M9", 92.520, 35.530],
-  ["M9", 92.520, 41.530],
-  ["M9", 92.520, 47.530],
-  ["M9", 86.280, 35.530],
-  ["M9", 86.280, 41.530],
-  ["M9", 86.280, 47.530],
-  ["M9", 80.040, 35.530],
-  ["M9", 80.040, 41.530],
-  ["M9", 80.040, 47.530],
-  ["M9", 92.520, 135.530],
-  ["M9", 92.520, 141.530],
-  ["M9", 92.520, 147.530],
-  ["M9", 86.280, 135.530],
-  ["M9", 86.280, 141.530],
-  ["M9", 86.280, 147.530],
-  ["M9", 80.040, 135.530],
-  ["M9", 80.040, 141.530],
-  ["M9", 80.040, 147.530],
-  ["M9", 142.440, 85.530],
-  ["M9", 142.440, 91.530],
-  ["M9", 142.440, 97.530],
-  ["M9", 136.200, 85.530],
-  ["M9", 136.200, 91.530],
-  ["M9", 136.200, 97.530],
-  ["M9", 129.960, 85.530],
-  ["M9", 129.960, 91.530],
-  ["M9", 129.960, 97.530],
-  ["M9", 192.360, 35.530],
-  ["M9", 192.360, 41.530],
-  ["M9", 192.360, 47.530],
-  ["M9", 186.120, 35.530],
-  ["M9", 186.120, 41.530],
-  ["M9", 186.120, 47.530],
-  ["M9", 179.880, 35.530],
-  ["M9", 179.880, 41.530],
-  ["M9", 179.880, 47.530],
-  ["M9", 192.360, 135.530],
-  ["M9", 192.360, 141.530],
-  ["M9", 192.360, 147.530],
-  ["M9", 186.120, 135.530],
-  ["M9", 186.120, 141.530],
-  ["M9", 186.120, 147.530],
-  ["M9", 179.880, 135.530],
-  ["M9", 179.880, 141.530],
-  ["M9", 179.880, 147.530],
-  ["M9", 242.280, 85.530],
-  ["M9", 242.280, 91.530],
-  ["M9", 242.280, 97.530],
-  ["M9", 236.040, 85.530],
-  ["M9", 236.040, 91.530],
-  ["M9", 236.040, 97.530],
-  ["M9", 229.800, 85.530],
-  ["M9", 229.800, 91.530],
-  ["M9", 229.800, 97.530],
+  ["M9", 42.600, 84.720],
+  ["M9", 42.600, 90.720],
+  ["M9", 42.600, 96.720],
+  ["M9", 36.360, 84.720],
+  ["M9", 36.360, 90.720],
+  ["M9", 36.360, 96.720],
+  ["M9", 30.120, 84.720],
+  ["M9", 30.120, 90.720],
+  ["M9", 30.120, 96.720],
+  ["M9", 92.520, 34.720],
+  ["M9", 92.520, 40.720],
+  ["M9", 92.520, 46.720],
+  ["M9", 86.280, 34.720],
+  ["M9", 86.280, 40.720],
+  ["M9", 86.280, 46.720],
+  ["M9", 80.040, 34.720],
+  ["M9", 80.040, 40.720],
+  ["M9", 80.040, 46.720],
+  ["M9", 92.520, 134.720],
+  ["M9", 92.520, 140.720],
+  ["M9", 92.520, 146.720],
+  ["M9", 86.280, 134.720],
+  ["M9", 86.280, 140.720],
+  ["M9", 86.280, 146.720],
+  ["M9", 80.040, 134.720],
+  ["M9", 80.040, 140.720],
+  ["M9", 80.040, 146.720],
+  ["M9", 142.440, 84.720],
+  ["M9", 142.440, 90.720],
+  ["M9", 142.440, 96.720],
+  ["M9", 136.200, 84.720],
+  ["M9", 136.200, 90.720],
+  ["M9", 136.200, 96.720],
+  ["M9", 129.960, 84.720],
+  ["M9", 129.960, 90.720],
+  ["M9", 129.960, 96.720],
+  ["M9", 192.360, 34.720],
+  ["M9", 192.360, 40.720],
+  ["M9", 192.360, 46.720],
+  ["M9", 186.120, 34.720],
+  ["M9", 186.120, 40.720],
+  ["M9", 186.120, 46.720],
+  ["M9", 179.880, 34.720],
+  ["M9", 179.880, 40.720],
+  ["M9", 179.880, 46.720],
+  ["M9", 192.360, 134.720],
+  ["M9", 192.360, 140.720],
+  ["M9", 192.360, 146.720],
+  ["M9", 186.120, 134.720],
+  ["M9", 186.120, 140.720],
+  ["M9", 186.120, 146.720],
+  ["M9", 179.880, 134.720],
+  ["M9", 179.880, 140.720],
+  ["M9", 179.880, 146.720],
+  ["M9", 242.280, 84.720],
+  ["M9", 242.280, 90.720],
+  ["M9", 242.280, 96.720],
+  ["M9", 236.040, 84.720],
+  ["M9", 236.040, 90.720],
+  ["M9", 236.040, 96.720],
+  ["M9", 229.800, 84.720],
+  ["M9", 229.800, 90.720],
+  ["M9", 229.800, 96.720],
 ]
 sources.VSS = [
-  ["M9", 39.480, 35.530],
-  ["M9", 39.480, 41.530],
-  ["M9", 39.480, 47.530],
-  ["M9", 33.240, 35.530],
-  ["M9", 33.240, 41.530],
-  ["M9", 33.240, 47.530],
-  ["M9", 39.480, 135.530],
-  ["M9", 39.480, 141.530],
-  ["M9", 39.480, 147.530],
-  ["M9", 33.240, 135.530],
-  ["M9", 33.240, 141.530],
-  ["M9", 33.240, 147.530],
-  ["M9", 89.400, 85.530],
-  ["M9", 89.400, 91.530],
-  ["M9", 89.400, 97.530],
-  ["M9", 83.160, 85.530],
-  ["M9", 83.160, 91.530],
-  ["M9", 83.160, 97.530],
-  ["M9", 139.320, 35.530],
-  ["M9", 139.320, 41.530],
-  ["M9", 139.320, 47.530],
-  ["M9", 133.080, 35.530],
-  ["M9", 133.080, 41.530],
-  ["M9", 133.080, 47.530],
-  ["M9", 139.320, 135.530],
-  ["M9", 139.320, 141.530],
-  ["M9", 139.320, 147.530],
-  ["M9", 133.080, 135.530],
-  ["M9", 133.080, 141.530],
-  ["M9", 133.080, 147.530],
-  ["M9", 189.240, 85.530],
-  ["M9", 189.240, 91.530],
-  ["M9", 189.240, 97.530],
-  ["M9", 183.000, 85.530],
-  ["M9", 183.000, 91.530],
-  ["M9", 183.000, 97.530],
-  ["M9", 239.160, 35.530],
-  ["M9", 239.160, 41.530],
-  ["M9", 239.160, 47.530],
-  ["M9", 232.920, 35.530],
-  ["M9", 232.920, 41.530],
-  ["M9", 232.920, 47.530],
-  ["M9", 239.160, 135.530],
-  ["M9", 239.160, 141.530],
-  ["M9", 239.160, 147.530],
-  ["M9", 232.920, 135.530],
-  ["M9", 232.920, 141.530],
-  ["M9", 232.920, 147.530],
+  ["M9", 39.480, 34.720],
+  ["M9", 39.480, 40.720],
+  ["M9", 39.480, 46.720],
+  ["M9", 33.240, 34.720],
+  ["M9", 33.240, 40.720],
+  ["M9", 33.240, 46.720],
+  ["M9", 39.480, 134.720],
+  ["M9", 39.480, 140.720],
+  ["M9", 39.480, 146.720],
+  ["M9", 33.240, 134.720],
+  ["M9", 33.240, 140.720],
+  ["M9", 33.240, 146.720],
+  ["M9", 89.400, 84.720],
+  ["M9", 89.400, 90.720],
+  ["M9", 89.400, 96.720],
+  ["M9", 83.160, 84.720],
+  ["M9", 83.160, 90.720],
+  ["M9", 83.160, 96.720],
+  ["M9", 139.320, 34.720],
+  ["M9", 139.320, 40.720],
+  ["M9", 139.320, 46.720],
+  ["M9", 133.080, 34.720],
+  ["M9", 133.080, 40.720],
+  ["M9", 133.080, 46.720],
+  ["M9", 139.320, 134.720],
+  ["M9", 139.320, 140.720],
+  ["M9", 139.320, 146.720],
+  ["M9", 133.080, 134.720],
+  ["M9", 133.080, 140.720],
+  ["M9", 133.080, 146.720],
+  ["M9", 189.240, 84.720],
+  ["M9", 189.240, 90.720],
+  ["M9", 189.240, 96.720],
+  ["M9", 183.000, 84.720],
+  ["M9", 183.000, 90.720],
+  ["M9", 183.000, 96.720],
+  ["M9", 239.160, 34.720],
+  ["M9", 239.160, 40.720],
+  ["M9", 239.160, 46.720],
+  ["M9", 232.920, 34.720],
+  ["M9", 232.920, 40.720],
+  ["M9", 232.920, 46.720],
+  ["M9", 239.160, 134.720],
+  ["M9", 239.160, 140.720],
+  ["M9", 239.160, 146.720],
+  ["M9", 232.920, 134.720],
+  ["M9", 232.920, 140.720],
+  ["M9", 232.920, 146.720],
 ]
 
 # MODES
