@@ -3,7 +3,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 RTL_FILES    := rtl/wallaby_tlb_pkg.sv $(filter-out rtl/wallaby_tlb_pkg.sv,$(wildcard rtl/*.sv))
-MACRO_MODELS := tb/fakeram_256x128.sv tb/fakeram_32x46.sv
+MACRO_MODELS := tb/fakeram_path_pkg.sv tb/fakeram_256x128.sv tb/fakeram_32x46.sv
 
 .PHONY: lint
 lint:

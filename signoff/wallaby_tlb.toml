@@ -7,11 +7,11 @@ patience = 8
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
+model = ["tb/fakeram_path_pkg.sv", "tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_32x46"
-model = ["tb/fakeram_32x46.sv"]
+model = ["tb/fakeram_path_pkg.sv", "tb/fakeram_32x46.sv"]
 
 # The layout's build folder; another one is named with -D layout=FOLDER
 [vars]

@@ -1,5 +1,7 @@
 // Behavioural model of the fakeram_32x46 macro: writes replace, reads return the old word.
-module fakeram_32x46 (
+module fakeram_32x46
+  import fakeram_path_pkg::*;
+(
   output logic [45:0] rd_out,
   input  logic [4:0]  addr_in,
   input  logic        we_in,
@@ -9,36 +11,9 @@ module fakeram_32x46 (
 );
 
   logic [45:0] mem [32];
-  string        stuck_name;
-  logic         stuck;
+  logic        stuck;
 
-  // PATH MATCH
-  // A netlist names the macro by its flattened path: '/' between units, escaped, or with 'u_' ahead of it
-  function automatic string plain(string path);
-    string result;
-    result = "";
-    for (int i = 0; i < path.len(); i++) begin
-      if (path[i] == "/") result = {result, "."};
-      else if (path[i] != "\\" && path[i] != " ") result = {result, string'(path[i])};
-    end
-    return result;
-  endfunction
-
-  function automatic bit same_instance(string here, string wanted);
-    if (here == wanted) return 1'b1;
-    for (int i = 1; i < wanted.len(); i++) begin
-      if (wanted[i-1] == "." && here == {wanted.substr(0, i - 1), "u_", wanted.substr(i, wanted.len() - 1)}) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // +stuck_ram=PATH holds bit 0 of that instance's reads at zero, to test BIST
-  initial begin
-    stuck = 1'b0;
-    if ($value$plusargs("stuck_ram=%s", stuck_name)) begin
-      stuck = same_instance(plain($sformatf("%m")), plain(stuck_name));
-    end
-  end
+  initial stuck = stuck_here($sformatf("%m"));
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
