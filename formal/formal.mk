@@ -9,14 +9,20 @@ $(FORMAL_DIR)/%/request_frontend_mutant.sv: rtl/request_frontend.sv
 	  -e "s/above_last <= '0;/above_last <= 16'h$(if $(filter survivor,$*),0001,0002);/" $< > $@
 	grep -q "above_last <= 16'h" $@
 
+# The miter's inputs are the front end's own, comments and the last comma dropped
+$(FORMAL_DIR)/frontend_inputs.svh: rtl/request_frontend.sv
+	mkdir -p $(@D)
+	sed -n '/^module request_frontend/,/^);/{/^ *input /p}' $< | sed -e 's|//.*||' -e 's/[ ,]*$$//' -e '$$!s/$$/,/' > $@
+	grep -q "input" $@
+
 # The job names the mutant copies by the build folder, which CI moves
 $(FORMAL_DIR)/frontend_reset.sby: formal/frontend_reset.sby
 	mkdir -p $(@D)
 	sed -e 's|@FORMAL_DIR@|$(FORMAL_DIR)|' $< > $@
 
 .PHONY: formal
-formal: $(FORMAL_DIR)/frontend_reset.sby $(FORMAL_DIR)/survivor/request_frontend_mutant.sv \
-  $(FORMAL_DIR)/wider/request_frontend_mutant.sv
+formal: $(FORMAL_DIR)/frontend_reset.sby $(FORMAL_DIR)/frontend_inputs.svh \
+  $(FORMAL_DIR)/survivor/request_frontend_mutant.sv $(FORMAL_DIR)/wider/request_frontend_mutant.sv
 	timeout 1200 sby -f -d $(FORMAL_DIR)/frontend_reset_survivor $(FORMAL_DIR)/frontend_reset.sby survivor \
 	  > $(FORMAL_DIR)/survivor.log 2>&1; tail -1 $(FORMAL_DIR)/survivor.log; grep -q "DONE (PASS" $(FORMAL_DIR)/survivor.log
 	timeout 1200 sby -f -d $(FORMAL_DIR)/frontend_reset_wider $(FORMAL_DIR)/frontend_reset.sby wider \

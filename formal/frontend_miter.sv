@@ -2,18 +2,8 @@
 module frontend_miter
   import wallaby_tlb_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    reset,
-  input  logic [3:0]              l1_req_valid,
-  input  logic [143:0]            l1_req_vpn,
-  input  logic [63:0]             l1_req_asid,
-  input  logic [23:0]             l1_req_tag,
-  input  logic                    ports_open,
-  input  shootdown_scope_t        sd_scope,
-  input  logic [3:0]              rsp_pop,
-  input  logic [4:0]              mq_free,
-  input  logic                    vb_admit,
-  input  logic [1:0]              lookup_slot
+  // the front end's inputs, taken from its RTL by formal.mk
+`include "frontend_inputs.svh"
 );
 
   logic        started = 1'b0;
@@ -28,17 +18,11 @@ module frontend_miter
   assign reset_any = reset | ~started;
 
   request_frontend u_design (
-    .clk (clk), .reset (reset_any), .l1_req_valid (l1_req_valid), .l1_req_ready (ready[0]),
-    .l1_req_vpn (l1_req_vpn), .l1_req_asid (l1_req_asid), .l1_req_tag (l1_req_tag), .ports_open (ports_open),
-    .sd_scope (sd_scope), .rsp_pop (rsp_pop), .mq_free (mq_free), .vb_admit (vb_admit),
-    .lookup_slot (lookup_slot), .lookup_valid (valid[0]), .lookup_key (key[0]), .busy (busy[0])
+    .*, .reset (reset_any), .l1_req_ready (ready[0]), .lookup_valid (valid[0]), .lookup_key (key[0]), .busy (busy[0])
   );
 
   request_frontend_mutant u_mutant (
-    .clk (clk), .reset (reset_any), .l1_req_valid (l1_req_valid), .l1_req_ready (ready[1]),
-    .l1_req_vpn (l1_req_vpn), .l1_req_asid (l1_req_asid), .l1_req_tag (l1_req_tag), .ports_open (ports_open),
-    .sd_scope (sd_scope), .rsp_pop (rsp_pop), .mq_free (mq_free), .vb_admit (vb_admit),
-    .lookup_slot (lookup_slot), .lookup_valid (valid[1]), .lookup_key (key[1]), .busy (busy[1])
+    .*, .reset (reset_any), .l1_req_ready (ready[1]), .lookup_valid (valid[1]), .lookup_key (key[1]), .busy (busy[1])
   );
 
   // OUTPUTS AGREE
