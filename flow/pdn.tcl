@@ -32,6 +32,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# The macros' supply pins run across them on M4; the core's M5 straps pass over and drop onto them
+# The macros' supply pins run across them on M4; the core's M5 straps pass over and drop onto them.
+# A 32x46 macro is only 6.08 um wide, so one strap pair of the core's 5.4 um pitch crossed it, and sign-off's
+# drop peaked there (16.3 mV against at most 8.2 mV elsewhere, run 013). Its own M5 straps every 1.08 um feed
+# each M4 pin from five pairs.
+define_pdn_grid -name small_macros -voltage_domains CORE -macro -cells {fakeram_32x46} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
