@@ -23,9 +23,13 @@ def = "$layout/wallaby_tlb.final.def"
 gds = "$layout/wallaby_tlb.gds"
 
 # SUPPLY
+# Power and static IR drop are read over the workload run's worst-workload window (all ports into both banks
+# every cycle, eight walks in flight, the R channel busy, fills and promotions), whose bounds the run prints.
 # C4 bumps on a 50 um checkerboard centred on the die, VDD and VSS alternating; each feeds the M9 straps of its
 # own net under its 16 um pad (points written by flow/backend_bumps.tcl, `make bumps`)
 [power]
+from_ns = "worst_start_ns"
+to_ns = "worst_end_ns"
 sources.VDD = [
   ["M9", 42.600, 84.720],
   ["M9", 42.600, 90.720],
