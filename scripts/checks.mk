@@ -106,11 +106,14 @@ $(OWN_DIR)/workload.vcd: $(OWN_BENCH)
 OWN_ACTIVITY = CHECK_VCD=$(OWN_DIR)/workload.vcd CHECK_RUN_LOG=$(OWN_DIR)/workload.log VCD_SCOPE=wallaby_tlb_tb/dut
 
 # 5. IDLE POWER
+# Power of every window of the workload run, the worst window the highest, and idle against the worst
+power_table = sed -n '/^Power by window/,/^$$/p' $(1)
+
 .PHONY: check-idle-power
-check-idle-power: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd scripts/checks/idle_power.tcl
+check-idle-power: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd scripts/checks/idle_power.tcl scripts/checks/workload.tcl
 	@$(OWN_ENV) $(OWN_ACTIVITY) CHECK_LIBS="$(call corner_libs,TT)" POWER_DIR=$(OWN_DIR)/power \
 	  $(OWN_LAYOUT_RUN) scripts/checks/idle_power.tcl > $(OWN_DIR)/idle_power.log 2>&1; \
-	  s=$$?; $(call verdict,$(OWN_DIR)/idle_power.log,$$s)
+	  s=$$?; $(call power_table,$(OWN_DIR)/idle_power.log); $(call verdict,$(OWN_DIR)/idle_power.log,$$s)
 
 # IDLE ROOT GATES
 # The six root gates and their phase copies pass no edge in the workload run's idle window
@@ -220,13 +223,29 @@ check-hold-buffers-bad: $(OWN_DEF_DEP)
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" python3 scripts/checks/hold_buffers.py $(BAD_DIR)/hold.def > $(BAD_DIR)/hold_buffers.log 2>&1; \
 	  s=$$?; $(call expect_fail,$(BAD_DIR)/hold_buffers.log,$$s,FAIL: hold buffers)
 
-# The idle window is given the worst window's times
-check-idle-power-bad: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd
+# Three damaged logs of the workload run: the idle window given the worst window's times, the worst window given the
+# idle window's, and the random window's end left out
+BAD_POWER = $(OWN_ENV) $(OWN_ACTIVITY) CHECK_RUN_LOG=$(BAD_DIR)/workload_$(1).log CHECK_LIBS="$(call corner_libs,TT)" \
+  POWER_DIR=$(BAD_DIR)/power_$(1) $(OWN_LAYOUT_RUN) scripts/checks/idle_power.tcl > $(BAD_DIR)/idle_power_$(1).log 2>&1
+
+.PHONY: check-idle-power-bad-idle check-idle-power-bad-worst check-idle-power-bad-missing
+check-idle-power-bad: check-idle-power-bad-idle check-idle-power-bad-worst check-idle-power-bad-missing
+
+check-idle-power-bad-idle: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd
 	@mkdir -p $(BAD_DIR)
-	@python3 scripts/checks/bad_inputs.py window $(OWN_DIR)/workload.log $(BAD_DIR)/workload.log; \
-	  $(OWN_ENV) $(OWN_ACTIVITY) CHECK_RUN_LOG=$(BAD_DIR)/workload.log CHECK_LIBS="$(call corner_libs,TT)" \
-	    POWER_DIR=$(BAD_DIR)/power $(OWN_LAYOUT_RUN) scripts/checks/idle_power.tcl > $(BAD_DIR)/idle_power.log 2>&1; \
-	  s=$$?; $(call expect_fail,$(BAD_DIR)/idle_power.log,$$s,FAIL: idle cell power)
+	@python3 scripts/checks/bad_inputs.py window $(OWN_DIR)/workload.log $(BAD_DIR)/workload_idle.log; \
+	  $(call BAD_POWER,idle); s=$$?; $(call expect_fail,$(BAD_DIR)/idle_power_idle.log,$$s,FAIL: idle cell power)
+
+check-idle-power-bad-worst: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/checks/bad_inputs.py worst_window $(OWN_DIR)/workload.log $(BAD_DIR)/workload_worst.log; \
+	  $(call BAD_POWER,worst); s=$$?; $(call power_table,$(BAD_DIR)/idle_power_worst.log); \
+	  $(call expect_fail,$(BAD_DIR)/idle_power_worst.log,$$s,more than the worst window's)
+
+check-idle-power-bad-missing: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/checks/bad_inputs.py missing_window $(OWN_DIR)/workload.log $(BAD_DIR)/workload_missing.log; \
+	  $(call BAD_POWER,missing); s=$$?; $(call expect_fail,$(BAD_DIR)/idle_power_missing.log,$$s,prints no random_end_ns)
 
 # The idle window is given the worst window's times
 check-idle-gates-bad: $(OWN_NETLIST_DEP) $(OWN_DIR)/workload.vcd

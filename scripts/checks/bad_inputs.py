@@ -53,18 +53,34 @@ def hold(source, target):
     write(target, lines)
 
 
-# The idle window is given the worst window's times
-def window(source, target):
+def move_window(source, target, moved, times):
     lines = lines_of(source)
     figures = dict(re.match(r"FIGURE (\w+) (\S+)", line).groups() for line in lines if line.startswith("FIGURE "))
     out = []
     for line in lines:
-        if line.startswith("FIGURE idle_start_ns"):
-            line = f"FIGURE idle_start_ns {figures['worst_start_ns']}\n"
-        elif line.startswith("FIGURE idle_end_ns"):
-            line = f"FIGURE idle_end_ns {figures['worst_end_ns']}\n"
+        for edge in ("start", "end"):
+            if line.startswith(f"FIGURE {moved}_{edge}_ns "):
+                line = f"FIGURE {moved}_{edge}_ns {figures[f'{times}_{edge}_ns']}\n"
         out.append(line)
     write(target, out)
+
+
+# The idle window is given the worst window's times
+def window(source, target):
+    move_window(source, target, "idle", "worst")
+
+
+# The worst window is given the idle window's times
+def worst_window(source, target):
+    move_window(source, target, "worst", "idle")
+
+
+# The random window's end is left out
+def missing_window(source, target):
+    lines = lines_of(source)
+    if not any(line.startswith("FIGURE random_end_ns ") for line in lines):
+        sys.exit(f"no random_end_ns in {source}")
+    write(target, [line for line in lines if not line.startswith("FIGURE random_end_ns ")])
 
 
 # Stripes of M5 to M9 are cut to a twentieth of their width
@@ -151,7 +167,8 @@ def control_gate_test_enable(source, target):
     write(target, [text])
 
 
-makers = {"rows": rows, "slvt": slvt, "hold": hold, "window": window, "grid": grid, "chains": chains,
+makers = {"rows": rows, "slvt": slvt, "hold": hold, "window": window, "worst_window": worst_window,
+          "missing_window": missing_window, "grid": grid, "chains": chains,
           "scan_input": scan_input, "write_enable": write_enable, "reset": reset,
           "fabric_shift_clock": fabric_shift_clock, "control_gate_test_enable": control_gate_test_enable}
 if len(sys.argv) < 4 or sys.argv[1] not in makers:

@@ -1,48 +1,23 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] workload.tcl]
 
-# Time steps of the dump per nanosecond, from its own timescale
-proc steps_per_ns {file} {
-  set handle [open $file]
-  set text ""
-  while {[gets $handle line] >= 0 && ![string match *enddefinitions* $line]} { append text "$line " }
-  close $handle
-  if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)} $text -> count unit]} { cannot_run "no timescale in $file" }
-  set seconds [dict get {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]
-  return [expr {1e-9 / ($count * $seconds)}]
-}
-
-foreach name {LAYOUT_LEFS CHECK_LIBS CHECK_DEF PLATFORM_DIR CHECK_VCD CHECK_RUN_LOG VCD_SCOPE POWER_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
-foreach file [concat $::env(LAYOUT_LEFS) $::env(CHECK_LIBS) $::env(CHECK_DEF) $::env(CHECK_VCD) $::env(CHECK_RUN_LOG)] {
-  if {![file exists $file]} { cannot_run "no $file" }
-}
+require_env {LAYOUT_LEFS CHECK_LIBS CHECK_DEF PLATFORM_DIR CHECK_VCD CHECK_RUN_LOG VCD_SCOPE POWER_DIR}
+require_files [concat $::env(LAYOUT_LEFS) $::env(CHECK_LIBS) $::env(CHECK_DEF) $::env(CHECK_VCD) $::env(CHECK_RUN_LOG)]
 set limit [expr {[info exists ::env(IDLE_LIMIT_PCT)] ? $::env(IDLE_LIMIT_PCT) : 15.0}]
 set out $::env(POWER_DIR)
 file mkdir $out
 
 # WINDOWS OF THE WORKLOAD RUN
-set figures {}
-set passed 0
-set log [open $::env(CHECK_RUN_LOG)]
-foreach line [split [read $log] "\n"] {
-  if {[regexp {^FIGURE (\w+) (\S+)} $line -> name value]} { dict set figures $name $value }
-  if {$line eq "BENCH PASS"} { set passed 1 }
-}
-close $log
-foreach name {worst_start_ns worst_end_ns idle_start_ns idle_end_ns} {
-  if {![dict exists $figures $name]} { cannot_run "the run prints no $name" }
-}
+set windows {balanced random worst idle}
+set figures [run_figures $::env(CHECK_RUN_LOG)]
+set bounds {}
+foreach window $windows { dict set bounds $window [window_steps $figures $window $::env(CHECK_VCD)] }
 
 foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_def $::env(CHECK_DEF)
 read_sdc constraints/func.sdc
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  if {![file exists $::env(CHECK_SPEF)]} { cannot_run "no $::env(CHECK_SPEF)" }
+  require_files $::env(CHECK_SPEF)
   read_spef $::env(CHECK_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -50,56 +25,107 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
-# Standard-cell power: every group but the macros, which the specification gives as fixed figures
-proc cell_power {report} {
-  set total ""
-  set groups 0
+set macro_mw 0.0
+foreach {inst watts} [macro_instances] { set macro_mw [expr {$macro_mw + 1000.0 * $watts}] }
+
+# Standard-cell power by kind from a report_power table, in mW; the macros' own rows are left out
+proc cell_power {file} {
+  set handle [open $file]
+  set report [read $handle]
+  close $handle
+  set rows {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(Sequential|Combinational|Clock|Pad)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group power]} {
-      set total [expr {($total eq "" ? 0.0 : $total) + $power}]
-      incr groups
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+      foreach value [list $internal $switching $leakage $total] {
+        if {![string is double -strict $value]} { cannot_run "unreadable row in $file: $line" }
+      }
+      dict set rows $group [list $internal $switching $leakage $total]
     }
   }
-  if {$groups != 4} { cannot_run "report_power gave $groups of the four cell groups" }
-  return $total
+  foreach group {Sequential Combinational Clock Macro Pad} {
+    if {![dict exists $rows $group]} { cannot_run "no $group row in $file" }
+  }
+  set power {internal 0.0 switching 0.0 leakage 0.0 cells 0.0}
+  foreach group {Sequential Combinational Clock Pad} {
+    foreach kind {internal switching leakage cells} value [dict get $rows $group] {
+      dict set power $kind [expr {[dict get $power $kind] + 1000.0 * $value}]
+    }
+  }
+  dict set power clock [expr {1000.0 * [lindex [dict get $rows Clock] 3]}]
+  return $power
 }
 
-# DYNAMIC AND IDLE WINDOWS
+# Share of the netlist's pins that the dump reached
+proc annotated_share {file} {
+  set handle [open $file]
+  set report [read $handle]
+  close $handle
+  if {![regexp -line {^vcd\s+(\d+)\s*$} $report -> annotated] || ![regexp -line {^unannotated\s+(\d+)\s*$} $report -> missing]} {
+    cannot_run "no annotation counts in $file"
+  }
+  if {$annotated + $missing == 0} { cannot_run "no pins in $file" }
+  return [expr {100.0 * $annotated / ($annotated + $missing)}]
+}
+
+# POWER OF EACH WINDOW
 set steps [steps_per_ns $::env(CHECK_VCD)]
 set power {}
-foreach window {worst idle} {
-  set begin [expr {round([dict get $figures ${window}_start_ns] * $steps)}]
-  set end [expr {round([dict get $figures ${window}_end_ns] * $steps)}]
+foreach window $windows {
+  lassign [dict get $bounds $window] begin end
   read_vcd -nets -scope $::env(VCD_SCOPE) -begin_time $begin -end_time $end $::env(CHECK_VCD)
   report_activity_annotation > $out/$window.annotation.rpt
   report_power -digits 4 > $out/$window.power.rpt
-  set file [open $out/$window.power.rpt]
-  set report [read $file]
-  close $file
-  dict set power $window [cell_power $report]
-  puts [format "%s window %.1f to %.1f ns: cells %.3f mW" $window [expr {$begin / $steps}] [expr {$end / $steps}] \
-    [expr {1000.0 * [dict get $power $window]}]]
+  set share [annotated_share $out/$window.annotation.rpt]
+  if {$share < 95.0} { cannot_run [format "the dump reaches %.1f%% of the pins in the %s window" $share $window] }
+  set row [cell_power $out/$window.power.rpt]
+  dict set row start [expr {$begin / $steps}]
+  dict set row end [expr {$end / $steps}]
+  dict set row total [expr {[dict get $row cells] + $macro_mw}]
+  dict set power $window $row
 }
 
-# Activity that reached few pins would make any ratio meaningless
-set file [open $out/worst.annotation.rpt]
-set annotation [read $file]
-close $file
-puts [string trim $annotation]
+puts ""
+puts "Power by window (mW, standard cells from the netlist's workload run, macros at the implementation plan's figures)"
+puts [format "%-9s %9s %9s %8s %8s %8s %9s %9s %8s %8s" window start_ns end_ns total cells clock internal switching leakage macros]
+foreach window $windows {
+  set row [dict get $power $window]
+  puts [format "%-9s %9.1f %9.1f %8.3f %8.3f %8.3f %9.3f %9.3f %8.3f %8.3f" $window [dict get $row start] [dict get $row end] \
+    [dict get $row total] [dict get $row cells] [dict get $row clock] [dict get $row internal] [dict get $row switching] \
+    [dict get $row leakage] $macro_mw]
+}
+puts ""
+foreach window $windows { puts [format "FIGURE power_%s_mw %.3f" $window [dict get $power $window total]] }
 
-set worst [dict get $power worst]
-set idle [dict get $power idle]
-if {$worst <= 0.0} { cannot_run "no power in the worst window" }
+# VERDICTS
+set worst [dict get $power worst cells]
+set idle [dict get $power idle cells]
+if {$worst <= 0.0} { cannot_run "no standard-cell power in the worst window" }
 set ratio [expr {100.0 * $idle / $worst}]
 puts [format "FIGURE idle_power_pct %.2f" $ratio]
-puts [format "FIGURE worst_cell_power_mw %.3f" [expr {1000.0 * $worst}]]
-if {!$passed} {
-  puts [format "FAIL: the workload run did not pass, so its windows are not the workload's (idle %.2f%% of full load)" $ratio]
-  exit 1
+puts [format "FIGURE worst_cell_power_mw %.3f" $worst]
+
+set status 0
+set highest worst
+foreach window $windows {
+  if {[dict get $power $window total] > [dict get $power $highest total]} { set highest $window }
 }
+if {$highest eq "worst"} {
+  set next [lindex [lsort -real -decreasing [lmap window $windows {
+    if {$window eq "worst"} continue
+    dict get $power $window total
+  }]] 0]
+  puts [format "PASS: the worst window draws the most power, %.3f mW, against %.3f mW at most elsewhere" \
+    [dict get $power worst total] $next]
+} else {
+  puts [format "FAIL: the %s window draws %.3f mW, more than the worst window's %.3f mW" $highest \
+    [dict get $power $highest total] [dict get $power worst total]]
+  set status 1
+}
+
 if {$ratio <= $limit} {
   puts [format "PASS: idle cell power %.2f%% of full load, at most %.0f%%" $ratio $limit]
-  exit 0
+} else {
+  puts [format "FAIL: idle cell power %.2f%% of full load, above %.0f%%" $ratio $limit]
+  set status 1
 }
-puts [format "FAIL: idle cell power %.2f%% of full load, above %.0f%%" $ratio $limit]
-exit 1
+exit $status
