@@ -123,14 +123,36 @@ check-idle-gates: $(OWN_NETLIST_DEP) $(OWN_DIR)/workload.vcd scripts/checks/idle
 	  > $(OWN_DIR)/idle_gates.log 2>&1; s=$$?; $(call verdict,$(OWN_DIR)/idle_gates.log,$$s)
 
 # 6. IR MAPS
-# Functional at 1.25 times the worst workload and shift at 50% flop toggle; the maps stay in ir_func/ and ir_shift/
+# Functional at 1.25 times the worst window and shift at 50% flop toggle, both fed at the sign-off configuration's
+# power sources; the maps stay in ir_func/ and ir_shift/
+SIGNOFF_CONFIG = signoff/wallaby_tlb.toml
+IR_SOURCES     = $(OWN_DIR)/power_sources.txt
+IR_WINDOW     ?= worst
+IR_MACROS     ?= plan
+
+$(IR_SOURCES): $(SIGNOFF_CONFIG) scripts/checks/power_sources.py
+	@mkdir -p $(@D)
+	python3 scripts/checks/power_sources.py $(SIGNOFF_CONFIG) $@
+
+IR_ENV = CHECK_LIBS="$(call corner_libs,TT)" IR_SOURCES=$(IR_SOURCES) IR_WINDOW=$(IR_WINDOW) IR_MACROS=$(IR_MACROS)
+
 .PHONY: check-ir
-check-ir: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd scripts/checks/ir_maps.tcl
+check-ir: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd $(IR_SOURCES) scripts/checks/ir_maps.tcl scripts/checks/workload.tcl
 	@status=0; for case in func shift; do \
-	  $(OWN_ENV) $(OWN_ACTIVITY) CHECK_LIBS="$(call corner_libs,TT)" IR_CASE=$$case IR_DIR=$(OWN_DIR)/ir_$$case \
+	  $(OWN_ENV) $(OWN_ACTIVITY) $(IR_ENV) IR_CASE=$$case IR_DIR=$(OWN_DIR)/ir_$$case \
 	    $(OWN_LAYOUT_RUN) scripts/checks/ir_maps.tcl > $(OWN_DIR)/ir_$$case.log 2>&1; \
-	  s=$$?; $(call verdict,$(OWN_DIR)/ir_$$case.log,$$s) || status=1; \
+	  s=$$?; grep -E "^(activity of|power:|VDD:|VSS:)" $(OWN_DIR)/ir_$$case.log; \
+	  $(call verdict,$(OWN_DIR)/ir_$$case.log,$$s) || status=1; \
 	done; exit $$status
+
+# The functional case over the whole run, with the macros counted as the sign-off configuration counts them, is
+# judged at 1.0 times against sign-off's own limit, 2.4%
+.PHONY: check-ir-whole-run
+check-ir-whole-run: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd $(IR_SOURCES) scripts/checks/ir_maps.tcl scripts/checks/workload.tcl
+	@$(OWN_ENV) $(OWN_ACTIVITY) $(IR_ENV) IR_WINDOW=whole IR_MACROS=added IR_SCALE=1.0 IR_LIMIT_PCT=2.4 IR_CASE=func \
+	  IR_DIR=$(OWN_DIR)/ir_whole_run \
+	  $(OWN_LAYOUT_RUN) scripts/checks/ir_maps.tcl > $(OWN_DIR)/ir_whole_run.log 2>&1; \
+	  s=$$?; grep -E "^(activity of|power:|VDD:|VSS:)" $(OWN_DIR)/ir_whole_run.log; $(call verdict,$(OWN_DIR)/ir_whole_run.log,$$s)
 
 # 7. CHAINS
 .PHONY: check-chains
@@ -268,11 +290,21 @@ check-idle-gates-control-gate: $(OWN_CELLS) $(OWN_NETLIST_DEP)
 	    $(BAD_DIR)/control_gate/workload.log wallaby_tlb_tb/dut > $(BAD_DIR)/idle_gates_control.log 2>&1; \
 	  s=$$?; $(call expect_fail,$(BAD_DIR)/idle_gates_control.log,$$s,MISS u_gate_control)
 
-# Stripes of M7 to M9 a tenth as wide, in shift
-check-ir-bad: $(OWN_VIEWS)
+# Stripes of M5 to M9 a twentieth as wide, in shift, and a VDD feed point moved off its strap
+.PHONY: check-ir-bad-grid check-ir-bad-sources
+check-ir-bad: check-ir-bad-grid check-ir-bad-sources
+
+check-ir-bad-sources: $(OWN_VIEWS) $(IR_SOURCES)
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/checks/bad_inputs.py feed_point $(IR_SOURCES) $(BAD_DIR)/power_sources.txt; \
+	  $(BAD_ENV) CHECK_DEF=$(OWN_DEF) $(IR_ENV) IR_SOURCES=$(BAD_DIR)/power_sources.txt IR_CASE=shift \
+	    IR_DIR=$(BAD_DIR)/ir_sources $(OWN_LAYOUT_RUN) scripts/checks/ir_maps.tcl > $(BAD_DIR)/ir_sources.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(BAD_DIR)/ir_sources.log,$$s,is on no VDD wire)
+
+check-ir-bad-grid: $(OWN_VIEWS) $(IR_SOURCES)
 	@mkdir -p $(BAD_DIR)
 	@python3 scripts/checks/bad_inputs.py grid $(OWN_DEF) $(BAD_DIR)/grid.def; \
-	  $(BAD_ENV) CHECK_DEF=$(BAD_DIR)/grid.def CHECK_LIBS="$(call corner_libs,TT)" IR_CASE=shift IR_DIR=$(BAD_DIR)/ir_shift \
+	  $(BAD_ENV) CHECK_DEF=$(BAD_DIR)/grid.def $(IR_ENV) IR_CASE=shift IR_DIR=$(BAD_DIR)/ir_shift \
 	    $(OWN_LAYOUT_RUN) scripts/checks/ir_maps.tcl > $(BAD_DIR)/ir.log 2>&1; \
 	  s=$$?; grep "^FIGURE" $(BAD_DIR)/ir.log; $(call expect_fail,$(BAD_DIR)/ir.log,$$s,FAIL: shift IR drop)
 

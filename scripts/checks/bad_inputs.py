@@ -98,6 +98,15 @@ def grid(source, target):
     write(target, lines)
 
 
+# The first VDD feed point moves 1.56 um across its strap, into the gap beside it
+def feed_point(source, target):
+    lines = lines_of(source)
+    index = next(index for index, line in enumerate(lines) if line.startswith("VDD "))
+    net, layer, x, y = lines[index].split()
+    lines[index] = f"{net} {layer} {float(x) + 1.56:.3f} {y}\n"
+    write(target, lines)
+
+
 # Two neighbours in chain 5 change places in the description
 def chains(source, target):
     lines = lines_of(source)
@@ -168,7 +177,7 @@ def control_gate_test_enable(source, target):
 
 
 makers = {"rows": rows, "slvt": slvt, "hold": hold, "window": window, "worst_window": worst_window,
-          "missing_window": missing_window, "grid": grid, "chains": chains,
+          "missing_window": missing_window, "grid": grid, "feed_point": feed_point, "chains": chains,
           "scan_input": scan_input, "write_enable": write_enable, "reset": reset,
           "fabric_shift_clock": fabric_shift_clock, "control_gate_test_enable": control_gate_test_enable}
 if len(sys.argv) < 4 or sys.argv[1] not in makers:

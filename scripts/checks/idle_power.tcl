@@ -28,45 +28,6 @@ set_propagated_clock [all_clocks]
 set macro_mw 0.0
 foreach {inst watts} [macro_instances] { set macro_mw [expr {$macro_mw + 1000.0 * $watts}] }
 
-# Standard-cell power by kind from a report_power table, in mW; the macros' own rows are left out
-proc cell_power {file} {
-  set handle [open $file]
-  set report [read $handle]
-  close $handle
-  set rows {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-      foreach value [list $internal $switching $leakage $total] {
-        if {![string is double -strict $value]} { cannot_run "unreadable row in $file: $line" }
-      }
-      dict set rows $group [list $internal $switching $leakage $total]
-    }
-  }
-  foreach group {Sequential Combinational Clock Macro Pad} {
-    if {![dict exists $rows $group]} { cannot_run "no $group row in $file" }
-  }
-  set power {internal 0.0 switching 0.0 leakage 0.0 cells 0.0}
-  foreach group {Sequential Combinational Clock Pad} {
-    foreach kind {internal switching leakage cells} value [dict get $rows $group] {
-      dict set power $kind [expr {[dict get $power $kind] + 1000.0 * $value}]
-    }
-  }
-  dict set power clock [expr {1000.0 * [lindex [dict get $rows Clock] 3]}]
-  return $power
-}
-
-# Share of the netlist's pins that the dump reached
-proc annotated_share {file} {
-  set handle [open $file]
-  set report [read $handle]
-  close $handle
-  if {![regexp -line {^vcd\s+(\d+)\s*$} $report -> annotated] || ![regexp -line {^unannotated\s+(\d+)\s*$} $report -> missing]} {
-    cannot_run "no annotation counts in $file"
-  }
-  if {$annotated + $missing == 0} { cannot_run "no pins in $file" }
-  return [expr {100.0 * $annotated / ($annotated + $missing)}]
-}
-
 # POWER OF EACH WINDOW
 set steps [steps_per_ns $::env(CHECK_VCD)]
 set power {}

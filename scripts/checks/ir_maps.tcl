@@ -1,64 +1,66 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
+source [file join [file dirname [info script]] workload.tcl]
 
-# Time steps of the dump per nanosecond, from its own timescale
-proc steps_per_ns {file} {
-  set handle [open $file]
-  set text ""
-  while {[gets $handle line] >= 0 && ![string match *enddefinitions* $line]} { append text "$line " }
-  close $handle
-  if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)} $text -> count unit]} { cannot_run "no timescale in $file" }
-  set seconds [dict get {s 1.0 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15} $unit]
-  return [expr {1e-9 / ($count * $seconds)}]
-}
-
-foreach name {LAYOUT_LEFS CHECK_LIBS CHECK_DEF PLATFORM_DIR IR_CASE IR_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
-foreach file [concat $::env(LAYOUT_LEFS) $::env(CHECK_LIBS) $::env(CHECK_DEF)] {
-  if {![file exists $file]} { cannot_run "no $file" }
-}
+require_env {LAYOUT_LEFS CHECK_LIBS CHECK_DEF PLATFORM_DIR IR_CASE IR_DIR IR_SOURCES}
+require_files [concat $::env(LAYOUT_LEFS) $::env(CHECK_LIBS) $::env(CHECK_DEF) $::env(IR_SOURCES) $::env(PLATFORM_DIR)/setRC.tcl]
 set case $::env(IR_CASE)
 set out $::env(IR_DIR)
 file mkdir $out
 set limit [expr {[info exists ::env(IR_LIMIT_PCT)] ? $::env(IR_LIMIT_PCT) : 3.0}]
 set supply [expr {[info exists ::env(IR_SUPPLY_V)] ? $::env(IR_SUPPLY_V) : 0.7}]
+set window [expr {[info exists ::env(IR_WINDOW)] ? $::env(IR_WINDOW) : "worst"}]
+set macros [expr {[info exists ::env(IR_MACROS)] ? $::env(IR_MACROS) : "plan"}]
+if {$macros ni {plan added}} { cannot_run "IR_MACROS is $macros, not plan or added" }
+
+# FEED POINTS
+# The sign-off configuration's power sources, all on the top supply layer
+set points {VDD {} VSS {}}
+set handle [open $::env(IR_SOURCES)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq ""} continue
+  if {![regexp {^(VDD|VSS) (\S+) (\S+) (\S+)$} $line -> net layer x y] || ![string is double -strict $x] \
+      || ![string is double -strict $y]} {
+    cannot_run "unreadable feed point in $::env(IR_SOURCES): $line"
+  }
+  dict lappend points $net [list $layer $x $y]
+}
+close $handle
+set feed_layers [lsort -unique [lmap point [concat {*}[dict values $points]] { lindex $point 0 }]]
+if {[llength $feed_layers] != 1} { cannot_run "feed points on layers $feed_layers, not on one" }
+set feed_layer [lindex $feed_layers 0]
 
 foreach lef $::env(LAYOUT_LEFS) { read_lef $lef }
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_def $::env(CHECK_DEF)
 
 # ACTIVITY BY CASE
+# The functional drop is judged at 1.25 times the power of the worst window, the shift drop at its own power
 if {$case eq "func"} {
-  # Worst-workload window of the netlist's own run; the drop is scaled to 1.25 times its power below
-  foreach name {CHECK_VCD CHECK_RUN_LOG VCD_SCOPE} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-    if {$name ne "VCD_SCOPE" && ![file exists $::env($name)]} { cannot_run "no $::env($name)" }
+  require_env {CHECK_VCD CHECK_RUN_LOG VCD_SCOPE}
+  require_files [list $::env(CHECK_VCD) $::env(CHECK_RUN_LOG)]
+  if {$window eq "whole"} {
+    run_figures $::env(CHECK_RUN_LOG)
+    set bounds [list 0 [dump_end_steps $::env(CHECK_VCD)]]
+  } else {
+    set bounds [window_steps [run_figures $::env(CHECK_RUN_LOG)] $window $::env(CHECK_VCD)]
   }
-  set log [open $::env(CHECK_RUN_LOG)]
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {^FIGURE worst_(start|end)_ns (\S+)} $line -> edge value]} {
-      set window($edge) [expr {round($value * [steps_per_ns $::env(CHECK_VCD)])}]
-    }
-  }
-  close $log
-  if {![info exists window(start)] || ![info exists window(end)]} { cannot_run "the run prints no worst window" }
   read_sdc constraints/func.sdc
-  set scale 1.25
+  set judged 1.25
 } elseif {$case eq "shift"} {
   # A held test enable stops the clock at every gate in the timer, so the roots are switched by their selects
   read_sdc constraints/shift.sdc
   unset_case_analysis [get_ports scan_en]
   foreach pin [get_pins -hierarchical *u_select/Y] { set_case_analysis 1 $pin }
-  set scale 1.0
+  set judged 1.0
 } else {
   cannot_run "IR_CASE is $case, not func or shift"
 }
+if {[info exists ::env(IR_SCALE)] && $::env(IR_SCALE) ne ""} {
+  if {![string is double -strict $::env(IR_SCALE)] || $::env(IR_SCALE) <= 0} { cannot_run "IR_SCALE is $::env(IR_SCALE)" }
+  set judged $::env(IR_SCALE)
+}
 
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  if {![file exists $::env(CHECK_SPEF)]} { cannot_run "no $::env(CHECK_SPEF)" }
+  require_files $::env(CHECK_SPEF)
   read_spef $::env(CHECK_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -67,7 +69,14 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 
 if {$case eq "func"} {
-  read_vcd -nets -scope $::env(VCD_SCOPE) -begin_time $window(start) -end_time $window(end) $::env(CHECK_VCD)
+  lassign $bounds begin end
+  read_vcd -nets -scope $::env(VCD_SCOPE) -begin_time $begin -end_time $end $::env(CHECK_VCD)
+  report_activity_annotation > $out/annotation.rpt
+  set share [annotated_share $out/annotation.rpt]
+  if {$share < 95.0} { cannot_run [format "the dump reaches %.1f%% of the pins" $share] }
+  set steps [steps_per_ns $::env(CHECK_VCD)]
+  puts [format "activity of the %s window, %.1f to %.1f ns, on %.1f%% of the pins" $window [expr {$begin / $steps}] \
+    [expr {$end / $steps}] $share]
 } else {
   # Half the flops toggle in each 200 MHz shift cycle, and only the chain inputs move at the ports
   set register_outputs {}
@@ -79,89 +88,182 @@ if {$case eq "func"} {
   set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -clock scan_clk0
   set_power_activity -pins $register_outputs -activity 0.5 -clock scan_clk0
 }
-report_power > $out/power.rpt
+report_power -digits 4 > $out/power.rpt
+set cells_mw [dict get [cell_power $out/power.rpt] cells]
 
-# MACROS AT THE SPECIFICATION'S FIGURES
-# The kit's SRAM views carry no usable power, so each macro takes its full-rate figure, in shift too
-foreach inst [[ord::get_db_block] getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeram_256x128 { set_pdnsim_inst_power -inst [$inst getName] -power 2.0e-3 }
-    fakeram_32x46   { set_pdnsim_inst_power -inst [$inst getName] -power 0.4e-3 }
-  }
-}
-
-# BUMPS
-# A 50 um grid centred on the die, VDD and VSS alternating as a checkerboard; each source covers a 16 um pad
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set width [expr {double([$die dx]) / $dbu}]
-set height [expr {double([$die dy]) / $dbu}]
-set pitch 50.0
-set pad 16.0
-set columns [expr {int(floor(($width / 2 - $pad / 2) / $pitch))}]
-set rows [expr {int(floor(($height / 2 - $pad / 2) / $pitch))}]
-foreach net {VDD VSS} parity {0 1} volts [list $supply 0.0] {
-  set file [open $out/$net.bumps w]
-  set count 0
-  for {set i -$columns} {$i <= $columns} {incr i} {
-    for {set j -$rows} {$j <= $rows} {incr j} {
-      if {($i + $j) % 2 != $parity} continue
-      puts $file [format "%.3f, %.3f, %.1f, %.3f" [expr {$width / 2 + $i * $pitch}] [expr {$height / 2 + $j * $pitch}] $pad $volts]
-      incr count
+# MACROS
+# At the plan's figures in place of the Liberty's, in shift too; with IR_MACROS=added the plan's figures come on top
+# of the Liberty's, as the sign-off configuration counts them
+set liberty {}
+if {$macros eq "added"} {
+  report_power -instances [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -digits 6 > $out/macros.rpt
+  set handle [open $out/macros.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name] \
+        && [string is double -strict $total]} {
+      dict set liberty [string map {\\ {}} $name] $total
     }
   }
+  close $handle
+}
+set macro_mw 0.0
+foreach {inst watts} [macro_instances] {
+  if {$macros eq "added"} {
+    set name [string map {\\ {}} $inst]
+    if {![dict exists $liberty $name]} { cannot_run "no Liberty power of $name in $out/macros.rpt" }
+    set watts [expr {$watts + [dict get $liberty $name]}]
+  }
+  set_pdnsim_inst_power -inst $inst -power $watts
+  set macro_mw [expr {$macro_mw + 1000.0 * $watts}]
+}
+set total_mw [expr {$cells_mw + $macro_mw}]
+puts [format "power: cells %.3f mW, macros %.3f mW (%s), total %.3f mW" $cells_mw $macro_mw $macros $total_mw]
+puts [format "FIGURE ir_%s_power_mw %.3f" $case $total_mw]
+
+# RESISTANCES OF THE KIT
+# The technology LEF gives none. The platform's RC file gives ohms per micron of a minimum-width wire and ohms per
+# cut, so a layer's sheet resistance is that value times the LEF's minimum width. M8, M9 and Pad, and V9, which the
+# file leaves out, take the values of M7 and V8. These replace whatever set_layer_rc put into the database.
+set tech [ord::get_db_tech]
+set microns [expr {double([$tech getDbUnitsPerMicron])}]
+set ohms_per_unit [sta::resistance_ui_sta 1.0]
+set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rules [read $handle]
+close $handle
+set sheet {}
+foreach {- kind name value} [regexp -all -inline -line {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $rules] {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} { cannot_run "setRC.tcl names $name, which the technology LEF lacks" }
+  set value [expr {$value * $ohms_per_unit}]
+  if {$kind eq "layer"} { set value [expr {$value * [$layer getWidth] / $microns}] }
+  dict set sheet $name $value
+}
+foreach {name like} {M8 M7 M9 M7 Pad M7 V9 V8} {
+  if {![dict exists $sheet $name]} {
+    if {![dict exists $sheet $like]} { cannot_run "setRC.tcl gives no resistance for $like" }
+    dict set sheet $name [dict get $sheet $like]
+  }
+}
+# Every layer from the cells' M1 up to the feed points' layer needs one
+set needed 0
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  if {$name eq "M1"} { set needed 1 }
+  if {[dict exists $sheet $name]} {
+    $layer setResistance [dict get $sheet $name]
+  } elseif {$needed && [$layer getType] in {ROUTING CUT}} {
+    cannot_run "no resistance for $name"
+  }
+  if {$name eq $feed_layer} { set needed 0 }
+}
+puts "resistances (ohm a square, ohm a cut): [join [lmap {name value} $sheet { format "%s %.3f" $name $value }] {, }]"
+
+# SOURCES
+# Each feed point is fed over the width of the strap that it stands on
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net {VDD VSS} volts [list $supply 0.0] {
+  if {[llength [dict get $points $net]] == 0} { cannot_run "no feed point of $net" }
+  set file [open $out/$net.sources w]
+  foreach point [dict get $points $net] {
+    lassign $point layer x y
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    if {![info exists straps($net,$layer)]} {
+      set straps($net,$layer) {}
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+          lappend straps($net,$layer) [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    set width 0
+    foreach box $straps($net,$layer) {
+      lassign $box x0 y0 x1 y1
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} { set width [expr {min($x1 - $x0, $y1 - $y0)}] }
+    }
+    if {$width == 0} { cannot_run "feed point $layer $x $y is on no $net wire" }
+    puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y [expr {double($width) / $dbu}] $volts]
+  }
   close $file
-  puts "$net: $count bumps"
-  if {$count == 0} { cannot_run "no $net bump on the die" }
+  puts "$net: [llength [dict get $points $net]] feed points"
 }
 
 # DROP PER RAIL
-# The grid is linear, so the drop at 1.25 times the power is 1.25 times the drop at the workload's own
-set worst_pct 0.0
+# The grid is linear, so the drop at 1.25 times the power is 1.25 times the drop at 1.0 times
+set scales [lsort -real -unique [list 1.0 1.25 $judged]]
+set bin 2.0
 set verdicts {}
+set worst_judged 0.0
+set maps {}
 foreach net {VDD VSS} {
   set csv $out/$net.voltage.csv
   file delete $csv
-  analyze_power_grid -net $net -vsrc $out/$net.bumps -voltage_file $csv
+  if {[catch {analyze_power_grid -net $net -vsrc $out/$net.sources -voltage_file $csv} message]} {
+    cannot_run "the grid analysis of $net stopped: $message"
+  }
   if {![file exists $csv]} { cannot_run "no voltage map of $net" }
   set file [open $csv]
-  gets $file header
-  set map [open $out/$net.drop_map.csv w]
-  puts $map "x_um,y_um,drop_mv"
+  set header [split [gets $file] ","]
+  foreach column {Instance X\ location Y\ location Voltage} {
+    if {[lsearch -exact $header $column] < 0} { cannot_run "no column $column in $csv" }
+  }
+  set ci [lsearch -exact $header Instance]
+  set cx [lsearch -exact $header "X location"]
+  set cy [lsearch -exact $header "Y location"]
+  set cv [lsearch -exact $header Voltage]
   set worst 0.0
+  set where ""
   set points 0
-  set bins {}
   while {[gets $file line] >= 0} {
     set fields [split $line ","]
-    if {[llength $fields] < 3} continue
-    lassign [lrange $fields end-2 end] x y voltage
-    if {![string is double -strict $voltage]} continue
-    set drop [expr {$scale * ($net eq "VDD" ? $supply - $voltage : $voltage)}]
+    lassign [list [lindex $fields $ci] [lindex $fields $cx] [lindex $fields $cy] [lindex $fields $cv]] inst x y voltage
+    if {[llength $fields] != [llength $header] || ![string is double -strict $x] || ![string is double -strict $y] \
+        || ![string is double -strict $voltage]} {
+      cannot_run "unreadable line in $csv: $line"
+    }
+    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
     incr points
-    if {$drop > $worst} { set worst $drop }
-    set key [list [expr {int($x / 5.0)}] [expr {int($y / 5.0)}]]
-    if {![dict exists $bins $key] || [dict get $bins $key] < $drop} { dict set bins $key $drop }
+    if {$drop > $worst} {
+      set worst $drop
+      set where [format "%s at %.1f, %.1f um" $inst $x $y]
+    }
+    set key [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]]
+    if {![dict exists $maps $key $net] || [dict get $maps $key $net] < $drop} { dict set maps $key $net $drop }
   }
   close $file
   if {$points == 0} { cannot_run "empty voltage map of $net" }
-  foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $bins]]] {
-    lassign $key bx by
-    puts $map [format "%.1f,%.1f,%.3f" [expr {$bx * 5.0 + 2.5}] [expr {$by * 5.0 + 2.5}] [expr {1000.0 * [dict get $bins $key]}]]
+  set line "$net:"
+  foreach scale $scales {
+    append line [format " %.2f mV, %.2f%% at %.2fx;" [expr {1000.0 * $scale * $worst}] [expr {100.0 * $scale * $worst / $supply}] $scale]
+    puts [format "FIGURE ir_%s_%s_%.2fx_pct %.2f" $case [string tolower $net] $scale [expr {100.0 * $scale * $worst / $supply}]]
   }
-  close $map
-  set pct [expr {100.0 * $worst / $supply}]
-  puts [format "%s: worst drop %.2f mV, %.2f%% of %.2f V, over %d pins" $net [expr {1000.0 * $worst}] $pct $supply $points]
+  puts "$line worst at $where, over $points pins"
+  set pct [expr {100.0 * $judged * $worst / $supply}]
   puts [format "FIGURE ir_%s_%s_pct %.2f" $case [string tolower $net] $pct]
-  if {$pct > $worst_pct} { set worst_pct $pct }
+  if {$pct > $worst_judged} { set worst_judged $pct }
   lappend verdicts [expr {$pct <= $limit}]
 }
 
+# Worst drop of each rail over every bin of the map, at 1.0 times and at the judged scale
+set map [open $out/drop_map.csv w]
+puts $map [format "x_um,y_um,vdd_mv_1.00x,vss_mv_1.00x,vdd_mv_%.2fx,vss_mv_%.2fx" $judged $judged]
+foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $maps]]] {
+  lassign $key bx by
+  set row [format "%.1f,%.1f" [expr {($bx + 0.5) * $bin}] [expr {($by + 0.5) * $bin}]]
+  foreach scale [list 1.0 $judged] {
+    foreach net {VDD VSS} {
+      append row [expr {[dict exists $maps $key $net] ? [format ",%.3f" [expr {1000.0 * $scale * [dict get $maps $key $net]}]] : ","}]
+    }
+  }
+  puts $map $row
+}
+close $map
+
 if {[lsearch $verdicts 0] < 0} {
-  puts [format "PASS: %s IR drop %.2f%% at most, within %.1f%% per rail" $case $worst_pct $limit]
+  puts [format "PASS: %s IR drop %.2f%% at most at %.2fx, within %.1f%% per rail" $case $worst_judged $judged $limit]
   exit 0
 }
-puts [format "FAIL: %s IR drop %.2f%% on a rail, above %.1f%%" $case $worst_pct $limit]
+puts [format "FAIL: %s IR drop %.2f%% on a rail at %.2fx, above %.1f%%" $case $worst_judged $judged $limit]
 exit 1
