@@ -481,6 +481,22 @@ Static IR drop, run 003                       VDD              VSS
 shift                                         0.83%            0.56%
 ============================================  ===============  ===============
 
+Our own IR check feeds each rail at the power sources of the sign-off configuration, the M9 points under every
+bump's 16 um pad, and takes the kit's resistances, which give M7, M8 and M9 0.4 ohm a square. The maps below are
+drawn by ``make ir-pictures`` from the check's drop maps of run 013's layout. In the functional case the worst
+drop of each rail lies between the bumps, over the standard cells. In shift the VDD drop peaks at the victim
+buffer's 32x46 macro in the centre column.
+
+.. figure:: ir_func.png
+   :width: 640
+
+   Functional case, 1.25 times the power of the worst window (1.44% VDD, 1.57% VSS).
+
+.. figure:: ir_shift.png
+   :width: 640
+
+   Shift case (0.60% on both rails).
+
 The idle target (standard-cell power at most 15% of full load) rests on the gating. With the ports quiet and no walks,
 only the trunk, the roots and the ungated branches run, and synthesis gates the data flops of the skid and response
 queues per entry. The first routed layout (run 003) drew 17.9% of full-load power when idle, because about 2,900 flops

@@ -145,6 +145,15 @@ check-ir: $(OWN_VIEWS) $(OWN_DIR)/workload.vcd $(IR_SOURCES) scripts/checks/ir_m
 	  $(call verdict,$(OWN_DIR)/ir_$$case.log,$$s) || status=1; \
 	done; exit $$status
 
+# Pictures of both maps for the documents, from the last check-ir run of the stage
+.PHONY: ir-pictures
+ir-pictures: scripts/checks/ir_picture.py
+	@for case in func shift; do test -s $(OWN_DIR)/ir_$$case/drop_map.csv || { echo "FAIL: no $(OWN_DIR)/ir_$$case/drop_map.csv, run check-ir"; exit 1; }; done
+	python3 scripts/checks/ir_picture.py $(OWN_DIR)/ir_func/drop_map.csv doc/ir_func.png \
+	  --title "Static IR drop, functional case: 1.25 times the power of the worst window"
+	python3 scripts/checks/ir_picture.py $(OWN_DIR)/ir_shift/drop_map.csv doc/ir_shift.png \
+	  --title "Static IR drop, shift case: half the flops toggling at 200 MHz, every clock gate open"
+
 # The functional case over the whole run, with the macros counted as the sign-off configuration counts them, is
 # judged at 1.0 times against sign-off's own limit, 2.4%
 .PHONY: check-ir-whole-run
