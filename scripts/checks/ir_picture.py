@@ -117,7 +117,7 @@ with tempfile.TemporaryDirectory() as folder:
     command = ["convert", raw, "-font", "DejaVu-Sans", "-fill", "black"]
     for x, y, size, words in text:
         command += ["-pointsize", str(size), "-annotate", f"+{x}+{y}", words]
-    command += ["-colors", "64", "-strip", "-set", "comment", f"Drawn by scripts/checks/ir_picture.py from {os.path.basename(arguments.map)}",
+    command += ["-colors", "64", "-set", "comment", f"Drawn by scripts/checks/ir_picture.py from {os.path.basename(arguments.map)}",
                 "-define", "png:exclude-chunks=date,time", f"PNG8:{arguments.png}"]
     subprocess.run(command, check=True)
 print(f"{arguments.png}: {os.path.getsize(arguments.png)} bytes, worst VDD {worst[0]:.2f} mV, VSS {worst[1]:.2f} mV at {judged}")
