@@ -49,7 +49,9 @@ if {$case eq "func"} {
   # A held test enable stops the clock at every gate in the timer, so the roots are switched by their selects
   read_sdc constraints/shift.sdc
   unset_case_analysis [get_ports scan_en]
-  foreach pin [get_pins -hierarchical *u_select/Y] { set_case_analysis 1 $pin }
+  set selects [get_pins -hierarchical *u_select/Y]
+  if {[llength $selects] == 0} { cannot_run "no root select on the netlist" }
+  foreach pin $selects { set_case_analysis 1 $pin }
   set judged 1.0
 } else {
   cannot_run "IR_CASE is $case, not func or shift"
@@ -84,6 +86,7 @@ if {$case eq "func"} {
     if {[string match fakeram_* [get_property $cell ref_name]]} continue
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] { lappend register_outputs $pin }
   }
+  if {[llength $register_outputs] == 0} { cannot_run "no register output on the netlist" }
   set_power_activity -input -activity 0.0
   set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -clock scan_clk0
   set_power_activity -pins $register_outputs -activity 0.5 -clock scan_clk0
