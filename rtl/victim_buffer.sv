@@ -325,7 +325,7 @@ module victim_buffer
 
   // ANSWER
   // A buffer slot read for an answer keeps its word through the data cycle, because a slot is refilled only after it
-  // has been seen empty for a cycle
+  // has been seen empty for a cycle, and never while a queued hit still has to read it
   vb_word_t                    word;
   logic                        bank_hit_now;
   logic                        answer;
@@ -429,6 +429,10 @@ module victim_buffer
   logic                        slot_first;
   logic                        slot_second;
   logic [1:0]                  insert;
+  logic [QUEUE_DEPTH-1:0]      queue_used;
+  logic [QUEUE_DEPTH-1:0]      queue_reads;      // queued read of a buffer slot
+  logic [1:0]                  slot_read_pending;
+  logic [1:0]                  slot_free;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_victim
     assign victim_accept[bank] = victim_valid[bank]
@@ -437,9 +441,30 @@ module victim_buffer
                                                                 victim_row[bank].asid, victim_row[bank].vpn));
   end
 
-  assign slot_first       = buffer_valid[0];
-  assign take_first       = victim_accept[0] & ~&buffer_valid;
-  assign free_after_first = ~buffer_valid & ~({1'b0, take_first} << slot_first);
+  // A slot that drains or is invalidated while a queued hit still has to read it keeps its word, and takes no victim
+  // until that hit has left the queue. A victim that finds no other slot free is dropped.
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue_used
+    logic [1:0] offset;
+
+    assign offset            = 2'(slot) - queue_head + (2'(slot) < queue_head ? 2'(QUEUE_DEPTH) : 2'd0);
+    assign queue_used[slot]  = offset < queue_count;
+    assign queue_reads[slot] = queue_used[slot] & queue_job[slot].from_buffer;
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot_free
+    always_comb begin
+      slot_read_pending[slot] = 1'b0;
+      for (int position = 0; position < QUEUE_DEPTH; position++) begin
+        slot_read_pending[slot] |= queue_reads[position] & (queue_job[position].index[0] == 1'(slot));
+      end
+    end
+
+    assign slot_free[slot] = ~buffer_valid[slot] & ~slot_read_pending[slot];
+  end
+
+  assign slot_first       = ~slot_free[0];
+  assign take_first       = victim_accept[0] & |slot_free;
+  assign free_after_first = slot_free & ~({1'b0, take_first} << slot_first);
   assign slot_second      = ~free_after_first[0];
   assign take_second      = victim_accept[1] & |free_after_first;
 
