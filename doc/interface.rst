@@ -555,6 +555,8 @@ Where requests meet
    * - a lookup meets the victim buffer's replacement of the entry that it hits
      - the replaced translation is gone from the cycle of the replacement: the lookup misses and walks, and is never
        answered with the new victim's translation
+   * - a lookup hits a bank victim that is still on its way into the victim buffer
+     - the lookup is answered with that victim's translation, whatever victims follow it
    * - a fill against a shootdown
      - a fill in the shootdown's scope is dropped while the shootdown runs
    * - a shootdown against walks in flight

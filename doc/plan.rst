@@ -95,9 +95,11 @@ next cycle's queue count plus the lookups issued in this cycle is at most 3, and
 registered ``vb_admit`` is low. A victim is written into the macro only while the read queue is empty, and never in the
 cycle after another write. The write is decided from registers, to keep the CAM off the tag write enables, so it wins
 over the hits of its cycle. Those hits wait one cycle in the queue and are still answered by cycle 5 of the lookup. A
-read with bad parity drops its entry, but the answer has already gone out, because the hit was reported in cycle 3.
-A shootdown invalidates entries through CAM port 0 in a cycle without a bank 0 lookup, and is done within 2 cycles of
-the pulse.
+write-buffer slot that a queued hit still has to read takes no new victim, even once it has drained to the macro or been
+invalidated, so the hit reads the word that it matched. A victim that finds no other slot free is dropped, as when both
+slots are full. A read with bad parity drops its entry, but the answer has already gone out, because the hit was
+reported in cycle 3. A shootdown invalidates entries through CAM port 0 in a cycle without a bank 0 lookup, and is done
+within 2 cycles of the pulse.
 
 We depart from the thesis in two places. Hotness is halved every 2^(8+``HALVING_SHIFT``) victim-buffer lookups instead of
 at a fixed cycle interval (section 3.3), because the unit sits behind a clock gate and no gated unit counts time. The
