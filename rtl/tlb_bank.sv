@@ -105,6 +105,7 @@ module tlb_bank
   fill_t       fill_incoming;
   logic        fill_free;
   logic        fill_take;
+  logic        victim_turn;     // a waiting walk-cache victim was passed over and goes next
   logic        fill_read_go;
   logic        fill_present;
   logic [3:0]  fill_present_way;
@@ -364,17 +365,28 @@ module tlb_bank
   assign inval_busy  = inval_pending || inval_active;
 
   // FILL INTAKE
-  // Walker fills come first, then promotions, then walk-cache victims
+  // Walker fills come first, then promotions, then walk-cache victims. A walk-cache victim that has been passed over
+  // once goes before both, because the walk cache holds back its next level-2 eviction until every bank has taken it.
+  // The turn is a register, to keep the victim's shootdown compare off the intake select.
   assign fill_free          = (fill_state == FILL_IDLE) || (fill_state == FILL_WRITE);
-  assign fill_walk_ready    = fill_free;
-  assign fill_promote_ready = fill_free && !fill_walk_valid;
-  assign fill_victim_ready  = fill_free && !fill_walk_valid && !fill_promote_valid;
-  assign fill_take          = fill_free && (fill_walk_valid || fill_promote_valid || fill_victim_valid);
+  assign fill_walk_ready    = fill_free && !victim_turn;
+  assign fill_promote_ready = fill_free && !victim_turn && !fill_walk_valid;
+  assign fill_victim_ready  = fill_free && (victim_turn || !fill_walk_valid && !fill_promote_valid);
+  assign fill_take          = fill_free && (victim_turn ? fill_victim_valid
+                                                        : fill_walk_valid || fill_promote_valid || fill_victim_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      victim_turn <= 1'b0;
+    end else begin
+      victim_turn <= fill_victim_valid && !fill_victim_ready && (victim_turn || fill_take);
+    end
+  end
 
   always_comb begin
-    if (fill_walk_valid) begin
+    if (fill_walk_valid && !victim_turn) begin
       fill_incoming = fill_walk;
-    end else if (fill_promote_valid) begin
+    end else if (fill_promote_valid && !victim_turn) begin
       fill_incoming              = fill_promote;
       fill_incoming.row.promoted = 1'b1;
     end else begin

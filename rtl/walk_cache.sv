@@ -161,6 +161,9 @@ module walk_cache
   logic                        fill_read;
   logic                        fill_write;
   logic                        fill_pop;
+  logic                        victim_capture;
+  logic [1:0]                  victim_pending;
+  logic                        victim_hold;
 
   vb_priority_fold #(
     .WIDTH   (DEPTH),
@@ -174,7 +177,7 @@ module walk_cache
   assign target_index     = free_found ? free_index : replace_pointer;
   assign duplicate        = buffer_level2[0] ? found2 : buffer_level3[0] ? found3 : found4;
   assign need_victim_read = ~free_found & entry_level2[replace_pointer] & ~victim_read_done;
-  assign fill_read        = fill_turn & checked & ~check_duplicate & need_victim_read;
+  assign fill_read        = fill_turn & checked & ~check_duplicate & need_victim_read & ~victim_hold;
   assign fill_write       = fill_turn & checked & ~check_duplicate & ~need_victim_read;
   assign fill_pop         = fill_turn & checked & (check_duplicate | ~need_victim_read);
 
@@ -344,9 +347,8 @@ module walk_cache
   end
 
   // LEVEL-2 VICTIMS
-  // Each bank's copy is held until that bank takes it or a newer victim replaces it
-  logic                        victim_capture;
-  logic [1:0]                  victim_pending;
+  // Each bank's copy is held until that bank takes it or a shootdown covers it. The fill that would read out the next
+  // victim waits at the head of the buffer meanwhile, so that no victim is overwritten before both banks have it.
   logic [15:0]                 victim_asid;
   logic [35:9]                 victim_prefix;
   logic [35:0]                 victim_ppn;
@@ -354,6 +356,7 @@ module walk_cache
   way_row_t                    victim_row;
 
   assign victim_kill = sd_scope.active & in_scope(sd_scope, ENTRY_WALK, victim_asid, {victim_prefix, 9'd0});
+  assign victim_hold = victim_capture | |victim_pending;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -361,9 +364,7 @@ module walk_cache
       victim_pending <= 2'b00;
     end else begin
       victim_capture <= fill_read;
-      if (fill_read) begin
-        victim_pending <= 2'b00;
-      end else if (victim_capture) begin
+      if (victim_capture) begin
         victim_pending <= {2{pointer_ok}};
       end else begin
         victim_pending <= victim_pending & ~victim_ready & ~{2{victim_kill}};
