@@ -147,8 +147,9 @@ reported but not specified.
 Misses are answered as their walks hand their fills on. The walker has one fill register for both banks, and a walk
 ends (and its answer is sent) only while that register is empty. A bank takes a fill from it in the cycle in which the
 bank writes the fill before (or at once if it has none), reads the set two or more cycles later and writes three cycles
-after that read. While no lookup, invalidation or clear takes the bank's slots, the fills of one bank, and so the
-answers of misses whose walks all end in that bank, therefore follow each other every five cycles.
+after that read. While no lookup, invalidation or clear takes the bank's slots and the bank takes no walk-type entry
+(see `Bank replacement`_), the fills of one bank, and so the answers of misses whose walks all end in that bank,
+therefore follow each other every five cycles.
 
 Translation
 -----------
@@ -245,10 +246,16 @@ Bank replacement
 Each bank has four ways of 256 sets. Ways 0 and 1 are indexed by ``VPN[8:1]`` and ways 2 and 3 by ``VPN[16:9]``. A 4 KB
 translation can be placed in any of the four ways, and a 2 MB translation or a walk-type entry only in ways 2 and 3.
 A level-2 pointer that leaves the walk cache is offered to both banks as a walk-type entry, tagged with its ASID and
-``VPN[35:9]``. Each bank takes it when its fill port is free, and a bank that has not taken it by the time the next
-pointer leaves the walk cache drops it, so under steady walk fills a bank may miss some walk-type entries. While it
-stays in a bank, a walk of a request of that bank in its 2 MB region starts from it and reads only the level-1 PTE.
-Pointers of levels 3 and 4 that leave the walk cache are dropped.
+``VPN[35:9]``, and is held for each bank until that bank takes it. While it stays in a bank, a walk of a request of
+that bank in its 2 MB region starts from it and reads only the level-1 PTE. Pointers of levels 3 and 4 that leave the
+walk cache are dropped.
+
+A bank's fill port takes one fill whenever it is free: a walker fill first, then a promotion, then the walk-type entry.
+A walk-type entry that the bank has passed over once, by taking a walker fill or a promotion while it was held, goes
+before both at the next free slot. Each bank therefore takes the entry as the first or the second fill it accepts
+after the offer. The walk cache evicts no further level-2 pointer until both banks have taken the one before, and the
+pointer that needs the eviction waits to be written meanwhile. Pointers that reach the walk cache while two are waiting
+to be written are not cached. A shootdown whose scope covers a held walk-type entry drops it for both banks.
 
 Every entry has a 2-bit re-reference value (RRPV). A fill chooses its way among the candidate ways of its set:
 
