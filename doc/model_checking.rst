@@ -30,14 +30,18 @@ just before. Its checks are:
 
 ``model/pipeline.m`` is one bank's lookup pipeline, one rule per clock cycle. It has one set of two ways, the fill
 read and write slots, the invalidation slots, the miss-queue allocation register, the three-cycle hold, the victim
-buffer (tags, macro rows, pins, write buffer) and its read queue with the admission credit. The second bank appears
-only as a second stream of victim-buffer lookups, because the read queue fills only when both banks hit the victim
-buffer in one cycle. Its checks are:
+buffer (tags, macro rows, pins, write buffer) and its read queue with the admission credit. The fill port takes walker
+fills, promotions and a walk-type entry held for the bank, in the order of the bank's fill intake, and the walk cache
+evicts its level-2 pointer at any cycle while the hold is empty. The second bank appears only as a second stream of
+victim-buffer lookups, because the read queue fills only when both banks hit the victim buffer in one cycle. Its
+checks are:
 
 - a lookup that read the set before a fill's write joins the waiting or held entry, or hits (never a duplicate walk);
 - every victim-buffer answer reads the row of its own entry, and the read queue never overflows;
-- a shootdown drops in-scope fills, victims and promotions, and nothing in scope is left once it is done;
-- the drain ends only when every lookup issued before the shootdown has left the pipeline and the read queue.
+- a shootdown drops in-scope fills, victims, promotions and held walk-type entries, and nothing in scope is left once
+  it is done;
+- the drain ends only when every lookup issued before the shootdown has left the pipeline and the read queue;
+- a held walk-type entry is never overwritten by the next eviction, and the fill port passes it over at most once.
 
 Sizes and results
 -----------------
@@ -58,9 +62,10 @@ The sizes are the smallest at which requests meet on one page, one region, one s
      - 9,068,613
      - 196 to 225 s
    * - pipeline
-     - one set of two ways, 3 pages, two lookup streams, 2 victim-buffer entries, read queue of 2, one shootdown
-     - 652,623
-     - 24 s
+     - one set of two ways, 3 pages, two lookup streams, 2 victim-buffer entries, read queue of 2, one shootdown,
+       one walk-type entry (the region of one page)
+     - 1,905,425
+     - 75 s
 
 What the models leave out
 -------------------------
@@ -72,9 +77,12 @@ What the models leave out
   the set before the fill's write is still on its way". The pipeline model checks both in cycles.
 - In the pipeline model a fill replaces the older way, and a victim-buffer write takes entry 0 when none is invalid.
   With a free choice of way and entry the run passed five minutes.
+- The walk-type entry of the pipeline model takes the fill slots but writes no row, because no lookup of a page hits
+  it. Writing it over a way gave more than four times the states. A shootdown and an eviction never come in the same
+  cycle, which is the same as the eviction one cycle earlier.
 - Deadlock freedom of the pipeline model is not checked by the tool. A liveness check ran past five minutes. In that
-  model fills take the slot before lookups, the read queue reads one entry a cycle and every shootdown phase ends on a
-  counter, so no work can wait for ever.
+  model fills take the slot before lookups, the read queue reads one entry a cycle, every shootdown phase ends on a
+  counter and a held walk-type entry is the first or second fill that the port takes, so no work can wait for ever.
 - Hotness, halving and SRRIP are replaced by free choices (promote or not on a hit, evict any valid entry on a fill).
 
 What the models found
@@ -124,6 +132,11 @@ The pipeline model passed with the design's rules. With a rule weakened it found
   of the next cycle) holds;
 - with no drain, a victim-buffer read of a lookup issued before the shootdown is still queued at the pulse.
   The drain must be at least the three pipeline cycles, the allocation register and the read-queue depth;
+- with walker fills and promotions always ahead of a held walk-type entry (``TURN`` off), the port passes it over
+  twice, and a steady stream of them would keep it waiting;
+- with evictions while a walk-type entry is held (``EVICT_HOLD`` off), the next one overwrites it, which is the loss
+  that the bench run ``test=walk_type_traffic`` showed in bank 0;
+- with no drop of a held walk-type entry in the scope, it is still held when the shootdown completes;
 - pinning queued entries was never needed, because reads win over writes and the buffer is written only in a cycle
   with an empty queue. Pinning stays as a second guard.
 

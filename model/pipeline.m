@@ -2,6 +2,8 @@
 
 -- One set of two ways and three pages (A, B and C) that share it, so that fills evict. The second bank appears only as a second stream of
 -- victim-buffer lookups, because the read queue fills only when both banks hit the victim buffer in one cycle.
+-- A walk-type entry from the walk cache, for the region of page A, is held for the bank until its fill port takes it.
+-- It takes the fill slots, and its row is not kept, because no lookup of a page hits it.
 -- One rule is one clock cycle: every stage moves at once, from the registers of the cycle before.
 
 const
@@ -11,6 +13,9 @@ const
   HOLD: 3;                    -- miss-queue hold after the fill's write slot
   DRAIN: 6;                   -- shootdown drain, cycles
   MQ_REGISTER: true;          -- the miss queue registers cycle 3 once before it allocates
+  TURN: true;                 -- a walk-type entry passed over once goes first
+  EVICT_HOLD: true;           -- the walk cache evicts no level-2 pointer while one is held
+  POINTER: 0;                 -- the walk-type entry covers the region of page A
 
 type
   Key: 0..2;
@@ -37,6 +42,7 @@ type
   end;
 
   FillState: enum { F_NONE, F_READ, F_WRITE };
+  FillKind: enum { K_WALK, K_PROMOTE, K_POINTER };
   MqState: enum { M_NONE, M_WALK, M_HELD };
   Phase: enum { SD_IDLE, SD_DRAIN, SD_READ, SD_WRITE, SD_DONE };
 
@@ -49,8 +55,12 @@ var
   hold: array[Key] of 0..HOLD;
   fill: FillState;
   fillkey: Key;
-  fillwalk: boolean;               -- from a walk (else a promotion)
+  fillkind: FillKind;
   fillstale: boolean;
+
+  held: boolean;                   -- walk-type entry offered by the walk cache
+  heldstale: boolean;
+  passed: boolean;                 -- the port took another fill while it was held
 
   tag: array[Entry] of Row;        -- victim-buffer tags in flops
   data: array[Entry] of Row;       -- victim-buffer macro row (key stands for the translation)
@@ -76,6 +86,21 @@ procedure clearstage(var s: Stage);
 begin
   undefine s;
   s.valid := false;
+end;
+
+procedure clearheld();
+begin
+  held := false;
+  undefine heldstale;
+  passed := false;
+end;
+
+procedure takefill(k: Key; kind: FillKind; stale: boolean);
+begin
+  fill := F_READ;
+  fillkey := k;
+  fillkind := kind;
+  fillstale := stale;
 end;
 
 function active(): boolean;
@@ -119,8 +144,9 @@ begin
   end;
   fill := F_NONE;
   undefine fillkey;
-  undefine fillwalk;
+  undefine fillkind;
   undefine fillstale;
+  clearheld();
   for e: Entry do
     clearrow(tag[e]);
     clearrow(data[e]);
@@ -139,15 +165,19 @@ end;
 -- issue: 0 none, else page issue - 1, for each stream
 -- walkend: a walking entry ends and offers its fill
 -- promote: the read at the queue head promotes its entry
--- shootdown: 0 none, else page shootdown - 1
+-- event: 0 none, 1 to 3 a shootdown of page event - 1, 4 the walk cache evicts the level-2 pointer (after the pulse
+--   it holds nothing in the scope). One parameter for both halves the rules, and the two in one cycle are the same
+--   as the eviction one cycle earlier.
 
-ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdown: 0..3 do
+ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; event: 0..4 do
   rule "cycle"
     (issue0 = 0 | admit) & (issue1 = 0 | admit) &
     (issue0 = 0 | (fill = F_NONE & phase != SD_READ & phase != SD_WRITE)) &
     !(issue0 != 0 & inscope(issue0 - 1)) & !(issue1 != 0 & inscope(issue1 - 1)) &
-    !(shootdown != 0 & phase != SD_IDLE) &
-    !(walkend & !exists k: Key do mq[k] = M_WALK end)
+    !(event >= 1 & event <= 3 & phase != SD_IDLE) &
+    !(walkend & !exists k: Key do mq[k] = M_WALK end) &
+    !(event = 4 & held & EVICT_HOLD) &
+    !(event = 4 & (phase = SD_READ | phase = SD_WRITE | phase = SD_DONE) & scope = POINTER)
   ==>
   var nway: array[Way] of Row;
   var ns2: array[Stream] of Stage;
@@ -160,6 +190,11 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
   var pushes: 0..2;
   var read: boolean;
   var e: Entry;
+  var promoteentry: Entry;
+  var promoteoffer: boolean;
+  var walkoffer: boolean;
+  var walkkey: Key;
+  var other: boolean;
   begin
     nway := way;
     for i: Stream do clearstage(ns2[i]); end;
@@ -177,21 +212,21 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
       phase := SD_DONE;
     elsif fill = F_READ then
       slotfree := false;
-      if present(fillkey) then
-        if fillwalk then
+      if fillkind != K_POINTER & present(fillkey) then
+        if fillkind = K_WALK then
           mq[fillkey] := M_HELD;
           hold[fillkey] := HOLD;
         end;
         fill := F_NONE;
         undefine fillkey;
-        undefine fillwalk;
+        undefine fillkind;
         undefine fillstale;
       else
         fill := F_WRITE;
       end;
     elsif fill = F_WRITE then
       slotfree := false;
-      if !inscope(fillkey) then
+      if fillkind != K_POINTER & !inscope(fillkey) then
         if !way[0].valid then
           target := 0;
           victimrow := way[0];
@@ -211,13 +246,13 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
           writebuffer := victimrow;
         end;
       end;
-      if fillwalk then
+      if fillkind = K_WALK then
         mq[fillkey] := M_HELD;
         hold[fillkey] := HOLD;
       end;
       fill := F_NONE;
       undefine fillkey;
-      undefine fillwalk;
+      undefine fillkind;
       undefine fillstale;
     end;
     if issue0 != 0 then
@@ -288,17 +323,16 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
     s2 := ns2;
 
     -- VICTIM-BUFFER READ, ONE A CYCLE
+    -- A promotion is offered to the fill port below, and its entry stays if the port takes another fill
     read := false;
+    promoteoffer := false;
     if count > 0 then
       read := true;
       e := queue[0].entry;
       assert data[e].valid & data[e].key = queue[0].key "victim-buffer answer with another entry's translation";
-      if promote & tag[e].valid & fill = F_NONE & !inscope(tag[e].key) then
-        fill := F_READ;
-        fillkey := tag[e].key;
-        fillwalk := false;
-        fillstale := data[e].stale;
-        clearrow(tag[e]);
+      if promote & tag[e].valid & !inscope(tag[e].key) then
+        promoteoffer := true;
+        promoteentry := e;
       end;
       pins[e] := pins[e] - 1;
       for c: Count do
@@ -333,19 +367,56 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
     way := nway;
 
     -- WALK ENDS, FILL OFFERED
+    walkoffer := false;
     if walkend then
       for x: Key do
-        if mq[x] = M_WALK & fill = F_NONE then
+        if mq[x] = M_WALK & !walkoffer & fill = F_NONE then
           if inscope(x) then
             mq[x] := M_NONE;
           else
-            fill := F_READ;
-            fillkey := x;
-            fillwalk := true;
-            fillstale := false;
+            walkoffer := true;
+            walkkey := x;
           end;
         end;
       end;
+    end;
+
+    -- WALK-TYPE ENTRY: a shootdown that covers it drops it
+    if held then
+      if inscope(POINTER) then
+        clearheld();
+      end;
+    end;
+
+    -- FILL INTAKE: a walk fill, a promotion, then the walk-type entry, which goes first once passed over
+    other := false;
+    if fill = F_NONE then
+      if held & passed & TURN then
+        takefill(POINTER, K_POINTER, heldstale);
+        clearheld();
+      elsif walkoffer then
+        takefill(walkkey, K_WALK, false);
+        other := true;
+      elsif promoteoffer then
+        takefill(tag[promoteentry].key, K_PROMOTE, data[promoteentry].stale);
+        clearrow(tag[promoteentry]);
+        other := true;
+      elsif held then
+        takefill(POINTER, K_POINTER, heldstale);
+        clearheld();
+      end;
+    end;
+    if held & other then
+      assert !passed "walk-type entry passed over twice";
+      passed := true;
+    end;
+
+    -- WALK-CACHE EVICTION, only while the hold is empty
+    if event = 4 then
+      assert !held "walk-type entry lost: evicted over a held one";
+      held := true;
+      heldstale := inscope(POINTER);
+      passed := false;
     end;
 
     -- MISS-QUEUE HOLD
@@ -381,9 +452,9 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
       phase := SD_IDLE;
       undefine scope;
     end;
-    if shootdown != 0 then
+    if event >= 1 & event <= 3 then
       phase := SD_DRAIN;
-      scope := shootdown - 1;
+      scope := event - 1;
       drain := DRAIN;
       for i: Stream do
         if s2[i].valid then s2[i].pre := true; end;
@@ -404,6 +475,9 @@ ruleset issue0: 0..3; issue1: 0..3; walkend: boolean; promote: boolean; shootdow
       if fill != F_NONE then
         if fillkey = scope then fillstale := true; end;
       end;
+      if held then
+        if scope = POINTER then heldstale := true; end;
+      end;
     end;
   end;
 end;
@@ -415,7 +489,8 @@ invariant "nothing stale once the shootdown is done"
     (forall w: Way do way[w].valid -> !way[w].stale end) &
     (forall x: Entry do tag[x].valid -> !tag[x].stale end) &
     (writebuffer.valid -> !writebuffer.stale) &
-    (fill != F_NONE -> !fillstale);
+    (fill != F_NONE -> !fillstale) &
+    (held -> !heldstale);
 
 invariant "pins count the queue"
   forall x: Entry do
