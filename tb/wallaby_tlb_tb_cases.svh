@@ -124,6 +124,7 @@
     realtime worst_start;
     realtime worst_end;
     realtime idle_start;
+    realtime window_start;
     int max_walks;
     longint beats;
 
@@ -171,8 +172,11 @@
     core_cycles(60);
     start_accepts = accepted_total;
     start_edge = cycle;
+    window_start = $realtime;
     core_cycles(2000);
     rate = real'(accepted_total - start_accepts) / real'(cycle - start_edge);
+    $display("FIGURE balanced_start_ns %0.1f", window_start);
+    $display("FIGURE balanced_end_ns %0.1f", $realtime);
     for (int p = 0; p < 4; p++) request_queue[p].delete();
     drain();
     $display("FIGURE lookups_per_cycle %0.3f", rate);
@@ -185,8 +189,11 @@
     core_cycles(60);
     start_accepts = accepted_total;
     start_edge = cycle;
+    window_start = $realtime;
     core_cycles(2000);
     rate_random = real'(accepted_total - start_accepts) / real'(cycle - start_edge);
+    $display("FIGURE random_start_ns %0.1f", window_start);
+    $display("FIGURE random_end_ns %0.1f", $realtime);
     for (int p = 0; p < 4; p++) request_queue[p].delete();
     drain();
     $display("FIGURE lookups_per_cycle_random %0.3f", rate_random);
@@ -195,6 +202,7 @@
     begin_case("workload hit latency");
     read_counters(earlier);
     latency_window = 0;
+    window_start = $realtime;
     for (int j = 0; j < 400; j++) begin
       for (int b = 0; b < 2; b++) begin
         if (j % 8 == 4 && j / 8 < 48) send(b, ASID_A, group[b][(j / 8) % 8]);
@@ -203,6 +211,8 @@
     end
     drain();
     latency_window = -1;
+    $display("FIGURE latency_start_ns %0.1f", window_start);
+    $display("FIGURE latency_end_ns %0.1f", $realtime);
     read_counters(later);
     $display("FIGURE hit_latency_max %0d", window_max[0]);
     $display("FIGURE hit_latency_vb_hits %0d", later[CNT_VB_HIT] - earlier[CNT_VB_HIT]);
