@@ -168,6 +168,10 @@ class wallaby_tlb_bench;
   answer_record_t answer_log [$];
   bit             keep_answer_log = 1'b0;
 
+  // pages sent as misses, counted per port until answered
+  bit             miss_sent [logic [51:0]];
+  int             misses_owed [4];
+
   // SHOOTDOWN LOG
   typedef struct {
     int          scope;
@@ -204,6 +208,7 @@ class wallaby_tlb_bench;
   } axi_log_t;
   axi_log_t  axi_log [$];
   int        axi_max_outstanding = 0;
+  longint    axi_outstanding_sum = 0;   // reads outstanding, summed over edges
   bit        axi_hold = 1'b0;           // stop returning beats
   int        axi_address_latency [logic [47:0]];  // fixed latency of reads of one PTE address
 
@@ -257,6 +262,10 @@ class wallaby_tlb_bench;
                        p, o.asid, o.vpn, o.accepted, shootdown_log[i].offered, edge_number));
       end
     end
+    if (miss_sent.exists({o.asid, o.vpn})) begin
+      miss_sent.delete({o.asid, o.vpn});
+      misses_owed[p]--;
+    end
     if (o.window >= 0 && (window_asid < 0 || int'(o.asid) == window_asid)) begin
       if (latency > window_max[o.window]) window_max[o.window] = latency;
       window_answers[o.window]++;
@@ -278,7 +287,9 @@ class wallaby_tlb_bench;
     for (int p = 0; p < 4; p++) begin
       for (int t = 0; t < 64; t++) owed_valid[p][t] = 1'b0;
       owed_count[p] = 0;
+      misses_owed[p] = 0;
     end
+    miss_sent.delete();
   endfunction
 
   // CORE-SIDE MONITOR
@@ -388,6 +399,7 @@ class wallaby_tlb_bench;
         if (trace) $display("[%0d] AR id %0d address %h", e, pins.axi_arid, pins.axi_araddr);
         if (axi_pending.size() > axi_max_outstanding) axi_max_outstanding = axi_pending.size();
       end
+      axi_outstanding_sum += axi_pending.size();
 
       // shootdown completion
       if (pins.shootdown_valid && pins.shootdown_ready) begin
@@ -960,6 +972,7 @@ class wallaby_tlb_bench;
       request_gap[p] = 0;
       gap_left[p] = 0;
       port_accepted[p] = 0;
+      misses_owed[p] = 0;
       for (int t = 0; t < 64; t++) begin
         owed_valid[p][t] = 1'b0;
         tag_offered[p][t] = 1'b0;

@@ -110,11 +110,53 @@
     else where = -1;
   endtask
 
+  // WORST-WORKLOAD FEEDER
+  // Every port alternates banks and keeps two requests queued. Every eighth request of a port is a miss while fewer
+  // than two of the port's misses are unanswered, so the four ports hold eight misses, one for each walker thread.
+  // Eight is also the most that the miss queue may hold while lookups still get credit for two a cycle. Every
+  // twentieth request is the next page of the port's colliding group, for victim-buffer hits and promotions.
+  localparam int WORST_MISS_PERIOD  = 8;
+  localparam int WORST_MISS_LIMIT   = 2;
+  localparam int WORST_GROUP_PERIOD = 20;
+
+  bit          feed_on = 1'b0;
+  logic [35:0] worst_misses [2][$];
+  logic [35:0] worst_group [2][$];
+  logic [35:0] worst_hot [2][$];
+  int          worst_next_miss [2];
+
+  task feed_worst();
+    int count [4];
+    feed_on = 1'b1;
+    for (int p = 0; p < 4; p++) count[p] = 0;
+    worst_next_miss = '{0, 0};
+    while (feed_on) begin
+      for (int p = 0; p < 4; p++) begin
+        while (request_queue[p].size() < 2) begin
+          int b;
+          b = (p + count[p]) % 2;
+          if ((count[p] + 2 * p) % WORST_MISS_PERIOD == 0 && misses_owed[p] < WORST_MISS_LIMIT &&
+              worst_next_miss[b] < worst_misses[b].size()) begin
+            send(p, ASID_A, worst_misses[b][worst_next_miss[b]]);
+            miss_sent[{ASID_A, worst_misses[b][worst_next_miss[b]]}] = 1'b1;
+            misses_owed[p]++;
+            worst_next_miss[b]++;
+          end else if (count[p] % WORST_GROUP_PERIOD == 3) begin
+            send(p, ASID_A, worst_group[b][(count[p] / WORST_GROUP_PERIOD + p) % 8]);
+          end else begin
+            send(p, ASID_A, worst_hot[b][$urandom_range(63)]);
+          end
+          count[p]++;
+        end
+      end
+      @(negedge pins.clk_core);
+    end
+  endtask
+
   // WORKLOAD
   task test_workload();
     logic [35:0] hot [2][$];
     logic [35:0] group [2][$];
-    logic [35:0] fresh [$];
     logic [31:0] earlier [8];
     logic [31:0] later [8];
     longint start_accepts;
@@ -127,6 +169,12 @@
     realtime window_start;
     int max_walks;
     longint beats;
+    longint in_flight;
+    real mean_in_flight;
+    int misses_left;
+    int walks;
+    int faults;
+    int promotions;
 
     begin_case("workload setup");
     setup_contexts();
@@ -144,12 +192,6 @@
         map_page(root_a, pages[i]);
         group[b].push_back(pages[i]);
       end
-    end
-    for (int k = 0; k < 640; k++) begin
-      logic [35:0] v;
-      v = vpn_at(3 + k / 256, (k / 64) % 4, k % 64, $urandom_range(511));
-      map_page(root_a, v);
-      fresh.push_back(v);
     end
     touch(ASID_A, hot[0]);
     touch(ASID_A, hot[1]);
@@ -220,45 +262,85 @@
     if (later[CNT_VB_HIT] - earlier[CNT_VB_HIT] == 0) fail("no victim-buffer hit among the colliding pages");
     if (later[CNT_WALK] != earlier[CNT_WALK]) fail("walks during the hit window");
 
-    // worst workload: all ports into both banks, walks on every thread, R channel busy, fills and promotions
+    // WORST WORKLOAD
+    // All ports send every cycle into both banks while eight walks read from the root, with fills and promotions.
+    // Two of every three misses fault at level 1 after their four reads. A fault fills nothing, so these walks keep
+    // the R channel busy without taking slots from the banks' lookups. The third is a 4 KB page of its own level-4
+    // region, whose walk fills a bank and the walk cache. Reads take 38 to 42 cycles, so a walk spends most of its
+    // time with a read in flight.
     begin_case("workload worst window");
     set_control(16, 4, 4);
-    set_axi(7, 9);
-    begin
-      int next_fresh;
-      next_fresh = 0;
-      for (int j = 0; j < 1100; j++) begin
-        for (int p = 0; p < 4; p++) begin
-          int b;
-          b = (p + j) % 2;
-          if ((j + p) % 6 == 0 && next_fresh < fresh.size()) begin
-            send(p, ASID_A, fresh[next_fresh]);
-            next_fresh++;
-          end else if (j % 7 == 3) send(p, ASID_A, group[b][$urandom_range(7)]);
-          else send(p, ASID_A, hot[b][$urandom_range(63)]);
+    set_axi(38, 42);
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 120; k++) begin
+        logic [35:0] v;
+        if (k % 3 == 0) begin
+          v = vpn_at(8 + 2 * k + b, 1, 2 + k, 128 + 2 * (k % 64) + b);
+          map_page(root_a, v);
+        end else begin
+          v = vpn_at(6 + b, 2, k, 2 * k + b);
+          model.set_pte(root_a, v, 1, 64'h0);
         end
+        worst_misses[b].push_back(v);
       end
+      worst_group[b] = group[b];
+      worst_hot[b] = hot[b];
     end
-    core_cycles(100);
-    read_counters(earlier);
+    fork
+      feed_worst();
+    join_none
+    core_cycles(300);
+
+    // The counters are read from both edges of the window, so each delta spans the window's length, a little late.
     worst_start = $realtime;
+    start_accepts = accepted_total;
+    start_edge = cycle;
     axi_max_outstanding = 0;
     beats = axi_beats;
-    core_cycles(1000);
+    in_flight = axi_outstanding_sum;
+    read_counters(earlier);
+    while (cycle < start_edge + 1000) @(negedge pins.clk_core);
     worst_end = $realtime;
+    rate = real'(accepted_total - start_accepts) / real'(cycle - start_edge);
+    mean_in_flight = real'(axi_outstanding_sum - in_flight) / real'(cycle - start_edge);
     beats = axi_beats - beats;
     max_walks = axi_max_outstanding;
+    misses_left = worst_misses[0].size() - worst_next_miss[0];
+    if (worst_misses[1].size() - worst_next_miss[1] < misses_left) begin
+      misses_left = worst_misses[1].size() - worst_next_miss[1];
+    end
     read_counters(later);
+    feed_on = 1'b0;
     for (int p = 0; p < 4; p++) request_queue[p].delete();
     drain();
     drain_axi();
+    miss_sent.delete();
+    for (int p = 0; p < 4; p++) misses_owed[p] = 0;
+    walks = later[CNT_WALK] - earlier[CNT_WALK];
+    faults = later[CNT_FAULT] - earlier[CNT_FAULT];
+    promotions = later[CNT_PROMOTE] - earlier[CNT_PROMOTE];
     $display("FIGURE worst_start_ns %0.1f", worst_start);
     $display("FIGURE worst_end_ns %0.1f", worst_end);
-    $display("FIGURE worst_reads_in_flight %0d", max_walks);
-    $display("FIGURE worst_read_beats %0d", beats);
-    $display("FIGURE worst_walks %0d", later[CNT_WALK] - earlier[CNT_WALK]);
-    $display("FIGURE worst_promotions %0d", later[CNT_PROMOTE] - earlier[CNT_PROMOTE]);
+    $display("FIGURE worst_lookups_per_cycle %0.3f", rate);
     $display("FIGURE worst_lookups %0d", later[CNT_LOOKUP] - earlier[CNT_LOOKUP]);
+    $display("FIGURE worst_reads_in_flight %0d", max_walks);
+    $display("FIGURE worst_reads_in_flight_mean %0.2f", mean_in_flight);
+    $display("FIGURE worst_read_beats %0d", beats);
+    $display("FIGURE worst_walks %0d", walks);
+    $display("FIGURE worst_faulting_walks %0d", faults);
+    $display("FIGURE worst_promotions %0d", promotions);
+    $display("FIGURE worst_vb_hits %0d", later[CNT_VB_HIT] - earlier[CNT_VB_HIT]);
+    // a walk that did not fault hands one fill to a bank, and so does a promotion; walk-type entries are not counted
+    $display("FIGURE worst_bank_fills %0d", walks - faults + promotions);
+
+    // Seeds 1 to 24 gave 1.934 to 1.944 lookups a cycle and a mean of 6.48 to 6.61 reads in flight
+    if (rate < 1.9) fail($sformatf("worst window sustains %0.3f lookups per cycle, below 1.9", rate));
+    if (max_walks < 8) fail($sformatf("worst window reached %0d reads in flight, not eight", max_walks));
+    if (mean_in_flight < 6.0) begin
+      fail($sformatf("worst window kept %0.2f reads in flight on average, below 6", mean_in_flight));
+    end
+    if (walks - faults == 0 || promotions == 0) fail("worst window without walk fills or promotions");
+    if (misses_left == 0) fail("worst window ran out of misses before its end");
 
     // idle: clocks running, ports quiet, no walks
     begin_case("workload idle window");
