@@ -8,7 +8,7 @@ BENCH_RUNS   := test=workload test=walks test=faults test=shootdown test=victim 
   test=bist,stuck_ram=wallaby_tlb_tb.dut.g_bank[1].u_bank.g_way[2].u_way_ram.u_macro \
   test=bist,stuck_ram=wallaby_tlb_tb.dut.u_walk_cache.u_ram.u_macro test=random,seed=1 test=random,seed=2
 
-.PHONY: bench bench-build bench-four-state
+.PHONY: bench bench-build bench-four-state bench-worst-bad
 
 $(BENCH_DIR)/Vwallaby_tlb_tb: $(RTL_FILES) $(BENCH_FILES) tb/wallaby_tlb_tb_cases.svh tb/bench.mk
 	mkdir -p $(BENCH_DIR)
@@ -40,3 +40,15 @@ bench-four-state: $(BENCH_DIR)/four_state.f
 	  > $(BENCH_DIR)/four_state.log 2>&1 || true
 	@grep -E 'ERROR|CASE' $(BENCH_DIR)/four_state.log || true
 	@test "$$(grep -v '^- ' $(BENCH_DIR)/four_state.log | grep -v 'warning' | tail -1)" = "BENCH PASS"
+
+# The worst window's checks must refuse four misses per port, which stall the ports, and one, which leaves walker
+# threads idle.
+bench-worst-bad: $(BENCH_DIR)/Vwallaby_tlb_tb
+	@for limit in 4 1; do \
+	  log=$(BENCH_DIR)/worst_bad.$$limit.log; \
+	  $(BENCH_DIR)/Vwallaby_tlb_tb +test=workload +worst_miss_limit=$$limit +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  grep "ERROR (workload worst window)" $$log; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH FAIL" ] && grep -q "ERROR (workload worst window)" $$log; then \
+	    echo "at most $$limit misses per port: seen to fail"; \
+	  else echo "at most $$limit misses per port: the bad window passed"; exit 1; fi; \
+	done

@@ -116,10 +116,10 @@
   // Eight is also the most that the miss queue may hold while lookups still get credit for two a cycle. Every
   // twentieth request is the next page of the port's colliding group, for victim-buffer hits and promotions.
   localparam int WORST_MISS_PERIOD  = 8;
-  localparam int WORST_MISS_LIMIT   = 2;
   localparam int WORST_GROUP_PERIOD = 20;
 
   bit          feed_on = 1'b0;
+  int          worst_miss_limit = 2;      // +worst_miss_limit=N gives the window that its checks must refuse
   logic [35:0] worst_misses [2][$];
   logic [35:0] worst_group [2][$];
   logic [35:0] worst_hot [2][$];
@@ -128,6 +128,7 @@
   task feed_worst();
     int count [4];
     feed_on = 1'b1;
+    void'($value$plusargs("worst_miss_limit=%d", worst_miss_limit));
     for (int p = 0; p < 4; p++) count[p] = 0;
     worst_next_miss = '{0, 0};
     while (feed_on) begin
@@ -135,7 +136,7 @@
         while (request_queue[p].size() < 2) begin
           int b;
           b = (p + count[p]) % 2;
-          if ((count[p] + 2 * p) % WORST_MISS_PERIOD == 0 && misses_owed[p] < WORST_MISS_LIMIT &&
+          if ((count[p] + 2 * p) % WORST_MISS_PERIOD == 0 && misses_owed[p] < worst_miss_limit &&
               worst_next_miss[b] < worst_misses[b].size()) begin
             send(p, ASID_A, worst_misses[b][worst_next_miss[b]]);
             miss_sent[{ASID_A, worst_misses[b][worst_next_miss[b]]}] = 1'b1;
