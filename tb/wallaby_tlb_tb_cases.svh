@@ -578,6 +578,9 @@
     end
     drain();
     set_stalls(0);
+
+    walk_type_traffic();
+    set_axi(4, 12);
   endtask
 
   // FAULTS
@@ -1810,12 +1813,15 @@
         if (i % 8 == 7) drain();
       end
       drain();
-      best = 9;
+
+      // each bank holds the pointer until its fill port takes it, and nothing else uses that set
       for (int i = 2; i < 4; i++) begin
         lookup(i, ASID_B, vpn_at(63, 1, 5, i), reads, latency, addresses);
-        if (reads < best) best = reads;
+        if (reads != 1) begin
+          fail($sformatf("bank-%0d walk of a region whose pointer left the walk cache took %0d reads, expected 1", i % 2,
+                         reads));
+        end
       end
-      if (best != 1) fail($sformatf("walk of a region whose pointer left the walk cache took %0d reads, expected 1", best));
 
       // protection under walk-cache pressure: fills into the same bank set keep the walk-type entry
       begin_case("walk-type protection");
@@ -1839,7 +1845,7 @@
     end
     set_control(16, 8, 4);
 
-    // the flood walks one at a time with slow reads, so each bank takes every walk-type entry before the next leaves
+    // the flood walks one at a time into bank 1, with slow reads; test=walks floods bank 0 four walks at a time
     clear_caches();
     begin_case("walk-type entries in both region ways");
     set_axi(10, 12);
@@ -1856,14 +1862,18 @@
     end
   endtask
 
-  // Four walks at a time keep bank 0 filling while walk-type entries leave the walk cache. Run on its own, outside
-  // the bench runs, because the RTL drops a walk-type entry that a busy bank has not taken before the next one leaves.
-  task test_walk_type_traffic();
-    setup_contexts();
+  // Four walks at a time keep bank 0 filling while walk-type entries leave the walk cache, and each bank must still
+  // take every one. Part of test=walks, and alone as test=walk_type_traffic.
+  task walk_type_traffic();
     set_axi(4, 8);
     begin_case("walk-type entries in both banks under bank traffic");
     walk_type_region_ways(94, 0, 1'b0, 1'b0);
     set_control(16, 8, 4);
+  endtask
+
+  task test_walk_type_traffic();
+    setup_contexts();
+    walk_type_traffic();
   endtask
 
   // REGISTERS AND THE FABRIC SIDE
