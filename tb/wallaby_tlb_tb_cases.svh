@@ -116,10 +116,12 @@
   // Eight is also the most that the miss queue may hold while lookups still get credit for two a cycle. Every
   // twentieth request is the next page of the port's colliding group, for victim-buffer hits and promotions.
   localparam int WORST_MISS_PERIOD  = 8;
-  localparam int WORST_GROUP_PERIOD = 20;
 
   bit          feed_on = 1'b0;
   int          worst_miss_limit = 2;      // +worst_miss_limit=N gives the window that its checks must refuse
+  int          worst_group_period = 20;
+  bit          worst_group_random = 1'b0;  // a random page of the group rather than the next
+  bit          worst_misses_again = 1'b0;  // start the miss list again at its end
   logic [35:0] worst_misses [2][$];
   logic [35:0] worst_group [2][$];
   logic [35:0] worst_hot [2][$];
@@ -136,14 +138,16 @@
         while (request_queue[p].size() < 2) begin
           int b;
           b = (p + count[p]) % 2;
+          if (worst_misses_again && worst_next_miss[b] == worst_misses[b].size()) worst_next_miss[b] = 0;
           if ((count[p] + 2 * p) % WORST_MISS_PERIOD == 0 && misses_owed[p] < worst_miss_limit &&
               worst_next_miss[b] < worst_misses[b].size()) begin
             send(p, ASID_A, worst_misses[b][worst_next_miss[b]]);
             miss_sent[{ASID_A, worst_misses[b][worst_next_miss[b]]}] = 1'b1;
             misses_owed[p]++;
             worst_next_miss[b]++;
-          end else if (count[p] % WORST_GROUP_PERIOD == 3) begin
-            send(p, ASID_A, worst_group[b][(count[p] / WORST_GROUP_PERIOD + p) % 8]);
+          end else if (count[p] % worst_group_period == 3) begin
+            if (worst_group_random) send(p, ASID_A, worst_group[b][$urandom_range(7)]);
+            else send(p, ASID_A, worst_group[b][(count[p] / worst_group_period + p) % 8]);
           end else begin
             send(p, ASID_A, worst_hot[b][$urandom_range(63)]);
           end
@@ -151,6 +155,50 @@
         end
       end
       @(negedge pins.clk_core);
+    end
+  endtask
+
+  // 64 hot pages in each bank, and eight pages in each bank that meet in one set, all walked once
+  task map_workload_pages();
+    for (int k = 0; k < 128; k++) begin
+      logic [35:0] v;
+      v = vpn_at(1, 1, 1, k);
+      map_page(root_a, v);
+      worst_hot[k % 2].push_back(v);
+    end
+    for (int b = 0; b < 2; b++) begin
+      logic [35:0] pages [$];
+      colliding_pages(2, 0, 8, 8'h80, 9'h1f0 + b, pages);
+      foreach (pages[i]) begin
+        map_page(root_a, pages[i]);
+        worst_group[b].push_back(pages[i]);
+      end
+    end
+    touch(ASID_A, worst_hot[0]);
+    touch(ASID_A, worst_hot[1]);
+    for (int b = 0; b < 2; b++) begin
+      foreach (worst_group[b][i]) begin
+        send(b, ASID_A, worst_group[b][i]);
+        drain();
+      end
+    end
+  endtask
+
+  // Misses for each bank. One in every_fill is a 4 KB page of its own level-4 region, which walks from the root and
+  // fills, and the others fault at level 1 after four reads.
+  task map_worst_misses(int count, int every_fill);
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < count; k++) begin
+        logic [35:0] v;
+        if (k % every_fill == 0) begin
+          v = vpn_at(8 + 2 * (k % 120) + b, 1 + k / 120, 2 + k % 120, 128 + 2 * (k % 64) + b);
+          map_page(root_a, v);
+        end else begin
+          v = vpn_at(6 + b, 2 + k / 500, k % 500, 2 * k + b);
+          model.set_pte(root_a, v, 1, 64'h0);
+        end
+        worst_misses[b].push_back(v);
+      end
     end
   endtask
 
@@ -180,27 +228,10 @@
     begin_case("workload setup");
     setup_contexts();
     set_axi(6, 10);
-    for (int k = 0; k < 128; k++) begin
-      logic [35:0] v;
-      v = vpn_at(1, 1, 1, k);
-      map_page(root_a, v);
-      hot[k % 2].push_back(v);
-    end
+    map_workload_pages();
     for (int b = 0; b < 2; b++) begin
-      logic [35:0] pages [$];
-      colliding_pages(2, 0, 8, 8'h80, 9'h1f0 + b, pages);
-      foreach (pages[i]) begin
-        map_page(root_a, pages[i]);
-        group[b].push_back(pages[i]);
-      end
-    end
-    touch(ASID_A, hot[0]);
-    touch(ASID_A, hot[1]);
-    for (int b = 0; b < 2; b++) begin
-      foreach (group[b][i]) begin
-        send(b, ASID_A, group[b][i]);
-        drain();
-      end
+      hot[b] = worst_hot[b];
+      group[b] = worst_group[b];
     end
 
     // bank-balanced: every port alternates banks, so two requests meet at each bank in every cycle
@@ -272,21 +303,7 @@
     begin_case("workload worst window");
     set_control(16, 4, 4);
     set_axi(38, 42);
-    for (int b = 0; b < 2; b++) begin
-      for (int k = 0; k < 120; k++) begin
-        logic [35:0] v;
-        if (k % 3 == 0) begin
-          v = vpn_at(8 + 2 * k + b, 1, 2 + k, 128 + 2 * (k % 64) + b);
-          map_page(root_a, v);
-        end else begin
-          v = vpn_at(6 + b, 2, k, 2 * k + b);
-          model.set_pte(root_a, v, 1, 64'h0);
-        end
-        worst_misses[b].push_back(v);
-      end
-      worst_group[b] = group[b];
-      worst_hot[b] = hot[b];
-    end
+    map_worst_misses(120, 3);
     fork
       feed_worst();
     join_none
@@ -1876,6 +1893,32 @@
     walk_type_traffic();
   endtask
 
+  // VICTIM-BUFFER CHURN
+  // The worst workload's feed, with a random page of the colliding group every seventh request, every other miss
+  // filling and reads of 18 to 22 cycles, for 30,000 cycles, so that victims pass through the victim buffer's write
+  // slots while lookups hit them there. Run on its own, outside the bench runs: the RTL answers a hit on a write slot
+  // that drains to the macro in the hit's cycle with the word of the next victim written to that slot.
+  task test_victim_churn();
+    setup_contexts();
+    set_axi(6, 10);
+    map_workload_pages();
+    begin_case("victim-buffer write slots under churn");
+    set_control(16, 4, 4);
+    set_axi(18, 22);
+    map_worst_misses(250, 2);
+    worst_group_period = 7;
+    worst_group_random = 1'b1;
+    worst_misses_again = 1'b1;
+    fork
+      feed_worst();
+    join_none
+    core_cycles(30000);
+    feed_on = 1'b0;
+    for (int p = 0; p < 4; p++) request_queue[p].delete();
+    drain();
+    drain_axi();
+  endtask
+
   // REGISTERS AND THE FABRIC SIDE
   task ahb_error_case(bit write, logic [11:0] address, logic [2:0] size, string what);
     logic [31:0] rdata;
@@ -2505,6 +2548,7 @@
       "shootdown": test_shootdown();
       "victim":    test_victim();
       "walk_type_traffic": test_walk_type_traffic();
+      "victim_churn": test_victim_churn();
       "registers": test_registers();
       "reset":     test_reset();
       "bist":      test_bist();
