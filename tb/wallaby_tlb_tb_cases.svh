@@ -1481,9 +1481,21 @@
     logic [31:0] earlier [8];
 
     set_control(0, 0, 15);
+
+    // A walk from the root hands the walk cache three pointers at once, and a pointer that finds two waiting to be
+    // written is not cached, so each region is walked until a walk starts from its level-2 pointer.
     for (int r = 0; r < 2; r++) begin
-      map_page(root_a, vpn_at(top, r, 7, 2 + 2 * r));
-      lookup_expect(0, ASID_A, vpn_at(top, r, 7, 2 + 2 * r), -1, "first walk of a region");
+      bit warm;
+      warm = 1'b0;
+      for (int attempt = 0; attempt < 4 && !warm; attempt++) begin
+        int          reads;
+        int          latency;
+        logic [47:0] addresses [$];
+        map_page(root_a, vpn_at(top, r, 7, 2 + 2 * r + 16 * attempt));
+        lookup(0, ASID_A, vpn_at(top, r, 7, 2 + 2 * r + 16 * attempt), reads, latency, addresses);
+        warm = reads == 1;
+      end
+      if (!warm) fail($sformatf("no walk of region %0d started from its level-2 pointer", r));
     end
     for (int i = 0; i < 96; i++) begin
       map_page(root_a, vpn_at(top + 1, i / 32, 32 + i % 32, 16 + flood_bank));
@@ -1831,7 +1843,9 @@
       end
       drain();
 
-      // each bank holds the pointer until its fill port takes it, and nothing else uses that set
+      // Each bank holds the pointer until its fill port takes it, and nothing else uses that set. The walk cache may
+      // evict it only after the last answers have left, so the lookups wait until every bank has taken it.
+      core_cycles(64);
       for (int i = 2; i < 4; i++) begin
         lookup(i, ASID_B, vpn_at(63, 1, 5, i), reads, latency, addresses);
         if (reads != 1) begin
@@ -1879,12 +1893,14 @@
     end
   endtask
 
-  // Four walks at a time keep bank 0 filling while walk-type entries leave the walk cache, and each bank must still
+  // Four walks at a time keep one bank filling while walk-type entries leave the walk cache, and each bank must still
   // take every one. Part of test=walks, and alone as test=walk_type_traffic.
   task walk_type_traffic();
     set_axi(4, 8);
-    begin_case("walk-type entries in both banks under bank traffic");
-    walk_type_region_ways(94, 0, 1'b0, 1'b0);
+    for (int bank = 0; bank < 2; bank++) begin
+      begin_case($sformatf("walk-type entries in both banks under bank-%0d traffic", bank));
+      walk_type_region_ways(94 + 2 * bank, bank, 1'b0, 1'b0);
+    end
     set_control(16, 8, 4);
   endtask
 
