@@ -8,7 +8,11 @@ BENCH_RUNS   := test=workload test=walks test=faults test=shootdown test=victim 
   test=bist,stuck_ram=wallaby_tlb_tb.dut.g_bank[1].u_bank.g_way[2].u_way_ram.u_macro \
   test=bist,stuck_ram=wallaby_tlb_tb.dut.u_walk_cache.u_ram.u_macro test=random,seed=1 test=random,seed=2
 
-.PHONY: bench bench-build bench-four-state bench-worst-bad
+# runs outside design.json, each taken at every seed below
+BENCH_EXTRA_RUNS  := test=walk_type_traffic test=victim_churn
+BENCH_EXTRA_SEEDS := 1 2 3 4 5 6 7 8
+
+.PHONY: bench bench-build bench-extra bench-four-state bench-worst-bad
 
 $(BENCH_DIR)/Vwallaby_tlb_tb: $(RTL_FILES) $(BENCH_FILES) tb/wallaby_tlb_tb_cases.svh tb/bench.mk
 	mkdir -p $(BENCH_DIR)
@@ -27,6 +31,16 @@ bench: $(BENCH_DIR)/Vwallaby_tlb_tb
 	  if [ "$$(grep -v '^- ' "$$log" | tail -1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); echo "PASS $$run"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$run"; grep -E 'ERROR|CASE .*FAIL|watchdog' "$$log" | head -5; fi; \
 	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed = 0
+
+bench-extra: $(BENCH_DIR)/Vwallaby_tlb_tb
+	@passed=0; failed=0; \
+	for run in $(BENCH_EXTRA_RUNS); do for seed in $(BENCH_EXTRA_SEEDS); do \
+	  log=$(BENCH_DIR)/run.$$run,seed=$$seed.log; \
+	  $(BENCH_DIR)/Vwallaby_tlb_tb +$$run +seed=$$seed +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
+	  if [ "$$(grep -v '^- ' "$$log" | tail -1)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$run,seed=$$seed"; grep -E 'ERROR|watchdog' "$$log" | head -3; fi; \
+	done; done; \
 	echo "$$passed passed, $$failed failed"; test $$failed = 0
 
 # Four states from an unknown start: no control output may be unknown once reset has acted.
