@@ -1849,8 +1849,8 @@
       for (int i = 2; i < 4; i++) begin
         lookup(i, ASID_B, vpn_at(63, 1, 5, i), reads, latency, addresses);
         if (reads != 1) begin
-          fail($sformatf("bank-%0d walk of a region whose pointer left the walk cache took %0d reads, expected 1", i % 2,
-                         reads));
+          fail($sformatf("bank-%0d walk of a region whose pointer left the walk cache took %0d reads, expected 1",
+                         i % 2, reads));
         end
       end
 
@@ -1876,7 +1876,7 @@
     end
     set_control(16, 8, 4);
 
-    // the flood walks one at a time into bank 1, with slow reads; test=walks floods bank 0 four walks at a time
+    // the flood walks one at a time into bank 1, with slow reads; test=walks floods each bank four walks at a time
     clear_caches();
     begin_case("walk-type entries in both region ways");
     set_axi(10, 12);
@@ -1912,8 +1912,8 @@
   // VICTIM-BUFFER CHURN
   // The worst workload's feed, with a random page of the colliding group every seventh request, every other miss
   // filling and reads of 18 to 22 cycles, for 30,000 cycles, so that victims pass through the victim buffer's write
-  // slots while lookups hit them there. Run on its own, outside the bench runs: the RTL answers a hit on a write slot
-  // that drains to the macro in the hit's cycle with the word of the next victim written to that slot.
+  // slots while lookups hit them there. A hit on a slot that drains to the macro in the hit's cycle waits in the read
+  // queue, and must still read its own word when the next victim arrives. Kept outside the bench runs for its length.
   task test_victim_churn();
     setup_contexts();
     set_axi(6, 10);
