@@ -37,3 +37,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set scan [at_mean_arrival scan_clk0]
 set_input_delay {*}$scan -max 2000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan -min 0 [get_ports {scan_en test_mode}]
+
+# The functional ports' shift budgets too, beside their own clocks' below, so that repair sees their hold in shift
+source [file join [file dirname [info script]] shift_ports.sdc]

@@ -37,16 +37,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$phase -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
-# FUNCTIONAL PORTS
-# The tester holds the functional inputs and masks the functional outputs while the chains shift. They are
-# timed against phase 0 with a quarter period less a margin, so that every phase's first edge still fits.
-set shift [at_mean_arrival scan_clk0]
-set functional_inputs [get_ports {l1_req_valid* l1_req_vpn* l1_req_asid* l1_req_tag* l1_rsp_ready* axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* shootdown_valid shootdown_scope* shootdown_asid* shootdown_vpn* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set functional_outputs [get_ports {l1_req_ready* l1_rsp_valid* l1_rsp_tag* l1_rsp_ppn* l1_rsp_perm* l1_rsp_page_2m* l1_rsp_fault* axi_arvalid axi_arid* axi_araddr* axi_rready shootdown_ready ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$shift -max 500 $functional_inputs
-set_input_delay {*}$shift -min 0 $functional_inputs
-set_output_delay {*}$shift -max 500 $functional_outputs
-set_output_delay {*}$shift -min 0 $functional_outputs
+source [file join [file dirname [info script]] shift_ports.sdc]
 
 # The roots select the shift clocks, so the functional clock inputs reach no register while the chains shift
 set_case_analysis 0 [get_ports {clk_core clk_fabric}]
