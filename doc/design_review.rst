@@ -7,6 +7,10 @@ review. S1 to S4 come from the second review of the revised plan, and two of the
 R1, S4 for the shift phases of the clock plan). Severity is serious where a wrong translation, a lost answer or a
 missed sign-off target follows, and moderate where a stated figure or bound is missed.
 
+C1 to C3 come from reading the sign-off configuration, the own scripts and the run records against the specification
+after the first signed-off runs (012 and 013). C4 was found by a testbench case written while the worst-workload window
+was reworked, and C5 by a timing run of the layout that followed.
+
 The results are those of the runs in runs/ named in each row and of the testbench's twelve runs, which all pass on
 the RTL of the latest commit. Two cases of the second review have directed bench cases only in part, as their rows
 say.
@@ -159,3 +163,48 @@ say.
        26.2% with the aligned tiles (run 006, passes), 25.6% on the layout of run 011 and 26.0% on that of run 012
        (both pass). Shift IR 0.83% VDD and 0.56% VSS is static and cannot show the
        local peak per edge
+   * - C1
+     - Static IR drop was read over the whole workload run, idle window included (62.5 mW), while the specification's
+       limit holds at the worst workload. Read over the worst window of run 013's layout, sign-off gave 75.9 mW and
+       2.77% VDD, 2.71% VSS against 2.4%, peaking at the two 32x46 macros. The own script agreed with sign-off only
+       by chance, since it counted the macros at the plan's figures and sign-off at their Liberty power.
+     - serious
+     - The worst window is now the specification's worst workload (all ports into both banks, up to eight reads in
+       flight, walk fills and promotions), the one of highest power, and sign-off's power and IR are read over it.
+       The 32x46 macros get their own M5 straps every 1.08 um (84 to 90 cuts a rail in place of 14). The own scripts
+       take the kit's resistances and sign-off's feed points, and report every window's power.
+     - sign-off power and ir checks over the worst window (runs 014 and 015); own power and IR checks
+     - @C1@
+   * - C2
+     - A bank kept busy with walk fills dropped a level-2 pointer that left the walk cache, so a later walk in that
+       2 MB region read four PTEs in place of one (bench case ``test=walk_type_traffic``, seeds 1 and 3).
+     - serious
+     - Each pointer is held for each bank until that bank's fill port takes it. A pointer passed over once goes
+       before walk fills and promotions at the next free slot, and the walk cache evicts no further level-2 pointer
+       until both banks have the one before. The pipeline model carries the hold and the turn.
+     - ``test=walks`` (now runs the case), ``make bench-extra`` at seeds 1 to 8, ``make model``
+     - @C2@
+   * - C3
+     - The core was 3:2 but the die, which chip integration reserves, was 272.16 x 183.06 um (1.487), with its
+       2.16 um margin all round.
+     - minor
+     - Margins of 1.35 um (five rows) north and south make the die 272.16 x 181.44 um, exactly 3:2 (49,381 um2),
+       with the core and its utilization unchanged. The layout check holds the die's aspect.
+     - layout check (``make check-layout``; ``make check-layout-old-die`` shows it refusing the old die); sign-off
+       goal on the die area
+     - @C3@
+   * - C4
+     - A lookup that hit a victim-buffer write slot in the cycle in which the slot drained to the macro waited in
+       the read queue, and read the next victim written to that slot, so it was answered with another page's
+       translation (``test=victim_churn``, seven of eight seeds).
+     - serious
+     - A write slot that a waiting read-queue entry points at takes no new victim until that entry has been read.
+     - ``test=victim_churn`` at seeds 1 to 12 (``make bench-extra`` runs 1 to 8)
+     - @C4@
+   * - C5
+     - The layout's SDC timed the functional ports only against their own clocks, so no repair saw their hold in
+       shift mode. A layout missed it at the fast corner by 2.1 ps (``ahb_haddr[8]`` into the AHB slave).
+     - moderate
+     - The functional ports' shift budgets stand in one file that the shift mode and the layout's SDC both read.
+     - sign-off slack check, shift mode at FF (runs 014 and 015)
+     - @C5@

@@ -533,7 +533,11 @@ Verification
 
 The interface specification and a reference model come before the RTL. The self-checking testbench is written from the
 specification by someone other than the RTL's author, and its runs are chosen with a plusarg (``test=NAME``). The
-bench has nine runs.
+nine tests below make the twelve runs that sign-off repeats (``test=bist`` three times, ``test=random`` at two
+seeds). Two long cases stand outside them and run at seeds 1 to 8 with ``make bench-extra``: ``test=walk_type_traffic``
+floods each bank with walk fills in turn and checks that walks below every level-2 pointer that left the walk cache
+read one PTE in both banks, and ``test=victim_churn`` repeats victim-buffer hits on write slots that drain for 30,000
+cycles.
 
 ======================  ============================================================================================
 Run                     Checks
@@ -541,8 +545,9 @@ Run                     Checks
 ``test=workload``       sustained bank-balanced hits (``FIGURE lookups_per_cycle``, at least 1.99),
                         ``FIGURE hit_latency_max`` (at most 6), the random-VPN[0] rate, the worst-workload window
                         and the idle window
-``test=walks``          4 KB and 2 MB walks, walk-type entries, many pages of one 2 MB page from four ports, AXI reads
-                        out of order and stalled, and the answers of misses to one bank at most five cycles apart
+``test=walks``          4 KB and 2 MB walks, walk-type entries (also with each bank flooded by walk fills), many
+                        pages of one 2 MB page from four ports, AXI reads out of order and stalled, and the answers
+                        of misses to one bank at most five cycles apart
 ``test=faults``         every fault cause, ``FAULT_INFO`` and ``FAULT_VPN``, AXI error responses
 ``test=shootdown``      all three scopes under traffic and walks, state in transit, answer drain, latency outside
                         the scope

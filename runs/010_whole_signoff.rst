@@ -67,10 +67,12 @@ exceptions, record``. The whole run, synthesis included, took 1 hour 57 minutes.
      - +290.3 / +12.5
      - +378.8 / +1.5
 
-Static drop at 1.0 times the workload: VDD 2.32% and VSS 2.27% against 2.4%. Power in the worst-workload window was
-62.6 mW at TT (sign-off's figure). Its instance list gives 45.8 mW, of which the banks with their macros take 22.8 mW,
-the walk cache 3.6, the victim buffer 3.5, the response queue 1.7, the register file 1.1, the miss queue 1.1 and the
-walker 1.0, so the walker, miss queue and walk cache are active in that window.
+Static drop at 1.0 times the workload: VDD 2.32% and VSS 2.27% against 2.4%. Sign-off read power over the whole
+workload run, since the configuration gave its power check no window: 62.6 mW at TT, idle window included. An earlier
+version of this record called that the power of the worst-workload window, which it is not. Its instance list gives
+45.8 mW, of which the banks with their macros take 22.8 mW, the walk cache 3.6, the victim buffer 3.5, the response
+queue 1.7, the register file 1.1, the miss queue 1.1 and the walker 1.0. Read over the worst window alone (run 014),
+run 013's equal layout drew 75.9 mW and dropped 2.77% VDD, so this run's IR figure was not the specification's.
 
 .. list-table:: Own scripts on this layout
    :header-rows: 1
