@@ -16,9 +16,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAY
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 # The layout's constraints are one file, since the flow copies it away from its neighbours
-$(LAYOUT_BUILD)/flow.sdc: constraints/flow.sdc constraints/interfaces.sdc
+$(LAYOUT_BUILD)/flow.sdc: constraints/flow.sdc constraints/interfaces.sdc constraints/shift_ports.sdc
 	mkdir -p $(@D)
-	sed -e '/^source .*interfaces.sdc/{r constraints/interfaces.sdc' -e 'd}' constraints/flow.sdc > $@
+	sed -e '/^source .*interfaces.sdc/{r constraints/interfaces.sdc' -e 'd}' \
+	  -e '/^source .*shift_ports.sdc/{r constraints/shift_ports.sdc' -e 'd}' constraints/flow.sdc > $@
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/synth.v
 	mkdir -p $(@D)
