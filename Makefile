@@ -19,6 +19,7 @@ include formal/formal.mk
 include scripts/checks.mk
 include tools/backend.mk
 include flow/backend.mk
+include scripts/views.mk
 
 # SIGN-OFF
 # Everything from a clean checkout: synthesis to GDS, the ECO round, a whole sign-off run and the own checks.

@@ -1,0 +1,113 @@
+# HAND-OFF VIEWS
+# Every view of the final layout, after the ECO round, goes to build/views/. The layout is read and never
+# remade: a stamp takes each input's time, so the views never start the flow. The sessions run side by side on
+# one thread each.
+include tools/views.mk
+
+VIEWS_DIR     = build/views
+VIEWS_WORK    = build/views_work
+VIEWS_JOBS   ?= 4
+VIEWS_DB      = $(ECO_RESULTS)/6_final.odb
+VIEWS_IR      = build/checks/final
+VIEWS_CONFIG  = signoff/wallaby_tlb.toml
+VIEWS_ENV      = PLATFORM_DIR=$(KIT_DIR)
+
+# Models in functional and shift mode at each corner, as MODE.CORNER
+VIEWS_MODES   = func shift
+VIEWS_CORNERS = SS TT FF
+VIEWS_CASES   = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode).$(corner)))
+VIEWS_MODELS  = $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/wallaby_tlb.$(case).lib)
+case_mode     = $(basename $(1))
+case_corner   = $(subst .,,$(suffix $(1)))
+
+# The kit's extraction rules hold one process corner, which serves every timing corner
+VIEWS_RC_CORNERS = nominal:0
+VIEWS_SPEF       = $(VIEWS_DIR)/wallaby_tlb.nominal.spef
+
+# Sign-off's modes, in the order of its configuration, which the constraints step holds to this list
+VIEWS_SDC_MODES = func shift capture
+
+# IR maps of the own check, both modes, with at least these files
+VIEWS_IR_FILES = VDD.drop_map.csv VSS.drop_map.csv
+
+# INPUTS
+# The sign-off files must be the ECO round's, which its make target copies over the routed ones
+$(VIEWS_WORK)/db.stamp: FORCE
+	@$(call follow,$(VIEWS_DB))
+	@cmp -s $(FINAL_DEF) $(ECO_RESULTS)/6_final.def || { echo "FAIL: $(FINAL_DEF) is not the ECO round's: run make eco"; exit 1; }
+	@test ! $(ECO_RESULTS)/6_final.gds -nt $(FINAL_GDS) || { echo "FAIL: $(FINAL_GDS) is older than the ECO round's: run make eco"; exit 1; }
+
+$(VIEWS_WORK)/gds.stamp: FORCE
+	@$(call follow,$(FINAL_GDS))
+
+$(VIEWS_WORK)/chains.stamp: FORCE
+	@$(call follow,$(CHAIN_FILE))
+
+# IR maps older than the final layout belong to another one
+.PRECIOUS: $(VIEWS_WORK)/ir_%.stamp
+$(VIEWS_WORK)/ir_%.stamp: FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEWS_IR_FILES); do \
+	  map=$(VIEWS_IR)/ir_$*/$$file; \
+	  test -s $$map || { echo "FAIL: no $$map: run make check-ir OWN_STAGE=final"; exit 1; }; \
+	  test ! $(FINAL_DEF) -nt $$map || { echo "FAIL: $$map is older than $(FINAL_DEF): run make check-ir OWN_STAGE=final"; exit 1; }; \
+	  test -f $@ && test ! $$map -nt $@ || touch $@; \
+	done
+
+# LAYOUT SESSION
+# Netlists, parasitics and the abstract from the ECO round's database
+$(VIEWS_WORK)/layout.done: $(VIEWS_WORK)/db.stamp scripts/views/layout.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(VIEWS_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RC_CORNERS="$(VIEWS_RC_CORNERS)" \
+	  $(VIEWS_LAYOUT_RUN) scripts/views/layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 || (tail -20 $(VIEWS_WORK)/layout.log; exit 1)
+	grep -q "^PASS" $(VIEWS_WORK)/layout.log
+	touch $@
+
+# CONSTRAINTS
+# Each mode's files as one SDC, and a copy for the models without the driving cells
+$(VIEWS_WORK)/sdc.done: $(VIEWS_CONFIG) $(wildcard constraints/*.sdc) scripts/views/sdc.py
+	mkdir -p $(VIEWS_WORK)
+	python3 scripts/views/sdc.py $(VIEWS_CONFIG) $(VIEWS_DIR) $(VIEWS_WORK) $(VIEWS_SDC_MODES) > $(VIEWS_WORK)/sdc.log 2>&1 || (cat $(VIEWS_WORK)/sdc.log; exit 1)
+	touch $@
+
+# TIMING MODELS
+# One session for each mode and corner
+$(VIEWS_DIR)/wallaby_tlb.%.lib: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/model.tcl
+	$(VIEWS_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_LIBS="$(call corner_libs,$(call case_corner,$*))" \
+	  VIEWS_SDC=$(VIEWS_WORK)/$(call case_mode,$*).model.sdc VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_MODEL=$@.part \
+	  VIEWS_LIBRARY=wallaby_tlb_$(subst .,_,$*) $(VIEWS_LAYOUT_RUN) scripts/views/model.tcl \
+	  > $(VIEWS_WORK)/model.$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/model.$*.log; exit 1)
+	mv $@.part $@
+
+# COPIES
+$(VIEWS_DIR)/wallaby_tlb.gds: $(VIEWS_WORK)/gds.stamp
+	mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/wallaby_tlb.chains: $(VIEWS_WORK)/chains.stamp
+	mkdir -p $(@D)
+	cp $(CHAIN_FILE) $@
+
+$(VIEWS_WORK)/ir_%.copied: $(VIEWS_WORK)/ir_%.stamp
+	rm -rf $(VIEWS_DIR)/ir/$*
+	mkdir -p $(VIEWS_DIR)/ir/$*
+	cp -rp $(VIEWS_IR)/ir_$*/. $(VIEWS_DIR)/ir/$*/
+	touch $@
+
+# MANIFEST
+# Each view with the files it was made from, their hashes, the log of its session and the commit
+VIEWS_FILES = $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done $(VIEWS_DIR)/wallaby_tlb.gds $(VIEWS_DIR)/wallaby_tlb.chains \
+  $(VIEWS_MODELS) $(foreach mode,func shift,$(VIEWS_WORK)/ir_$(mode).copied)
+
+$(VIEWS_DIR)/manifest.json: $(VIEWS_FILES) scripts/views/manifest.py
+	python3 scripts/views/manifest.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --db $(VIEWS_DB) --gds $(FINAL_GDS) \
+	  --def $(FINAL_DEF) --chains $(CHAIN_FILE) --ir $(VIEWS_IR) --logs $(LAYOUT_WORK)/logs/asap7/wallaby_tlb \
+	  --eco-log $(BACKEND_DIR)/eco.log
+
+.PHONY: views views-files
+views-files: $(VIEWS_DIR)/manifest.json
+
+VIEWS_START = $(shell date +%s)
+views:
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
+	@echo "views: $$(find $(VIEWS_DIR) -type f | wc -l) files in $(VIEWS_DIR), written in $$(( $$(date +%s) - $(VIEWS_START) )) s"
