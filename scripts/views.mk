@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# Every view of the final layout, after the ECO round, goes to build/views/. The layout is read and never
-# remade: a stamp takes each input's time, so the views never start the flow. The sessions run side by side on
-# one thread each.
+# Every view of the final layout, after the ECO round, goes to build/views/ and is read back there by the tool
+# that uses it. The layout is read and never remade: a stamp takes each input's time, so the views never start
+# the flow. The sessions run side by side on one thread each.
 include tools/views.mk
 
 VIEWS_DIR     = build/views
@@ -10,6 +10,8 @@ VIEWS_JOBS   ?= 4
 VIEWS_DB      = $(ECO_RESULTS)/6_final.odb
 VIEWS_IR      = build/checks/final
 VIEWS_CONFIG  = signoff/wallaby_tlb.toml
+VIEWS_OPENROAD = openroad -no_splash -no_init -threads 1 -exit
+VIEWS_STA      = sta -no_splash -no_init -threads 1 -exit
 VIEWS_ENV      = PLATFORM_DIR=$(KIT_DIR)
 
 # Models in functional and shift mode at each corner, as MODE.CORNER
@@ -94,12 +96,64 @@ $(VIEWS_WORK)/ir_%.copied: $(VIEWS_WORK)/ir_%.stamp
 	cp -rp $(VIEWS_IR)/ir_$*/. $(VIEWS_DIR)/ir/$*/
 	touch $@
 
+# READ-BACK
+# The abstract and each model as one placed macro in OpenROAD; the netlist with the kit's Liberty, its
+# parasitics and each mode's constraints in OpenSTA; the physical netlist with the kit's LEF in OpenROAD; and
+# the pins of every view, the GDS's labels and the chains' ports against each other
+VIEWS_READ    = $(VIEWS_WORK)/readback
+VIEWS_SITE_LEFS = $(filter %asap7_tech_1x_201209.lef %asap7sc7p5t_28_R_1x_220121a.lef,$(LAYOUT_LEFS))
+
+# The wrapper has the netlist's ports, each passed to one instance of the block
+$(VIEWS_WORK)/wrapper.v: $(VIEWS_WORK)/layout.done scripts/views/wrapper.py
+	python3 scripts/views/wrapper.py $(VIEWS_DIR)/wallaby_tlb.v $@
+
+$(VIEWS_READ)/macro.%.ok: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v $(VIEWS_WORK)/layout.done scripts/views/macro.tcl
+	@mkdir -p $(@D)
+	@$(VIEWS_ENV) VIEWS_TECH_LEFS="$(VIEWS_SITE_LEFS)" VIEWS_LEF=$(VIEWS_DIR)/wallaby_tlb.lef VIEWS_MODEL=$< \
+	  VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v VIEWS_PINS=$(VIEWS_WORK)/pins.tsv \
+	  $(VIEWS_OPENROAD) scripts/views/macro.tcl > $(@D)/macro.$*.log 2>&1; \
+	  s=$$?; $(call verdict,$(@D)/macro.$*.log,$$s)
+	@touch $@
+
+$(VIEWS_READ)/netlist.%.ok: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/netlist.tcl
+	@mkdir -p $(@D)
+	@VIEWS_LIBS="$(call corner_libs,TT)" VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_SDC=$(VIEWS_DIR)/sdc/$*.sdc $(VIEWS_STA) scripts/views/netlist.tcl > $(@D)/netlist.$*.log 2>&1; \
+	  s=$$?; if grep -E "not found|does nothing|names nothing|^Error" $(@D)/netlist.$*.log; then s=1; fi; \
+	  $(call verdict,$(@D)/netlist.$*.log,$$s)
+	@touch $@
+
+$(VIEWS_READ)/physical.ok: $(VIEWS_WORK)/layout.done scripts/views/physical.tcl
+	@mkdir -p $(@D)
+	@LAYOUT_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(call corner_libs,TT)" VIEWS_PHYSICAL=$(VIEWS_DIR)/wallaby_tlb.physical.v \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v $(VIEWS_OPENROAD) scripts/views/physical.tcl > $(@D)/physical.log 2>&1; \
+	  s=$$?; $(call verdict,$(@D)/physical.log,$$s)
+	@touch $@
+
+$(VIEWS_READ)/pins.ok: $(VIEWS_WORK)/layout.done $(VIEWS_MODELS) $(VIEWS_DIR)/wallaby_tlb.gds $(VIEWS_DIR)/wallaby_tlb.chains \
+  $(VIEWS_CONFIG) scripts/views/pins.py
+	@mkdir -p $(@D)
+	@python3 scripts/views/pins.py --lef $(VIEWS_DIR)/wallaby_tlb.lef --libs $(VIEWS_MODELS) --netlist $(VIEWS_DIR)/wallaby_tlb.v \
+	  --physical $(VIEWS_DIR)/wallaby_tlb.physical.v --spefs $(VIEWS_DIR)/wallaby_tlb.*.spef --gds $(VIEWS_DIR)/wallaby_tlb.gds \
+	  --lyt $(KIT_DIR)/KLayout/asap7.lyt --chains $(VIEWS_DIR)/wallaby_tlb.chains --config $(VIEWS_CONFIG) \
+	  > $(@D)/pins.log 2>&1; s=$$?; $(call verdict,$(@D)/pins.log,$$s)
+	@touch $@
+
+VIEWS_CHECKS = $(foreach case,$(VIEWS_CASES),$(VIEWS_READ)/macro.$(case).ok) \
+  $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_READ)/netlist.$(mode).ok) $(VIEWS_READ)/physical.ok $(VIEWS_READ)/pins.ok
+
+$(VIEWS_DIR)/readback.txt: $(VIEWS_CHECKS)
+	@for check in $(VIEWS_CHECKS); do \
+	  echo "$$(basename $$check .ok): $$(grep -h -E "^PASS" $${check%.ok}.log)"; \
+	done > $@
+	@cat $@
+
 # MANIFEST
 # Each view with the files it was made from, their hashes, the log of its session and the commit
-VIEWS_FILES = $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done $(VIEWS_DIR)/wallaby_tlb.gds $(VIEWS_DIR)/wallaby_tlb.chains \
-  $(VIEWS_MODELS) $(foreach mode,func shift,$(VIEWS_WORK)/ir_$(mode).copied)
+VIEWS_FILES = $(VIEWS_DIR)/wallaby_tlb.gds $(VIEWS_DIR)/wallaby_tlb.chains $(VIEWS_MODELS) \
+  $(foreach mode,func shift,$(VIEWS_WORK)/ir_$(mode).copied)
 
-$(VIEWS_DIR)/manifest.json: $(VIEWS_FILES) scripts/views/manifest.py
+$(VIEWS_DIR)/manifest.json: $(VIEWS_DIR)/readback.txt $(VIEWS_FILES) scripts/views/manifest.py
 	python3 scripts/views/manifest.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --db $(VIEWS_DB) --gds $(FINAL_GDS) \
 	  --def $(FINAL_DEF) --chains $(CHAIN_FILE) --ir $(VIEWS_IR) --logs $(LAYOUT_WORK)/logs/asap7/wallaby_tlb \
 	  --eco-log $(BACKEND_DIR)/eco.log
@@ -110,4 +164,5 @@ views-files: $(VIEWS_DIR)/manifest.json
 VIEWS_START = $(shell date +%s)
 views:
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
-	@echo "views: $$(find $(VIEWS_DIR) -type f | wc -l) files in $(VIEWS_DIR), written in $$(( $$(date +%s) - $(VIEWS_START) )) s"
+	@cat $(VIEWS_DIR)/readback.txt
+	@echo "views: $$(find $(VIEWS_DIR) -type f | wc -l) files in $(VIEWS_DIR), written and read back in $$(( $$(date +%s) - $(VIEWS_START) )) s"
