@@ -148,21 +148,46 @@ $(VIEWS_DIR)/readback.txt: $(VIEWS_CHECKS)
 	done > $@
 	@cat $@
 
+# MODELS AGAINST THE BLOCK
+# The worst slack of each port in the block's own netlist and in the model, as one instance of the wrapper
+$(VIEWS_WORK)/timing/%.flat.tsv: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/port_timing.tcl
+	mkdir -p $(@D)
+	VIEWS_SIDE=flat VIEWS_MODE=$(call case_mode,$*) VIEWS_LIBS="$(call corner_libs,$(call case_corner,$*))" \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_WORK)/$(call case_mode,$*).model.sdc \
+	  VIEWS_TABLE=$@.part $(VIEWS_STA) scripts/views/port_timing.tcl > $(@D)/$*.flat.log 2>&1 || (tail -20 $(@D)/$*.flat.log; exit 1)
+	mv $@.part $@
+
+$(VIEWS_WORK)/timing/%.model.tsv: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v scripts/views/port_timing.tcl
+	mkdir -p $(@D)
+	VIEWS_SIDE=model VIEWS_MODE=$(call case_mode,$*) VIEWS_MODEL=$< VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v \
+	  VIEWS_SDC=$(VIEWS_WORK)/$(call case_mode,$*).model.sdc VIEWS_TABLE=$@.part VIEWS_ARCS=$(@D)/$*.arcs.tsv \
+	  $(VIEWS_STA) scripts/views/port_timing.tcl > $(@D)/$*.model.log 2>&1 || (tail -20 $(@D)/$*.model.log; exit 1)
+	mv $@.part $@
+
+VIEWS_TIMING = $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/timing/$(case).flat.tsv $(VIEWS_WORK)/timing/$(case).model.tsv)
+
+$(VIEWS_DIR)/timing_models.rst: $(VIEWS_TIMING) scripts/views/compare.py
+	python3 scripts/views/compare.py $@.part $(VIEWS_WORK)/timing $(VIEWS_CASES) > $(VIEWS_WORK)/compare.log 2>&1; \
+	  s=$$?; cat $(VIEWS_WORK)/compare.log; test $$s -eq 0
+	mv $@.part $@
+
 # MANIFEST
 # Each view with the files it was made from, their hashes, the log of its session and the commit
 VIEWS_FILES = $(VIEWS_DIR)/wallaby_tlb.gds $(VIEWS_DIR)/wallaby_tlb.chains $(VIEWS_MODELS) \
   $(foreach mode,func shift,$(VIEWS_WORK)/ir_$(mode).copied)
 
-$(VIEWS_DIR)/manifest.json: $(VIEWS_DIR)/readback.txt $(VIEWS_FILES) scripts/views/manifest.py
+$(VIEWS_DIR)/manifest.json: $(VIEWS_DIR)/timing_models.rst $(VIEWS_DIR)/readback.txt $(VIEWS_FILES) scripts/views/manifest.py
 	python3 scripts/views/manifest.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --db $(VIEWS_DB) --gds $(FINAL_GDS) \
 	  --def $(FINAL_DEF) --chains $(CHAIN_FILE) --ir $(VIEWS_IR) --logs $(LAYOUT_WORK)/logs/asap7/wallaby_tlb \
 	  --eco-log $(BACKEND_DIR)/eco.log
 
+# The block's own timing is the long pole, so it is asked for first
 .PHONY: views views-files
-views-files: $(VIEWS_DIR)/manifest.json
+views-files: $(VIEWS_TIMING) $(VIEWS_DIR)/manifest.json
 
 VIEWS_START = $(shell date +%s)
 views:
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
 	@cat $(VIEWS_DIR)/readback.txt
+	@grep -h -E "worst difference" $(VIEWS_WORK)/compare.log
 	@echo "views: $$(find $(VIEWS_DIR) -type f | wc -l) files in $(VIEWS_DIR), written and read back in $$(( $$(date +%s) - $(VIEWS_START) )) s"

@@ -63,6 +63,7 @@ origins = [
     ("sdc/*.sdc", None, work / "sdc.log"),
     ("ir/func/*", [args.layout_def], pathlib.Path(args.ir) / "ir_func.log"),
     ("ir/shift/*", [args.layout_def], pathlib.Path(args.ir) / "ir_shift.log"),
+    ("timing_models.rst", [args.db], work / "compare.log"),
     ("readback.txt", [args.db], work / "readback"),
 ]
 
