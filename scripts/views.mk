@@ -191,3 +191,43 @@ views:
 	@cat $(VIEWS_DIR)/readback.txt
 	@grep -h -E "worst difference" $(VIEWS_WORK)/compare.log
 	@echo "views: $$(find $(VIEWS_DIR) -type f | wc -l) files in $(VIEWS_DIR), written and read back in $$(( $$(date +%s) - $(VIEWS_START) )) s"
+
+# BAD VIEWS
+# Each read-back is run once on a damaged copy of its view and must fail there, printing the given text
+VIEWS_BAD = $(VIEWS_WORK)/bad
+
+.PHONY: views-bad
+views-bad:
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
+	@mkdir -p $(VIEWS_BAD)
+	@echo "abstract without the pin scan_out[3]:"; \
+	  python3 scripts/views/bad_views.py drop_pin $(VIEWS_DIR)/wallaby_tlb.lef $(VIEWS_BAD)/wallaby_tlb.lef "scan_out[3]"; \
+	  python3 scripts/views/pins.py --lef $(VIEWS_BAD)/wallaby_tlb.lef --libs $(VIEWS_MODELS) --netlist $(VIEWS_DIR)/wallaby_tlb.v \
+	    --physical $(VIEWS_DIR)/wallaby_tlb.physical.v --spefs $(VIEWS_DIR)/wallaby_tlb.*.spef --gds $(VIEWS_DIR)/wallaby_tlb.gds \
+	    --lyt $(KIT_DIR)/KLayout/asap7.lyt --chains $(VIEWS_DIR)/wallaby_tlb.chains --config $(VIEWS_CONFIG) \
+	    > $(VIEWS_BAD)/pins.log 2>&1; s=$$?; $(call expect_fail,$(VIEWS_BAD)/pins.log,$$s,MISS scan_out[3] is in netlist and not in the abstract)
+	@echo "model with scan_en renamed:"; \
+	  python3 scripts/views/bad_views.py rename_pin $(VIEWS_DIR)/wallaby_tlb.func.SS.lib $(VIEWS_BAD)/wallaby_tlb.func.SS.lib scan_en; \
+	  $(VIEWS_ENV) VIEWS_TECH_LEFS="$(VIEWS_SITE_LEFS)" VIEWS_LEF=$(VIEWS_DIR)/wallaby_tlb.lef VIEWS_MODEL=$(VIEWS_BAD)/wallaby_tlb.func.SS.lib \
+	    VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v VIEWS_PINS=$(VIEWS_WORK)/pins.tsv \
+	    $(VIEWS_OPENROAD) scripts/views/macro.tcl > $(VIEWS_BAD)/macro.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/macro.log,$$s,MISS scan_en is a pin of the abstract and not of the model)
+	@echo "parasitics without the net of scan_en:"; \
+	  python3 scripts/views/bad_views.py drop_net $(VIEWS_SPEF) $(VIEWS_BAD)/wallaby_tlb.spef scan_en; \
+	  VIEWS_LIBS="$(call corner_libs,TT)" VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_BAD)/wallaby_tlb.spef \
+	    VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc $(VIEWS_STA) scripts/views/netlist.tcl > $(VIEWS_BAD)/netlist.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/netlist.log,$$s,MISS the net of scan_en has)
+	@echo "physical netlist without one flop:"; \
+	  python3 scripts/views/bad_views.py drop_instance $(VIEWS_DIR)/wallaby_tlb.physical.v $(VIEWS_BAD)/wallaby_tlb.physical.v SDFHx1_ASAP7_75t_R; \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(call corner_libs,TT)" VIEWS_PHYSICAL=$(VIEWS_BAD)/wallaby_tlb.physical.v \
+	    VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v $(VIEWS_OPENROAD) scripts/views/physical.tcl > $(VIEWS_BAD)/physical.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/physical.log,$$s,is not in the physical netlist)
+	@echo "model that leaves one port untimed:"; \
+	  rm -rf $(VIEWS_BAD)/timing; cp -r $(VIEWS_WORK)/timing $(VIEWS_BAD)/timing; \
+	  python3 scripts/views/bad_views.py drop_row $(VIEWS_WORK)/timing/func.SS.model.tsv $(VIEWS_BAD)/timing/func.SS.model.tsv "l1_req_vpn[7]"; \
+	  python3 scripts/views/compare.py $(VIEWS_BAD)/timing_models.rst $(VIEWS_BAD)/timing $(VIEWS_CASES) > $(VIEWS_BAD)/compare.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/compare.log,$$s,MISS func.SS: the model leaves 2 port checks)
+	@echo "IR maps missing:"; \
+	  mkdir -p $(VIEWS_BAD)/ir/ir_func; \
+	  $(MAKE) --no-print-directory $(VIEWS_WORK)/ir_func.stamp VIEWS_IR=$(VIEWS_BAD)/ir > $(VIEWS_BAD)/ir.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/ir.log,$$s,FAIL: no $(VIEWS_BAD)/ir/ir_func/VDD.drop_map.csv)
