@@ -135,17 +135,40 @@ What the neighbours must provide
 Hand-off views
 --------------
 
-=======================  ==================================================================================
-View                     Contents
-=======================  ==================================================================================
-GDS                      the routed block with its ten macros merged
-LEF                      abstract with pins, blockages on M1 to M7, and the M8 and M9 supply straps
-Liberty                  timing view of the block at the slow and fast corners
-netlist                  the final scan-inserted netlist
-SPEF                     parasitics extracted from the final layout
-SDC                      one per mode: ``func``, ``shift`` and ``capture``
-chain description        order, length, shift phase and lockup latches of each of the 16 chains
-IR maps                  static drop per rail, functional and shift, with the bump sites
-=======================  ==================================================================================
+``make views`` writes every view from the layout after the ECO round into ``build/views/`` and reads each one back
+with the tool that uses it. It fails on a read error and on a pin that one view has and another lacks.
 
-Each view is built by a ``make`` target from a checkout, as the README describes.
+=================  ============================  =====================================================================
+View               File                          Contents
+=================  ============================  =====================================================================
+GDS                ``wallaby_tlb.gds``           the routed block with its ten macros merged
+LEF                ``wallaby_tlb.lef``           abstract with the signal pins on their edges and layers, blockages on
+                                                 M1 to M7, and VDD and VSS as the pieces of the M9 straps under the
+                                                 bumps
+Liberty            ``wallaby_tlb.func.SS.lib``   functional timing model at SS, and likewise at TT and FF
+Liberty, shift     ``wallaby_tlb.shift.SS.lib``  shift-mode timing model at SS, and likewise at TT and FF
+netlist            ``wallaby_tlb.v``             the final scan-inserted netlist
+physical netlist   ``wallaby_tlb.physical.v``    the same with the fill, decap and tap cells and the supply
+                                                 connections
+SPEF               ``wallaby_tlb.nominal.spef``  parasitics of the final layout, for SS, TT and FF alike, since the
+                                                 kit's extraction rules hold one corner
+SDC                ``sdc/func.sdc``              one per mode (``func``, ``shift`` and ``capture``), as sign-off reads
+                                                 them
+chain description  ``wallaby_tlb.chains``        order, length, shift phase and lockup latches of each of the 16
+                                                 chains
+IR maps            ``ir/func/``, ``ir/shift/``   static drop per point of each rail, functional and shift, with the
+                                                 bump sites
+manifest           ``manifest.json``             each file with its hash, the database and the run it came from, and
+                                                 the commit
+=================  ============================  =====================================================================
+
+Each model is written in a session of its own corner, from the mode's constraints without the driving cells, since
+the chip's own drivers take their place. The models carry the block's clock latency in their arcs. The abstract blocks
+M1 to M7 only, so the rule that no chip wire crosses the block on M8 or M9 is kept by the chip's own routing
+settings.
+
+``timing_models.rst`` in the same folder compares each model's port arcs with the block's own timing at the same
+corner and mode. On the layout of run 013 the models were, outside the resets, at most 2 ps optimistic and up to
+23 ps pessimistic against the block (hold of ``shootdown_asid`` at SS). The resets are bounded by a ``set_max_delay``
+that ignores clock latency, which a model cannot carry. The models credit the resets with the block's clock latency
+(190 to 320 ps), so at the chip the resets are judged by the block's figures in that table and not by the models.
