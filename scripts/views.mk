@@ -30,7 +30,7 @@ VIEWS_SPEF       = $(VIEWS_DIR)/wallaby_tlb.nominal.spef
 VIEWS_SDC_MODES = func shift capture
 
 # IR maps of the own check, both modes, with at least these files
-VIEWS_IR_FILES = VDD.drop_map.csv VSS.drop_map.csv
+VIEWS_IR_FILES = drop_map.csv VDD.voltage.csv VSS.voltage.csv
 
 # INPUTS
 # The sign-off files must be the ECO round's, which its make target copies over the routed ones
@@ -90,10 +90,12 @@ $(VIEWS_DIR)/wallaby_tlb.chains: $(VIEWS_WORK)/chains.stamp
 	mkdir -p $(@D)
 	cp $(CHAIN_FILE) $@
 
-$(VIEWS_WORK)/ir_%.copied: $(VIEWS_WORK)/ir_%.stamp
+$(VIEWS_WORK)/ir_%.copied: $(VIEWS_WORK)/ir_%.stamp scripts/checks/ir_picture.py
 	rm -rf $(VIEWS_DIR)/ir/$*
 	mkdir -p $(VIEWS_DIR)/ir/$*
 	cp -rp $(VIEWS_IR)/ir_$*/. $(VIEWS_DIR)/ir/$*/
+	python3 scripts/checks/ir_picture.py $(VIEWS_IR)/ir_$*/drop_map.csv $(VIEWS_DIR)/ir/$*/drop_map.png \
+	  --title "Static IR drop, $* mode"
 	touch $@
 
 # READ-BACK
@@ -230,4 +232,4 @@ views-bad:
 	@echo "IR maps missing:"; \
 	  mkdir -p $(VIEWS_BAD)/ir/ir_func; \
 	  $(MAKE) --no-print-directory $(VIEWS_WORK)/ir_func.stamp VIEWS_IR=$(VIEWS_BAD)/ir > $(VIEWS_BAD)/ir.log 2>&1; \
-	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/ir.log,$$s,FAIL: no $(VIEWS_BAD)/ir/ir_func/VDD.drop_map.csv)
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/ir.log,$$s,FAIL: no $(VIEWS_BAD)/ir/ir_func/drop_map.csv)
