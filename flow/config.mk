@@ -50,7 +50,7 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export FLOW_SCAN_TILE        = 25.0
 export FLOW_SCAN_COLUMN      = 6.0
 export FLOW_SCAN_ENABLE_TILE = 10.0
-export FLOW_SYNC_FIRST_STAGE = first_stage|stages\[0\]
+export FLOW_SYNC_FIRST_STAGE = first_stage|stages\\?\[0\\?\]
 export OR_SEED               = 1
 
 # ROUTING

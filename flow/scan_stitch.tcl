@@ -131,6 +131,31 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 923 "Scan flops: [dict size $::scan_flops]"
 
+# A synchronizer's second stage, named after its first
+proc sync_partner {inst} {
+  set name [string map {first_stage q {stages\[0\]} {stages\[1\]} {stages[0]} {stages[1]}} [$inst getName]]
+  if {$name eq [$inst getName]} { return NULL }
+  return [[ord::get_db_block] findInst $name]
+}
+
+set ::sync_stages {}
+set sync_pairs {}
+dict for {inst value} $::scan_flops {
+  if {![regexp $sync_first_stage [$inst getName]]} continue
+  set partner [sync_partner $inst]
+  if {$partner eq "NULL" || ![dict exists $::scan_flops $partner]} {
+    utl::error FLW 928 "no second stage found for the synchronizer stage [$inst getName]"
+  }
+  lappend ::sync_stages $inst $partner
+  dict set sync_pairs $inst $partner
+}
+utl::info FLW 930 "Synchronizers: [dict size $sync_pairs] first stages, each kept beside its second stage"
+
+proc sync_stage {inst} {
+  return [expr {[lsearch -exact $::sync_stages $inst] >= 0}]
+}
+
+
 # PHASES BY TILE
 # Bumps stand on a 50 um grid centred on the die, and a bump feeds the square around it. Tiles divide that
 # square exactly (FLOW_SCAN_TILE rounded down to such a size), so every bump area holds whole tiles and sees the
@@ -169,6 +194,11 @@ dict for {key members} $tiles {
     dict set phase_of [lindex $item 3] $phase
     lset quota $phase [expr {[lindex $quota $phase] - 1}]
   }
+}
+
+# A synchronizer's first stage takes the phase of its second, so that it can shift straight into it
+dict for {first second} $sync_pairs {
+  dict set phase_of $first [dict get $phase_of $second]
 }
 
 # CLOCK GATE COPIES
@@ -268,23 +298,6 @@ proc order_half {members east} {
   return $order
 }
 
-# A synchronizer's second stage, named after its first
-proc sync_partner {inst} {
-  set name [string map {first_stage q {stages\[0\]} {stages\[1\]} {stages[0]} {stages[1]}} [$inst getName]]
-  if {$name eq [$inst getName]} { return NULL }
-  return [[ord::get_db_block] findInst $name]
-}
-
-set ::sync_stages {}
-dict for {inst value} $::scan_flops {
-  if {![regexp $sync_first_stage [$inst getName]]} continue
-  lappend ::sync_stages $inst [sync_partner $inst]
-}
-
-proc sync_stage {inst} {
-  return [expr {[lsearch -exact $::sync_stages $inst] >= 0}]
-}
-
 set lengths {}
 set lockups 0
 set ends_moved 0
@@ -296,9 +309,31 @@ for {set phase 0} {$phase < 4} {incr phase} {
   }
   set members [lmap item [lsort -integer -index 0 $members] { lindex $item 1 }]
   set count [llength $members]
+
+  # A synchronizer's two stages fall into one band: the first stage goes just ahead of its second
+  set seconds {}
+  dict for {first second} $sync_pairs { dict set seconds $second $first }
+  set units {}
+  foreach inst $members {
+    if {[dict exists $sync_pairs $inst]} continue
+    if {[dict exists $seconds $inst]} {
+      lappend units [list [dict get $seconds $inst] $inst]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set bands {{} {} {} {}}
+  set band 0
+  set taken 0
+  foreach unit $units {
+    while {$band < 3 && $taken >= $count * ($band + 1) / 4} { incr band }
+    lset bands $band [concat [lindex $bands $band] $unit]
+    incr taken [llength $unit]
+  }
+
   for {set band 0} {$band < 4} {incr band} {
     set chain [expr {4 * $phase + $band}]
-    set part [lrange $members [expr {$count * $band / 4}] [expr {$count * ($band + 1) / 4 - 1}]]
+    set part [lindex $bands $band]
     set half [expr {[llength $part] / 2}]
     set ::scan_domain core
     set order [concat [order_half [lrange $part $half end] 1] [order_half [lrange $part 0 [expr {$half - 1}]] 0]]
