@@ -1,47 +1,184 @@
 Wallaby-TLB integration notes
 =============================
 
-Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the GPU die. Its core is a 3:2 rectangle of
-267.84 x 178.74 um, fixed at RTL freeze from the measured routed area (see the implementation plan), inside a die of
-272.16 x 183.06 um,
-with pins on the north, south and west edges. It
-runs on ``clk_core`` at 900 MHz, with an AHB-Lite slave on ``clk_fabric`` and full scan on four shift clocks. What is
-seen at its ports and registers is given in the interface specification. These notes give what the chip must provide
-around it.
+Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the GPU die. It runs on ``clk_core`` at
+900 MHz, with an AHB-Lite slave on ``clk_fabric`` and full scan on four shift clocks. What is seen at its ports and
+registers is given in the interface specification. These notes give what the chip must provide around it, and what
+it needs to place, clock, power and test it.
 
-Clocks and scan test
---------------------
+Every figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round. Its views were
+written by ``make views``, and the figures marked "own checks" come from ``make own-checks OWN_STAGE=final`` on the
+same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as an
+estimate.
 
-==============================  ============================================  ==============================================
-Clock                           Frequency                                     Use
-==============================  ============================================  ==============================================
-``clk_core``                    900 MHz (1111 ps)                             every port but AHB-Lite, and scan capture
-``clk_fabric``                  500 MHz (2000 ps), asynchronous to clk_core   AHB-Lite, and scan capture
-``scan_clk0`` to ``scan_clk3``  200 MHz (5000 ps), rising at 0, 1250, 2500    scan shift, one phase each
-                                and 3750 ps, high for half the period
-==============================  ============================================  ==============================================
+Die, abstract and pins
+----------------------
 
-Either functional clock may run slower than its figure, at any ratio to the other (``clk_core`` lowered for power,
-for instance). The register crossing waits for its acknowledge however long that takes, and a transfer ends in ERROR
-only when it meets a core reset, as the interface specification states.
+The block is a 3:2 rectangle with its core fixed at RTL freeze (see the implementation plan, section Cell count and
+area).
 
-Every clock enters at the west edge. Inside, each phase root is a plain AND-OR mux between ``clk_core`` and one shift
-clock, selected by ``test_mode`` AND ``scan_en``. The mux has no glitch protection of its own, so the test controller
-must keep to this protocol:
+=========================  ======================================================================================
+Item                       Value
+=========================  ======================================================================================
+die                        272.16 x 181.44 um (49,381 um2), origin at the south-west corner
+core                       267.84 x 178.74 um, 2.16 um in from the west and east edges, 1.35 um from the south and
+                           north edges
+signal routing             M1 to M7
+power only                 M8 and M9, with the bumps landing on M9
+pin layers                 M4 on the west edge, M5 on the north and south edges
+=========================  ======================================================================================
 
-1. ``test_mode`` is raised before the first shift and held high for the whole test. It changes only while every clock is
-   low.
-2. Every clock (``clk_core``, ``clk_fabric`` and the four shift clocks) is held low while ``scan_en`` changes.
-3. Shift runs with ``scan_en`` high, on the four shift clocks at 200 MHz, a quarter period apart.
-4. Capture runs with ``scan_en`` low, on the functional clocks. The capture paths are timed at 1111 ps and 2000 ps, so
-   the capture pulses may come at up to the functional rates.
+The abstract blocks M1 to M7 over the whole die. It shows VDD and VSS only as the pieces of the M9 straps under the
+bumps, so the rule that no chip wire crosses the block on M8 or M9 must be kept by the chip's own routing settings.
 
-With free-running clocks a change of ``scan_en`` would cut a runt pulse on two roots, which is why rule 2 stands.
+Pins stand on three edges, and positions are given from the die's south-west corner.
 
-The 16 chains hold 985 to 1,010 flops each (the chain description gives the figures). Chain c runs from ``scan_in[c]``
-to ``scan_out[c]`` on shift clock ``scan_clk`` c/4, and the phase-0 chains also hold the clk_fabric flops behind three
-lockup latches. ``scan_in[c]`` is sampled and ``scan_out[c]`` changes on the phase of chain c, so the tester
-drives and strobes each chain on its own phase. ``scan_out`` reads zero in functional mode.
+=====  ==============================================  =====  ===============================================
+Edge   Ports                                           Pins   Position
+=====  ==============================================  =====  ===============================================
+north  ``l1_req_*``, ``l1_rsp_*``, 110 pins a port     440    port 0 at x 7.5 to 63.8 um, port 1 at 74.5 to
+                                                              130.7, port 2 at 141.4 to 197.7, port 3 at 208.4
+                                                              to 264.6
+south  ``axi_*``                                       124    x 42.4 to 162.9 um
+south  ``shootdown_*``                                 56     x 173.6 to 229.8 um
+west   ``scan_in``, ``scan_out``                       32     four groups at y 20.7 to 26.7, 65.4 to 71.4, 110.1
+                                                              to 116.2 and 154.8 to 160.8 um, each ``scan_in[c]``
+                                                              beside ``scan_out[c]``
+west   ``clk_core``, ``clk_fabric``, ``scan_clk0``     10     y 85.4 to 96.1 um, at the clock roots
+       to ``scan_clk3``, ``core_rst_n``,
+       ``fabric_rst_n``, ``test_mode``, ``scan_en``
+west   ``ahb_*``                                       86     y 105.0 to 171.1 um
+east   none                                            0
+=====  ==============================================  =====  ===============================================
+
+The L1 ports face the clusters to the north, and the L2 cache slice abuts the south edge. The exact shapes are in
+the abstract and the GDS.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the layout after the ECO round into ``build/views/`` and reads each one back
+with the tool that uses it. It fails on a read error and on a pin that one view has and another lacks. On run 015
+every read-back passed, and the folder held 33 files.
+
+=================  ============================  =====================================================================
+View               File                          Contents
+=================  ============================  =====================================================================
+GDS                ``wallaby_tlb.gds``           the routed block with its ten macros merged
+LEF                ``wallaby_tlb.lef``           abstract with the signal pins on their edges and layers, blockages on
+                                                 M1 to M7, and VDD and VSS as the M9 strap pieces under the bumps, one
+                                                 port a bump
+Liberty            ``wallaby_tlb.func.SS.lib``   functional timing model at SS, and likewise at TT and FF
+Liberty, shift     ``wallaby_tlb.shift.SS.lib``  shift-mode timing model at SS, and likewise at TT and FF
+netlist            ``wallaby_tlb.v``             the final scan-inserted netlist, without fill, decap and tap cells
+physical netlist   ``wallaby_tlb.physical.v``    the same with the fill, decap and tap cells and the supply
+                                                 connections
+SPEF               ``wallaby_tlb.nominal.spef``  parasitics of the final layout, for SS, TT and FF alike, since the
+                                                 kit's extraction rules hold one corner
+SDC                ``sdc/func.sdc``              one per mode (``func``, ``shift`` and ``capture``), as sign-off reads
+                                                 them
+chain description  ``wallaby_tlb.chains``        order, length, shift phase and lockup latches of each of the 16
+                                                 chains (see Scan test)
+IR maps            ``ir/func/``, ``ir/shift/``   the own IR check's voltage at every supply pin of both rails, its
+                                                 drop map on a 2 um grid with a picture, the feed points and the
+                                                 power report
+model table        ``timing_models.rst``         each model's port arcs against the block's own timing
+read-back          ``readback.txt``              the verdict of each read-back
+manifest           ``manifest.json``             each file with its hash, the database and the run it came from, and
+                                                 the commit
+=================  ============================  =====================================================================
+
+The three corners are those of the kit's Liberty.
+
+======  =======  ===========  =====================================================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  =====================================================================
+SS      0.63 V   100 C        setup, and the slow half of the clock figures
+TT      0.70 V   25 C         power and IR drop, and the macros' only timing view
+FF      0.77 V   0 C          hold, and the fast half of the clock figures
+======  =======  ===========  =====================================================================
+
+Each model is written in a session of its own corner, from the mode's constraints without the driving cells, since
+the chip's own drivers take their place. The models carry the block's clock latency in their arcs. Capture mode
+times as the functional mode does with ``test_mode`` high, so the functional models serve it. The SDCs source the
+sign-off command's helper for ``at_mean_arrival``, which the chip's timer needs too, or the latencies of Clocks below
+in its place.
+
+Port budgets
+------------
+
+Input and output delays are what the block leaves to the outside, counted from the mean clock arrival at the block's
+registers of the port's clock. Every minimum delay is 0 ps, so the neighbours' outputs must not change before the
+clock edge.
+
+==============================  ===================  =================  ===============================================
+Ports                           Clock                Input / output     The neighbour must
+==============================  ===================  =================  ===============================================
+``l1_*``                        clk_core, 1111 ps    550 / 500 ps       deliver inputs within 550 ps of the edge, and
+                                                                        capture outputs with 500 ps of wire and logic
+``axi_*``, ``shootdown_*``      clk_core, 1111 ps    390 / 390 ps       deliver within 390 ps, capture within 390 ps
+``ahb_*``                       clk_fabric, 2000 ps  900 / 900 ps       deliver within 900 ps, capture within 900 ps
+``scan_in``, ``scan_out``       clk_core, 1111 ps    500 / 500 ps       hold them still outside shift
+``core_rst_n``                  clk_core             0 ps, then at      see below
+                                                     most 1111 ps
+``fabric_rst_n``                clk_fabric           0 ps, then at      see below
+                                                     most 1111 ps
+==============================  ===================  =================  ===============================================
+
+The L1 budgets are the widest because the clusters are far, while the L2 cache slice abuts the south edge. In shift
+mode the scan pins and the functional pins take other budgets, all against the shift clocks.
+
+==================================  ===========================  =================  ================================
+Ports in shift                      Clock                        Input / output     The tester must
+==================================  ===========================  =================  ================================
+``scan_in[c]``, ``scan_out[c]``     ``scan_clk`` c/4, 5000 ps    2.0 / 2.0 ns       drive and strobe each chain on
+                                                                                    its own phase
+every functional port               ``scan_clk0``                500 / 500 ps       hold the inputs and mask the
+                                                                                    outputs
+``core_rst_n``, ``fabric_rst_n``    ``scan_clk0``                0 ps, then at      hold both high
+                                                                 most 1250 ps
+==================================  ===========================  =================  ================================
+
+The resets are asserted asynchronously and pass two-flop synchronizers inside. They are launched at the mean arrival
+of their own clock and bounded by a ``set_max_delay`` of one core period (a quarter shift period in shift) that
+ignores clock latency, with no hold check, so the release lands within one cycle of the first synchronizer stage.
+
+The Liberty models follow the block closely everywhere but at the resets. ``timing_models.rst`` compares each
+model's port arcs with the block's own flat timing at the same corner and mode. On run 015 the worst differences
+outside the resets, and the credit that the models give the resets, were these.
+
+=====  ======  ==============================  ======================================  ======================
+Mode   Corner  Worst optimism                  Worst pessimism                         Credit to
+                                                                                       ``core_rst_n``,
+                                                                                       ``fabric_rst_n``
+=====  ======  ==============================  ======================================  ======================
+func   SS      +1.2 ps, ``l1_rsp_ppn`` clock   -17.0 ps, hold of ``l1_rsp_ready``      +297.1 ps, +168.4 ps
+               to output
+func   TT      +0.5 ps                         -12.2 ps, hold of ``l1_rsp_ready``      +223.0 ps, +126.8 ps
+func   FF      +0.4 ps                         -8.9 ps, hold of ``l1_rsp_ready``       +180.7 ps, +102.9 ps
+shift  SS      +1.4 ps, ``scan_out`` clock     -15.9 ps, hold of ``shootdown_asid``    +305.9 ps, +302.9 ps
+               to output
+shift  TT      +0.6 ps                         -11.2 ps, hold of ``shootdown_asid``    +229.0 ps, +227.5 ps
+shift  FF      +0.5 ps                         -8.4 ps, hold of ``shootdown_asid``     +185.1 ps, +184.7 ps
+=====  ======  ==============================  ======================================  ======================
+
+A positive difference is optimism of the model. Every port check of the block has its arc in the model, and none
+is left untimed. The resets' bound ignores clock latency, which a model cannot carry, so the models credit the
+resets with the block's clock latency. At the chip the resets are therefore judged by the block's own figures in
+that table and not by the models: a setup of 84.8 ps for ``core_rst_n`` and 82.2 ps for ``fabric_rst_n`` at SS
+(56.1 and 53.6 ps at TT, 43.7 and 40.4 ps at FF), against the clock edge at the block's pin.
+
+What the neighbours must provide
+--------------------------------
+
+* Each L1 holds a request stable until it is accepted, and uses no tag twice while its answer is owed (at most six are
+  owed per port).
+* Each L1 accepts answers without waiting for a shootdown to complete. A shootdown completes only when the answers
+  queued before its invalidation have left, so an L1 that holds ``l1_rsp_ready`` low until a shootdown ends deadlocks it.
+* The shootdown source holds ``shootdown_valid`` and its fields stable until ``shootdown_ready``, which is high for one
+  cycle at the completion.
+* The AXI slave returns single 8-byte beats, in any order between IDs, for up to eight reads outstanding (one per ID).
+* Software writes the contexts again after a core reset, and follows any context change with an ASID shootdown.
 
 Resets
 ------
@@ -87,88 +224,36 @@ The IR figures are measured from those bumps. Our limit is 3% per rail at 1.25 t
 3% in scan shift (50% toggle at 200 MHz, every clock gate open). The drop in the package and the bumps adds to ours and
 comes out of the chip's own share.
 
-Pins
-----
+Clocks and scan test
+--------------------
 
-=====  =================================================================  =====  =============================
-Edge   Ports                                                              Pins   Order
-=====  =================================================================  =====  =============================
-north  ``l1_req_*``, ``l1_rsp_*``                                         440    port 0 west to port 3 east
-south  ``axi_*`` (124), ``shootdown_*`` (56)                              180
-west   ``ahb_*`` (86), ``clk_core``, ``clk_fabric``, ``scan_clk0`` to     128
-       ``scan_clk3``, ``core_rst_n``, ``fabric_rst_n``, ``scan_in``,
-       ``scan_out``, ``scan_en``, ``test_mode``
-east   none                                                               0
-=====  =================================================================  =====  =============================
+==============================  ============================================  ==============================================
+Clock                           Frequency                                     Use
+==============================  ============================================  ==============================================
+``clk_core``                    900 MHz (1111 ps)                             every port but AHB-Lite, and scan capture
+``clk_fabric``                  500 MHz (2000 ps), asynchronous to clk_core   AHB-Lite, and scan capture
+``scan_clk0`` to ``scan_clk3``  200 MHz (5000 ps), rising at 0, 1250, 2500    scan shift, one phase each
+                                and 3750 ps, high for half the period
+==============================  ============================================  ==============================================
 
-Port budgets
-------------
+Either functional clock may run slower than its figure, at any ratio to the other (``clk_core`` lowered for power,
+for instance). The register crossing waits for its acknowledge however long that takes, and a transfer ends in ERROR
+only when it meets a core reset, as the interface specification states.
 
-Input and output delays are what the block leaves to the outside, counted from the mean clock arrival at the block's
-registers. The chip clock tree balances the block's clock pins with the latency that the Liberty view gives.
+Every clock enters at the west edge. Inside, each phase root is a plain AND-OR mux between ``clk_core`` and one shift
+clock, selected by ``test_mode`` AND ``scan_en``. The mux has no glitch protection of its own, so the test controller
+must keep to this protocol:
 
-==============================  ===================  =================  ===============================================
-Ports                           Clock                Input / output     The neighbour must
-==============================  ===================  =================  ===============================================
-``l1_*``                        clk_core, 1111 ps    550 / 500 ps       deliver inputs within 550 ps of the edge, and
-                                                                        capture outputs with 500 ps of wire and logic
-``axi_*``, ``shootdown_*``      clk_core, 1111 ps    390 / 390 ps       deliver within 390 ps, capture within 390 ps
-``ahb_*``                       clk_fabric, 2000 ps  900 / 900 ps       deliver within 900 ps, capture within 900 ps
-``scan_in``, ``scan_out``       own phase, 5000 ps   2.0 / 2.0 ns       deliver within 2.0 ns, capture within 2.0 ns
-==============================  ===================  =================  ===============================================
+1. ``test_mode`` is raised before the first shift and held high for the whole test. It changes only while every clock is
+   low.
+2. Every clock (``clk_core``, ``clk_fabric`` and the four shift clocks) is held low while ``scan_en`` changes.
+3. Shift runs with ``scan_en`` high, on the four shift clocks at 200 MHz, a quarter period apart.
+4. Capture runs with ``scan_en`` low, on the functional clocks. The capture paths are timed at 1111 ps and 2000 ps, so
+   the capture pulses may come at up to the functional rates.
 
-The minimum delays are 0 ps, so the neighbours' outputs must not change before the clock edge. The L1 budgets are the
-widest because the clusters are far, while the L2 cache slice abuts the south edge.
+With free-running clocks a change of ``scan_en`` would cut a runt pulse on two roots, which is why rule 2 stands.
 
-What the neighbours must provide
---------------------------------
-
-* Each L1 holds a request stable until it is accepted, and uses no tag twice while its answer is owed (at most six are
-  owed per port).
-* Each L1 accepts answers without waiting for a shootdown to complete. A shootdown completes only when the answers
-  queued before its invalidation have left, so an L1 that holds ``l1_rsp_ready`` low until a shootdown ends deadlocks it.
-* The shootdown source holds ``shootdown_valid`` and its fields stable until ``shootdown_ready``, which is high for one
-  cycle at the completion.
-* The AXI slave returns single 8-byte beats, in any order between IDs, for up to eight reads outstanding (one per ID).
-* Software writes the contexts again after a core reset, and follows any context change with an ASID shootdown.
-
-Hand-off views
---------------
-
-``make views`` writes every view from the layout after the ECO round into ``build/views/`` and reads each one back
-with the tool that uses it. It fails on a read error and on a pin that one view has and another lacks.
-
-=================  ============================  =====================================================================
-View               File                          Contents
-=================  ============================  =====================================================================
-GDS                ``wallaby_tlb.gds``           the routed block with its ten macros merged
-LEF                ``wallaby_tlb.lef``           abstract with the signal pins on their edges and layers, blockages on
-                                                 M1 to M7, and VDD and VSS as the pieces of the M9 straps under the
-                                                 bumps
-Liberty            ``wallaby_tlb.func.SS.lib``   functional timing model at SS, and likewise at TT and FF
-Liberty, shift     ``wallaby_tlb.shift.SS.lib``  shift-mode timing model at SS, and likewise at TT and FF
-netlist            ``wallaby_tlb.v``             the final scan-inserted netlist
-physical netlist   ``wallaby_tlb.physical.v``    the same with the fill, decap and tap cells and the supply
-                                                 connections
-SPEF               ``wallaby_tlb.nominal.spef``  parasitics of the final layout, for SS, TT and FF alike, since the
-                                                 kit's extraction rules hold one corner
-SDC                ``sdc/func.sdc``              one per mode (``func``, ``shift`` and ``capture``), as sign-off reads
-                                                 them
-chain description  ``wallaby_tlb.chains``        order, length, shift phase and lockup latches of each of the 16
-                                                 chains
-IR maps            ``ir/func/``, ``ir/shift/``   static drop per point of each rail, functional and shift, with the
-                                                 bump sites
-manifest           ``manifest.json``             each file with its hash, the database and the run it came from, and
-                                                 the commit
-=================  ============================  =====================================================================
-
-Each model is written in a session of its own corner, from the mode's constraints without the driving cells, since
-the chip's own drivers take their place. The models carry the block's clock latency in their arcs. The abstract blocks
-M1 to M7 only, so the rule that no chip wire crosses the block on M8 or M9 is kept by the chip's own routing
-settings.
-
-``timing_models.rst`` in the same folder compares each model's port arcs with the block's own timing at the same
-corner and mode. On the layout of run 013 the models were, outside the resets, at most 2 ps optimistic and up to
-23 ps pessimistic against the block (hold of ``shootdown_asid`` at SS). The resets are bounded by a ``set_max_delay``
-that ignores clock latency, which a model cannot carry. The models credit the resets with the block's clock latency
-(190 to 320 ps), so at the chip the resets are judged by the block's figures in that table and not by the models.
+The 16 chains hold 985 to 1,010 flops each (the chain description gives the figures). Chain c runs from ``scan_in[c]``
+to ``scan_out[c]`` on shift clock ``scan_clk`` c/4, and the phase-0 chains also hold the clk_fabric flops behind three
+lockup latches. ``scan_in[c]`` is sampled and ``scan_out[c]`` changes on the phase of chain c, so the tester
+drives and strobes each chain on its own phase. ``scan_out`` reads zero in functional mode.
