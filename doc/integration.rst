@@ -101,8 +101,51 @@ FF      0.77 V   0 C          hold, and the fast half of the clock figures
 Each model is written in a session of its own corner, from the mode's constraints without the driving cells, since
 the chip's own drivers take their place. The models carry the block's clock latency in their arcs. Capture mode
 times as the functional mode does with ``test_mode`` high, so the functional models serve it. The SDCs source the
-sign-off command's helper for ``at_mean_arrival``, which the chip's timer needs too, or the latencies of Clocks below
-in its place.
+sign-off command's helper for ``at_mean_arrival``, which the chip's timer needs too, or the mean latencies of the
+next section in its place.
+
+Clocks
+------
+
+==============================  ============================================  ==============================================
+Clock                           Frequency                                     Use
+==============================  ============================================  ==============================================
+``clk_core``                    900 MHz (1111 ps)                             every port but AHB-Lite, and scan capture
+``clk_fabric``                  500 MHz (2000 ps), asynchronous to clk_core   AHB-Lite, and scan capture
+``scan_clk0`` to ``scan_clk3``  200 MHz (5000 ps), rising at 0, 1250, 2500    scan shift, one phase each
+                                and 3750 ps, high for half the period
+==============================  ============================================  ==============================================
+
+Either functional clock may run slower than its figure, at any ratio to the other (``clk_core`` lowered for power,
+for instance). The register crossing waits for its acknowledge however long that takes, and a transfer ends in ERROR
+only when it meets a core reset, as the interface specification states.
+
+Every clock enters at the west edge. ``clk_core`` runs on a buffered trunk to four phase roots at the centre, and from
+them through root and unit clock gates to the registers and the macros' clock pins. The chip's clock tree treats the
+block's ``clk_core`` pin as one sink whose insertion delay is the mean arrival over the block's registers, because the
+port budgets count from that mean. The table gives the arrival of the rising edge from the pin on run 015.
+
+======  ========================  =================================  ========================
+Corner  clk_core registers        clk_core macros' clock pins        clk_fabric registers
+        min / mean / max (ps)     min / mean / max (ps, estimate)    min / mean / max (ps)
+======  ========================  =================================  ========================
+SS      329.1 / 353.8 / 384.0     352.1 / 386.1 / 405.8              181.1 / 194.3 / 200.9
+TT      245.5 / 261.9 / 288.0     259.5 / 286.2 / 300.2              133.2 / 142.3 / 148.1
+FF      198.6 / 211.3 / 237.2     208.8 / 231.3 / 242.3              106.5 / 113.6 / 118.9
+======  ========================  =================================  ========================
+
+We measured these in OpenSTA on the hand-off netlist with its SPEF, one corner a session, under the functional
+constraints with propagated clocks and the derates removed, as the own skew check does. The pin is driven by the
+constraints' driving cell (``BUFx4_ASAP7_75t_R``). The registers are the 15,948 flops and lockup latches on
+clk_core, and the macros are the ten SRAMs, whose pin loads come from their typical-only views, so their figures are
+estimates. The victim buffer's macro is the earliest of them and a way macro of bank 1 the latest. The figures are
+late arrivals. The early ones are 23 ps lower at SS and 11 ps lower at FF, because the timer takes the low end of
+the Liberty's pin capacitance ranges for them.
+
+Over the registers and macros together this gives 76.7 ps of skew at SS and 43.7 ps at FF. The own skew check of
+run 015, on the final DEF with its own extraction, found 78.5 ps and 45.8 ps (limit 80 ps). The spread stays inside
+the block and is part of its own timing, so the chip balances to the mean alone. The Liberty models carry the same
+latency in their arcs, so a chip timing run with the models needs no latency of its own for the block.
 
 Port budgets
 ------------
@@ -224,21 +267,8 @@ The IR figures are measured from those bumps. Our limit is 3% per rail at 1.25 t
 3% in scan shift (50% toggle at 200 MHz, every clock gate open). The drop in the package and the bumps adds to ours and
 comes out of the chip's own share.
 
-Clocks and scan test
---------------------
-
-==============================  ============================================  ==============================================
-Clock                           Frequency                                     Use
-==============================  ============================================  ==============================================
-``clk_core``                    900 MHz (1111 ps)                             every port but AHB-Lite, and scan capture
-``clk_fabric``                  500 MHz (2000 ps), asynchronous to clk_core   AHB-Lite, and scan capture
-``scan_clk0`` to ``scan_clk3``  200 MHz (5000 ps), rising at 0, 1250, 2500    scan shift, one phase each
-                                and 3750 ps, high for half the period
-==============================  ============================================  ==============================================
-
-Either functional clock may run slower than its figure, at any ratio to the other (``clk_core`` lowered for power,
-for instance). The register crossing waits for its acknowledge however long that takes, and a transfer ends in ERROR
-only when it meets a core reset, as the interface specification states.
+Scan test
+---------
 
 Every clock enters at the west edge. Inside, each phase root is a plain AND-OR mux between ``clk_core`` and one shift
 clock, selected by ``test_mode`` AND ``scan_en``. The mux has no glitch protection of its own, so the test controller
