@@ -227,23 +227,30 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time. Each is sampled and synchronized inside by its own clock,
-so the clocks must run while a reset is asserted. We ask for at least four cycles of the clock concerned for every reset,
-alone or together.
+so the clocks must run while a reset is asserted. We ask for at least four cycles of the clock concerned for every
+reset, alone or together. The interface specification, section Resets, gives the behaviour at the ports, and the
+table below gives what each neighbour sees.
 
 ========================  ====================================================================================
-Event                     What the chip must know
+Event                     What the neighbours see
 ========================  ====================================================================================
 power-on                  Both ``core_rst_n`` and ``fabric_rst_n`` are asserted together, for at least four
-                          cycles of each clock. Only this clears the block's record of AXI reads outstanding,
-                          so the chip asserts both together only where the AXI slave holds no read of ours (at
-                          power-on, or with the slave reset too).
-``core_rst_n`` alone      All core-side state is lost, owed answers and registers included. The L1, shootdown
-                          and AXI ready outputs stay low through the reset and the 256-cycle bank clear after
-                          it. AHB transfers in that time end with ERROR. ``axi_arvalid`` may fall without a
-                          handshake.
-``fabric_rst_n`` alone    The AHB slave returns to idle and a transfer in progress is lost. Core-side state is
-                          kept. The first transfer after it waits at least four more clk_fabric cycles, because
-                          the slave raises a request only after four quiet cycles.
+                          cycles of each clock. This is the only event that clears the block's record of AXI
+                          reads outstanding, so the chip asserts both together only where the AXI slave holds no
+                          read of ours (at power-on, or with the slave reset too).
+``core_rst_n`` alone      All core-side state is lost, owed answers and registers included, and the contexts
+                          return invalid. ``l1_req_ready``, ``l1_rsp_valid``, ``shootdown_ready``,
+                          ``axi_arvalid`` and ``axi_rready`` are low from the third or fourth clk_core edge
+                          after ``core_rst_n`` falls until the bank clear ends, 256 cycles after the
+                          synchronized reset is released. The answers that were owed never come, and the L1s
+                          drop them. AHB transfers in that time end with ERROR. A request offered in the first
+                          cycle in which ``l1_req_ready`` is high again is accepted and walks.
+``fabric_rst_n`` alone    The AHB slave returns to idle and a transfer in progress is lost. A write whose request
+                          had already crossed to the core may or may not take effect. The next transfer starts
+                          normally in the first cycle after the reset ends, and its wait states last at least
+                          four clk_fabric cycles longer, because the slave raises a request only after four
+                          quiet cycles. Core-side state, registers included, is kept, and the L1, shootdown and
+                          AXI ports do not notice the reset.
 ========================  ====================================================================================
 
 The AXI slave (the L2 cache slice) is not reset with the block. Reads that the block issued before a core reset can
@@ -252,8 +259,39 @@ still return afterwards, and the block discards them. Two consequences need the 
 * ``axi_arvalid`` can fall at a core reset before ``axi_arready`` is seen, which the AXI4 protocol does not allow. The
   interconnect must tolerate a read address withdrawn at a core reset. If it takes the address on the edge at which
   ``axi_arvalid`` falls, the block counts the read as outstanding and discards its data.
-* ``axi_rready`` stays low for about 260 cycles of clk_core during a core reset and the clear after it, and the slave must
-  hold its data over that time.
+* ``axi_rready`` stays low for the length of a core reset and about 260 cycles of clk_core after its release, and the
+  slave must hold its data over that time.
+
+Software writes the contexts again after a core reset. A shootdown source that holds its request through a core reset
+has it accepted after the clear, which is harmless because the TLB is empty by then.
+
+Memory BIST
+-----------
+
+Software runs March C- on the ten macros over AHB-Lite, with these registers of the interface specification's
+register map.
+
+=======  ==================  ============================================================================
+Address  Register            Use
+=======  ==================  ============================================================================
+0x00C    ``BIST_CONTROL``    write 1 to bit 0 to start; bit 0 reads 1 while BIST runs
+0x004    ``STATUS``          bit 0 is BIST busy, as in ``BIST_CONTROL``
+0x010    ``BIST_STATUS``     bits 9 to 0 fail per macro, bit 16 done; both stay until the next start
+=======  ==================  ============================================================================
+
+A start closes the L1 request and shootdown ports (ready low) and waits until every accepted request has been looked
+up, every walk has ended and every fill is written, so the AXI port falls quiet. March C- then runs on all ten macros
+at once, ten operations on each of the 256 rows (2,560 clk_core cycles, the 32-row macros in the first 32 rows of
+each element). BIST then invalidates everything that the block has cached, with the 256-cycle bank clear of a core
+reset, and reopens the ports. Answers already owed are still delivered during BIST, and requests after it find an
+empty TLB and walk. From start to done it takes about 2,830 cycles (3.1 us at 900 MHz) after the drain, whose length
+follows the AXI slave's latency.
+
+Software starts BIST, polls ``STATUS`` bit 0 until it reads 0, and reads ``BIST_STATUS``: bit 16 must be set, and a
+fail bit names a macro. Bit 4 b + w is way w of bank b (instance ``g_bank[b].u_bank.g_way[w].u_way_ram.u_macro``),
+bit 8 the victim-buffer macro (``u_victim_buffer.u_ram.u_macro``) and bit 9 the walk-cache macro
+(``u_walk_cache.u_ram.u_macro``). The block has no repair, so the fail bits serve the chip's test program. The
+testbench's BIST run passed on run 015's netlist (own checks).
 
 Power and bumps
 ---------------
