@@ -308,20 +308,67 @@ comes out of the chip's own share.
 Scan test
 ---------
 
-Every clock enters at the west edge. Inside, each phase root is a plain AND-OR mux between ``clk_core`` and one shift
-clock, selected by ``test_mode`` AND ``scan_en``. The mux has no glitch protection of its own, so the test controller
-must keep to this protocol:
+The block has full scan in 16 chains over four shift phases. Each phase root inside is a plain AND-OR mux between
+``clk_core`` and one shift clock, selected by ``test_mode`` AND ``scan_en``, and the fabric root has one such mux for
+each phase. The muxes have no glitch protection of their own, so the test controller must keep to this protocol:
 
-1. ``test_mode`` is raised before the first shift and held high for the whole test. It changes only while every clock is
-   low.
-2. Every clock (``clk_core``, ``clk_fabric`` and the four shift clocks) is held low while ``scan_en`` changes.
-3. Shift runs with ``scan_en`` high, on the four shift clocks at 200 MHz, a quarter period apart.
-4. Capture runs with ``scan_en`` low, on the functional clocks. The capture paths are timed at 1111 ps and 2000 ps, so
-   the capture pulses may come at up to the functional rates.
+1. ``test_mode`` is raised before the first shift and held high for the whole test. It changes only while every clock
+   is low.
+2. Every clock (``clk_core``, ``clk_fabric`` and the four shift clocks) is held low while ``scan_en`` changes. With
+   free-running clocks a change of ``scan_en`` would cut a runt pulse on the roots.
+3. Shift runs with ``scan_en`` high and the functional clocks low, on the four shift clocks at 200 MHz. Phase k rises
+   at k x 1250 ps of the 5000 ps period and is high for half of it, so each edge switches a quarter of the flops.
+   The resets are held high, the functional inputs are held and the functional outputs are masked.
+4. Capture runs with ``scan_en`` low and the shift clocks low, on ``clk_core`` and ``clk_fabric``. The capture paths
+   are timed at 1111 ps and 2000 ps, so the capture pulses may come at up to the functional rates.
 
-With free-running clocks a change of ``scan_en`` would cut a runt pulse on two roots, which is why rule 2 stands.
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on shift clock ``scan_clk`` c/4. ``scan_in[c]`` is sampled and
+``scan_out[c]`` changes on the rising edge of that phase, within the 2.0 ns budgets given under Port budgets, so the
+tester drives and strobes each chain on its own phase. Every flop shifts through its inverting output, so a bit
+reaches ``scan_out[c]`` after as many edges as the chain has flops, inverted once per flop. The RTL ties ``scan_out``
+to zero, but in the netlist each ``scan_out[c]`` follows the last flop of its chain in every mode, so it toggles in
+functional operation and the chip leaves it unused outside test.
 
-The 16 chains hold 985 to 1,010 flops each (the chain description gives the figures). Chain c runs from ``scan_in[c]``
-to ``scan_out[c]`` on shift clock ``scan_clk`` c/4, and the phase-0 chains also hold the clk_fabric flops behind three
-lockup latches. ``scan_in[c]`` is sampled and ``scan_out[c]`` changes on the phase of chain c, so the tester
-drives and strobes each chain on its own phase. ``scan_out`` reads zero in functional mode.
+A lockup latch stands wherever a chain passes between clk_core and clk_fabric flops. It is clocked by the launching
+flop's clock and is open while that clock is low, so the bit waits half a shift period for the other domain's tree.
+The fabric flops are spread over all four phases, so chains of every phase hold lockup latches. The chains of run 015
+are these.
+
+=====  =====  =============  =======  =====  ==============
+Chain  Phase  Shift clock    Rises    Flops  Lockup latches
+=====  =====  =============  =======  =====  ==============
+0      0      ``scan_clk0``  0 ps     1,001  0
+1      0      ``scan_clk0``  0 ps     1,001  0
+2      0      ``scan_clk0``  0 ps     1,001  4
+3      0      ``scan_clk0``  0 ps     1,002  2
+4      1      ``scan_clk1``  1250 ps  1,002  0
+5      1      ``scan_clk1``  1250 ps  1,002  2
+6      1      ``scan_clk1``  1250 ps  1,003  4
+7      1      ``scan_clk1``  1250 ps  1,002  2
+8      2      ``scan_clk2``  2500 ps  1,001  0
+9      2      ``scan_clk2``  2500 ps  1,001  0
+10     2      ``scan_clk2``  2500 ps  1,001  4
+11     2      ``scan_clk2``  2500 ps  1,002  4
+12     3      ``scan_clk3``  3750 ps  1,001  0
+13     3      ``scan_clk3``  3750 ps  1,002  2
+14     3      ``scan_clk3``  3750 ps  1,002  4
+15     3      ``scan_clk3``  3750 ps  1,002  4
+=====  =====  =============  =======  =====  ==============
+
+That is 16,026 scan flops and 32 lockup latches, with chains 0.2% apart, so one load takes 1,003 shift cycles
+(5.0 us). On run 015 the own checks found every chain as described, with a lockup latch at each of the 32 clock
+changes, and the netlist simulation flushed, loaded, captured once with every clock low around ``scan_en`` and
+unloaded every chain as expected. In each of the 13 bump areas with 50 flops or more, no phase holds more than
+26.4% of the flops (the ideal is 25%, and the other two areas hold 26 flops and none), so the shift current under a
+bump comes in four steps 1250 ps apart.
+
+The chain description (``wallaby_tlb.chains``) is plain text, and lines that begin with ``#`` are comments. Each
+chain begins with a line of seven fields after the word ``chain``::
+
+    chain C PHASE CLOCK SCAN_IN SCAN_OUT LENGTH LOCKUPS
+    chain 6 1 scan_clk1 scan_in[6] scan_out[6] 1003 4
+
+LENGTH counts the flops and LOCKUPS the latches. The cells of the chain follow, one a line from ``scan_in`` to
+``scan_out``, each indented by two spaces and given as its instance name in the netlist and its kind, ``flop`` or
+``lockup``. Names keep the netlist's escapes (``u_walk_cache/entry_asid\[456\]$_DFFE_PP_ flop``). The port buffers at
+both ends are not listed.
