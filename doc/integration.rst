@@ -265,6 +265,80 @@ still return afterwards, and the block discards them. Two consequences need the 
 Software writes the contexts again after a core reset. A shootdown source that holds its request through a core reset
 has it accepted after the clear, which is harmless because the TLB is empty by then.
 
+Power, bumps and IR drop
+------------------------
+
+The block takes power only from C4 bumps over it, on a 50 um grid centred on the die, VDD and VSS alternating as a
+checkerboard. Its 15 bump sites hold 7 VDD and 8 VSS bumps, each with a 16 um pad landing on M9, and the chip's
+bumps must fall on exactly these sites. M9 and M8 carry the block's VDD and VSS straps and nothing else, M5 to M7
+carry straps between the signal tracks, and M1 and M2 the cell rails. The M9 straps are 1.6 um wide, so three VDD
+straps lie under each VDD pad and two VSS straps under each VSS pad. The supply is 0.70 V.
+
+The table gives each bump's current in the worst functional window, from sign-off's IR check of run 015 (the whole
+run of commit 8cfaaee). We summed the branch currents of its solution that leave each bump's feed points, and each
+rail's bumps add up to its 106.4 mA, which is the 74.5 mW of that check at 0.70 V. The own IR check writes no figure
+per bump. Sign-off takes the macros' power from their typical-only views and adds the plan's figures, so the currents
+are estimates.
+
+====  ======  ======  =========  ==============  ===============
+Rail  x (um)  y (um)  M9 straps  1.0 times (mA)  1.25 times (mA)
+====  ======  ======  =========  ==============  ===============
+VSS   36.08   140.72  2          10.13           12.66
+VDD   86.08   140.72  3          14.91           18.64
+VSS   136.08  140.72  2          15.37           19.21
+VDD   186.08  140.72  3          14.83           18.54
+VSS   236.08  140.72  2          10.10           12.62
+VDD   36.08   90.72   3          14.95           18.69
+VSS   86.08   90.72   2          14.93           18.66
+VDD   136.08  90.72   3          15.17           18.96
+VSS   186.08  90.72   2          15.54           19.42
+VDD   236.08  90.72   3          15.41           19.26
+VSS   36.08   40.72   2          12.40           15.50
+VDD   86.08   40.72   3          14.96           18.70
+VSS   136.08  40.72   2          14.95           18.69
+VDD   186.08  40.72   3          16.15           20.19
+VSS   236.08  40.72   2          12.96           16.20
+====  ======  ======  =========  ==============  ===============
+
+Sign-off counts the macros at their Liberty power plus the plan's figures (42.5 mW in all), and the own check at the
+plan's figures alone (16.8 mW), so the own check's 49.2 mW draws about 70 mA a rail, two thirds of the above. The
+bumps at the die's north-west and north-east corners feed few cells and carry the least.
+
+Our limit is 3% per rail at 1.25 times the worst functional workload (2.4% at the workload itself), and 3% in scan
+shift (half the flops toggling at 200 MHz, every clock gate open). The drop scales with the current. On run 015 the
+block's own static drop from its bumps was this.
+
+==============================================  =======================  =========  ===========  ===========
+Case                                            Check                    Power      VDD          VSS
+==============================================  =======================  =========  ===========  ===========
+functional, worst window, 1.0 times             sign-off                 74.5 mW    1.73%,       2.07%,
+                                                                                    12.1 mV      14.5 mV
+functional, worst window, 1.25 times            sign-off, scaled         93.1 mW    2.16%        2.59%
+functional, worst window, 1.0 times             own check                49.2 mW    1.25%,       2.04%,
+                                                                                    8.8 mV       14.3 mV
+functional, worst window, 1.25 times            own check                61.5 mW    1.57%        2.55%
+shift                                           own check                29.3 mW    0.49%,       0.58%,
+                                                                                    3.4 mV       4.0 mV
+==============================================  =======================  =========  ===========  ===========
+
+Both checks put the worst VSS drop at the same spot, a root clock buffer and its leaf at the east end of a row
+against bank 0's macros (93.3, 59.7 um), some 5 mV above the area around it. The worst VDD drop lies at the
+victim buffer's macro in sign-off and at a macro clock buffer nearby in the own check. The own check's maps in
+``ir/func/`` and ``ir/shift/`` of the views show where the drop falls.
+
+The drop in the package, the bumps and the chip's grid adds to the block's, and all of it must stay within the
+specification's 3% at 1.25 times. Taking the larger figure of each rail, the levels above have this left.
+
+=====  =========================  ==================  ===============================================
+Rail   Block at 1.25 times        Left of 3% (21 mV)  Largest bump current at 1.25 times (estimate)
+=====  =========================  ==================  ===============================================
+VDD    2.16%, 15.1 mV (sign-off)  0.84%, 5.9 mV       20.2 mA
+VSS    2.59%, 18.1 mV (sign-off)  0.41%, 2.9 mV       19.4 mA
+=====  =========================  ==================  ===============================================
+
+VSS is the tighter rail: 2.9 mV at 19.4 mA is about 0.15 ohm from the chip's supply to a VSS bump. In shift the
+block leaves 2.42% of 3% on its worse rail.
+
 Memory BIST
 -----------
 
@@ -292,18 +366,6 @@ fail bit names a macro. Bit 4 b + w is way w of bank b (instance ``g_bank[b].u_b
 bit 8 the victim-buffer macro (``u_victim_buffer.u_ram.u_macro``) and bit 9 the walk-cache macro
 (``u_walk_cache.u_ram.u_macro``). The block has no repair, so the fail bits serve the chip's test program. The
 testbench's BIST run passed on run 015's netlist (own checks).
-
-Power and bumps
----------------
-
-The block takes power only from C4 bumps over it, on a 50 um grid with VDD and VSS alternating as a checkerboard. The
-bumps land on M9, and M9 and M8 carry the block's VDD and VSS straps. These two layers carry nothing else, and signals
-stay on M1 to M7, so no chip wire may cross the block. The chip's bumps must fall on the sites shown in the block's IR
-maps (15 of them).
-
-The IR figures are measured from those bumps. Our limit is 3% per rail at 1.25 times the worst functional workload, and
-3% in scan shift (50% toggle at 200 MHz, every clock gate open). The drop in the package and the bumps adds to ours and
-comes out of the chip's own share.
 
 Scan test
 ---------
