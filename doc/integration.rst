@@ -6,10 +6,10 @@ Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the 
 registers is given in the interface specification. These notes give what the chip must provide around it, and what
 it needs to place, clock, power and test it.
 
-Every figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round. Its views were
-written by ``make views``, and the figures marked "own checks" come from ``make own-checks OWN_STAGE=final`` on the
-same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as an
-estimate.
+Every measured figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round. Its views were
+written by ``make views``, and the figures credited to the own checks come from ``make own-checks OWN_STAGE=final`` on
+the same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as
+an estimate.
 
 Die, abstract and pins
 ----------------------
@@ -44,7 +44,7 @@ south  ``shootdown_*``                                 56     x 173.6 to 229.8 u
 west   ``scan_in``, ``scan_out``                       32     four groups at y 20.7 to 26.7, 65.4 to 71.4, 110.1
                                                               to 116.2 and 154.8 to 160.8 um, each ``scan_in[c]``
                                                               beside ``scan_out[c]``
-west   ``clk_core``, ``clk_fabric``, ``scan_clk0``     10     y 85.4 to 96.1 um, at the clock roots
+west   ``clk_core``, ``clk_fabric``, ``scan_clk0``     10     y 85.4 to 96.1 um, at mid-height
        to ``scan_clk3``, ``core_rst_n``,
        ``fabric_rst_n``, ``test_mode``, ``scan_en``
 west   ``ahb_*``                                       86     y 105.0 to 171.1 um
@@ -93,9 +93,9 @@ The three corners are those of the kit's Liberty.
 ======  =======  ===========  =====================================================================
 Corner  Supply   Temperature  Use
 ======  =======  ===========  =====================================================================
-SS      0.63 V   100 C        setup, and the slow half of the clock figures
-TT      0.70 V   25 C         power and IR drop, and the macros' only timing view
-FF      0.77 V   0 C          hold, and the fast half of the clock figures
+SS      0.63 V   100 C        setup
+TT      0.70 V   25 C         power and IR drop, and the only corner of the SRAMs' timing views
+FF      0.77 V   0 C          hold
 ======  =======  ===========  =====================================================================
 
 Each model is written in a session of its own corner, from the mode's constraints without the driving cells, since
@@ -123,7 +123,8 @@ only when it meets a core reset, as the interface specification states.
 Every clock enters at the west edge. ``clk_core`` runs on a buffered trunk to four phase roots at the centre, and from
 them through root and unit clock gates to the registers and the macros' clock pins. The chip's clock tree treats the
 block's ``clk_core`` pin as one sink whose insertion delay is the mean arrival over the block's registers, because the
-port budgets count from that mean. The table gives the arrival of the rising edge from the pin on run 015.
+port budgets count from that mean. The edge must therefore reach the pin earlier than the neighbours' registers by
+that mean. The table gives the arrival of the rising edge from the pin on run 015.
 
 ======  ========================  =================================  ========================
 Corner  clk_core registers        clk_core macros' clock pins        clk_fabric registers
@@ -208,8 +209,8 @@ shift  FF      +0.5 ps                         -8.4 ps, hold of ``shootdown_asid
 A positive difference is optimism of the model. Every port check of the block has its arc in the model, and none
 is left untimed. The resets' bound ignores clock latency, which a model cannot carry, so the models credit the
 resets with the block's clock latency. At the chip the resets are therefore judged by the block's own figures in
-that table and not by the models: a setup of 84.8 ps for ``core_rst_n`` and 82.2 ps for ``fabric_rst_n`` at SS
-(56.1 and 53.6 ps at TT, 43.7 and 40.4 ps at FF), against the clock edge at the block's pin.
+that table and not by the models. Against the clock edge at the block's pin, the block needs a setup of 84.8 ps for
+``core_rst_n`` and 82.2 ps for ``fabric_rst_n`` at SS (56.1 and 53.6 ps at TT, 43.7 and 40.4 ps at FF).
 
 What the neighbours must provide
 --------------------------------
@@ -217,9 +218,10 @@ What the neighbours must provide
 * Each L1 holds a request stable until it is accepted, and uses no tag twice while its answer is owed (at most six are
   owed per port).
 * Each L1 accepts answers without waiting for a shootdown to complete. A shootdown completes only when the answers
-  queued before its invalidation have left, so an L1 that holds ``l1_rsp_ready`` low until a shootdown ends deadlocks it.
-* The shootdown source holds ``shootdown_valid`` and its fields stable until ``shootdown_ready``, which is high for one
-  cycle at the completion.
+  queued before its invalidation have left, so an L1 that holds ``l1_rsp_ready`` low until a shootdown ends deadlocks
+  it.
+* The shootdown source holds ``shootdown_valid`` and its fields stable until ``shootdown_ready``, which is high for
+  one cycle at the completion.
 * The AXI slave returns single 8-byte beats, in any order between IDs, for up to eight reads outstanding (one per ID).
 * Software writes the contexts again after a core reset, and follows any context change with an ASID shootdown.
 
@@ -336,8 +338,8 @@ VDD    2.16%, 15.1 mV (sign-off)  0.84%, 5.9 mV       20.2 mA
 VSS    2.59%, 18.1 mV (sign-off)  0.41%, 2.9 mV       19.4 mA
 =====  =========================  ==================  ===============================================
 
-VSS is the tighter rail: 2.9 mV at 19.4 mA is about 0.15 ohm from the chip's supply to a VSS bump. In shift the
-block leaves 2.42% of 3% on its worse rail.
+VSS is the tighter rail, where 2.9 mV at 19.4 mA amounts to about 0.15 ohm from the chip's supply to a VSS bump. In
+shift the block leaves 2.42% of 3% on its worse rail.
 
 Memory BIST
 -----------
@@ -348,9 +350,9 @@ register map.
 =======  ==================  ============================================================================
 Address  Register            Use
 =======  ==================  ============================================================================
-0x00C    ``BIST_CONTROL``    write 1 to bit 0 to start; bit 0 reads 1 while BIST runs
-0x004    ``STATUS``          bit 0 is BIST busy, as in ``BIST_CONTROL``
-0x010    ``BIST_STATUS``     bits 9 to 0 fail per macro, bit 16 done; both stay until the next start
+0x004    ``STATUS``          bit 0 is BIST busy
+0x00C    ``BIST_CONTROL``    a write of 1 to bit 0 starts BIST, and bit 0 reads 1 while it runs
+0x010    ``BIST_STATUS``     bits 9 to 0 fail per macro and bit 16 done, both kept until the next start
 =======  ==================  ============================================================================
 
 A start closes the L1 request and shootdown ports (ready low) and waits until every accepted request has been looked
@@ -358,11 +360,11 @@ up, every walk has ended and every fill is written, so the AXI port falls quiet.
 at once, ten operations on each of the 256 rows (2,560 clk_core cycles, the 32-row macros in the first 32 rows of
 each element). BIST then invalidates everything that the block has cached, with the 256-cycle bank clear of a core
 reset, and reopens the ports. Answers already owed are still delivered during BIST, and requests after it find an
-empty TLB and walk. From start to done it takes about 2,830 cycles (3.1 us at 900 MHz) after the drain, whose length
-follows the AXI slave's latency.
+empty TLB and walk. Once the drain is over, BIST reaches done in about 2,830 cycles (3.1 us at 900 MHz). The drain
+lasts as long as the walks in flight, so it follows the AXI slave's latency.
 
-Software starts BIST, polls ``STATUS`` bit 0 until it reads 0, and reads ``BIST_STATUS``: bit 16 must be set, and a
-fail bit names a macro. Bit 4 b + w is way w of bank b (instance ``g_bank[b].u_bank.g_way[w].u_way_ram.u_macro``),
+Software starts BIST, polls ``STATUS`` bit 0 until it reads 0, and reads ``BIST_STATUS``, in which bit 16 must be set
+and a fail bit names a macro. Bit 4 b + w is way w of bank b (instance ``g_bank[b].u_bank.g_way[w].u_way_ram.u_macro``),
 bit 8 the victim-buffer macro (``u_victim_buffer.u_ram.u_macro``) and bit 9 the walk-cache macro
 (``u_walk_cache.u_ram.u_macro``). The block has no repair, so the fail bits serve the chip's test program. The
 testbench's BIST run passed on run 015's netlist (own checks).
