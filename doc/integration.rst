@@ -372,7 +372,8 @@ testbench's BIST run passed on run 015's netlist (own checks).
 Scan test
 ---------
 
-The block has full scan in 16 chains over four shift phases. Each phase root inside is a plain AND-OR mux between
+The block has full scan in 16 chains over four shift phases. In functional operation the chip holds ``test_mode``,
+``scan_en``, ``scan_in`` and the four shift clocks low. Each phase root inside is a plain AND-OR mux between
 ``clk_core`` and one shift clock, selected by ``test_mode`` AND ``scan_en``, and the fabric root has one such mux for
 each phase. The muxes have no glitch protection of their own, so the test controller must keep to this protocol:
 
