@@ -280,7 +280,7 @@ The table gives each bump's current in the worst functional window, from sign-of
 run of commit 8cfaaee). We summed the branch currents of its solution that leave each bump's feed points, and each
 rail's bumps add up to its 106.4 mA, which is the 74.5 mW of that check at 0.70 V. The own IR check writes no figure
 per bump. Sign-off takes the macros' power from their typical-only views and adds the plan's figures, so the currents
-are estimates.
+are estimates. Positions are the pads' centres from the die's south-west corner.
 
 ====  ======  ======  =========  ==============  ===============
 Rail  x (um)  y (um)  M9 straps  1.0 times (mA)  1.25 times (mA)
