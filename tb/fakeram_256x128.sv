@@ -1,7 +1,5 @@
 // Behavioural model of the fakeram_256x128 macro: writes replace, reads return the old word.
-module fakeram_256x128
-  import fakeram_path_pkg::*;
-(
+module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]  addr_in,
   input  logic        we_in,
@@ -13,7 +11,7 @@ module fakeram_256x128
   logic [127:0] mem [256];
   logic         stuck;
 
-  initial stuck = stuck_here($sformatf("%m"));
+  initial stuck = fakeram_path_pkg::stuck_here($sformatf("%m"));
 
   always_ff @(posedge clk) begin
     if (ce_in) begin

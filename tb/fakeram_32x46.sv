@@ -1,7 +1,5 @@
 // Behavioural model of the fakeram_32x46 macro: writes replace, reads return the old word.
-module fakeram_32x46
-  import fakeram_path_pkg::*;
-(
+module fakeram_32x46 (
   output logic [45:0] rd_out,
   input  logic [4:0]  addr_in,
   input  logic        we_in,
@@ -13,7 +11,7 @@ module fakeram_32x46
   logic [45:0] mem [32];
   logic        stuck;
 
-  initial stuck = stuck_here($sformatf("%m"));
+  initial stuck = fakeram_path_pkg::stuck_here($sformatf("%m"));
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
