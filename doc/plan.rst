@@ -476,28 +476,55 @@ comes from a window of the testbench's workload run, and the idle power (ports q
 in shift rests on the average current, which the phases do not change. The phases lower the peak per edge, so the shift
 script also reports each phase's share of the flops under every bump, which should be near 25%.
 
+The worst window of the workload run is the specification's worst workload as far as the design sustains it. Each
+port sends every cycle into both banks, a miss every eighth request with at most two misses owed a port, and a page of
+the colliding group every twentieth, over AXI reads of 38 to 42 cycles. Two lookups a cycle hold only while the miss
+queue holds eight entries or fewer, so the miss share cannot rise further. Two of every three misses fault at level 1
+after four reads and keep the R channel working without taking bank slots. In 1,000 cycles the design sustains 1.935
+lookups a cycle (1.934 to 1.944 over seeds 1 to 24), eight reads in flight at the peak and 6.5 on average, 0.16 read
+beats a cycle, 40 walks, 29 bank fills and 16 promotions (seed 1). A beat every cycle and two lookups a cycle cannot be
+had together, because the walks behind the beats take bank slots for their fills. The run fails if the window
+sustains less than 1.9 lookups a cycle, never reaches eight reads in flight, or has no fill or promotion.
+
+The own power check gives every window of the run on the final netlist (run 015), with the macros at the plan's
+figures. The worst window draws the most, which sign-off's power and IR drop, read over it, rely on.
+
+============================  ===========  ===========  ===========
+Window, run 015 (mW)          cells        total        lookups a cycle
+============================  ===========  ===========  ===========
+bank-balanced hits            32.03        48.83        2.000
+random VPN[0] hits            31.04        47.84        1.835
+worst workload                32.39        49.19        1.935, with walks, fills and promotions
+idle                          1.61         18.41        none (cells 4.96% of full load)
+============================  ===========  ===========  ===========
+
+Sign-off reads 74.4 mW over the worst window (run 014's layout), since it takes the macros at their Liberty power
+(about 2.5 mW each, the small ones included) where the plan takes 2.0 and 0.4 mW. Its drop is the higher of the two.
+
 ============================================  ===============  ===============
-Static IR drop, run 003                       VDD              VSS
+Static IR drop                                VDD              VSS
 ============================================  ===============  ===============
-1.25 times the worst workload                 2.24%            1.80%
-shift                                         0.83%            0.56%
+sign-off, worst window, 1.0 times (run 015)   @SOVDD@          @SOVSS@
+own check, worst window, 1.0 times (run 015)  1.25%            2.04%
+own check, worst window, 1.25 times           1.57%            2.55%
+own check, shift (run 015)                    0.49%            0.58%
 ============================================  ===============  ===============
 
 Our own IR check feeds each rail at the power sources of the sign-off configuration, the M9 points under every
 bump's 16 um pad, and takes the kit's resistances, which give M7, M8 and M9 0.4 ohm a square. The maps below are
-drawn by ``make ir-pictures`` from the check's drop maps of run 013's layout. In the functional case the worst
-drop of each rail lies between the bumps, over the standard cells. In shift the VDD drop peaks at the victim
-buffer's 32x46 macro in the centre column.
+drawn by ``make ir-pictures`` from the check's drop maps of run 015's layout. In both cases the worst drop lies
+between the bumps, over the standard cells beside the way macros. The 32x46 macros in the centre column have their
+own M5 straps every 1.08 um, since with only the core's 5.4 um pitch sign-off's drop peaked there (run 014).
 
 .. figure:: ir_func.png
    :width: 640
 
-   Functional case, 1.25 times the power of the worst window (1.44% VDD, 1.57% VSS).
+   Functional case, 1.25 times the power of the worst window (1.57% VDD, 2.55% VSS), run 015.
 
 .. figure:: ir_shift.png
    :width: 640
 
-   Shift case (0.60% on both rails).
+   Shift case (0.49% VDD, 0.58% VSS), run 015.
 
 The idle target (standard-cell power at most 15% of full load) rests on the gating. With the ports quiet and no walks,
 only the trunk, the roots and the ungated branches run, and synthesis gates the data flops of the skid and response
