@@ -233,3 +233,76 @@ views-bad:
 	  mkdir -p $(VIEWS_BAD)/ir/ir_func; \
 	  $(MAKE) --no-print-directory $(VIEWS_WORK)/ir_func.stamp VIEWS_IR=$(VIEWS_BAD)/ir > $(VIEWS_BAD)/ir.log 2>&1; \
 	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/ir.log,$$s,FAIL: no $(VIEWS_BAD)/ir/ir_func/drop_map.csv)
+
+# INTEGRATION FIGURES
+# The figures of the integration notes, from the views already written and from a sign-off run's IR solution. The
+# views are read and never remade, so make views must have run first.
+INTEGRATION_SIGNOFF ?= build/signoff/wallaby_tlb
+INTEGRATION_WORK     = $(VIEWS_WORK)/integration
+INTEGRATION_VIEWS    = $(VIEWS_DIR)/wallaby_tlb.v $(VIEWS_SPEF) $(VIEWS_DIR)/sdc/func.sdc $(VIEWS_DIR)/wallaby_tlb.lef
+INTEGRATION_IR       = $(INTEGRATION_SIGNOFF)/ir/VDD.current.csv $(INTEGRATION_SIGNOFF)/ir/VSS.current.csv
+INTEGRATION_PITCH    = 50
+
+$(INTEGRATION_WORK)/views.stamp: FORCE
+	@mkdir -p $(@D)
+	@for file in $(INTEGRATION_VIEWS); do \
+	  test -s $$file || { echo "FAIL: cannot run: no $$file: run make views"; exit 1; }; \
+	  test -f $@ && test ! $$file -nt $@ || touch $@; \
+	done
+
+$(INTEGRATION_WORK)/ir.stamp: FORCE
+	@mkdir -p $(@D)
+	@for file in $(INTEGRATION_IR); do \
+	  test -s $$file || { echo "FAIL: cannot run: no $$file: give INTEGRATION_SIGNOFF a sign-off run with its IR check"; exit 1; }; \
+	  test -f $@ && test ! $$file -nt $@ || touch $@; \
+	done
+
+# Clock arrival at each corner under the functional constraints, one session a corner
+$(INTEGRATION_WORK)/insertion.%.log: $(INTEGRATION_WORK)/views.stamp scripts/views/insertion.tcl
+	@VIEWS_CORNER=$* VIEWS_LIBS="$(call corner_libs,$*)" VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_SPEF) \
+	  VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc $(VIEWS_STA) scripts/views/insertion.tcl > $@.part 2>&1; \
+	  s=$$?; if grep -E "^Error" $@.part; then s=1; fi; $(call verdict,$@.part,$$s) || { tail -5 $@.part; exit 1; }
+	@mv $@.part $@
+
+$(VIEWS_DIR)/insertion_delay.txt: $(foreach corner,$(VIEWS_CORNERS),$(INTEGRATION_WORK)/insertion.$(corner).log)
+	@{ echo "corner clock pins kind count min_ps mean_ps max_ps earliest latest"; grep -h "^ARRIVAL" $^ | cut -d' ' -f2-; } > $@.part
+	@mv $@.part $@
+
+$(VIEWS_DIR)/pins_by_edge.txt: $(INTEGRATION_WORK)/views.stamp scripts/views/pins_by_edge.py
+	@python3 scripts/views/pins_by_edge.py $(VIEWS_DIR)/wallaby_tlb.lef $@.part > $(INTEGRATION_WORK)/pins_by_edge.log 2>&1; \
+	  s=$$?; $(call verdict,$(INTEGRATION_WORK)/pins_by_edge.log,$$s) || { cat $(INTEGRATION_WORK)/pins_by_edge.log; exit 1; }
+	@mv $@.part $@
+
+# Current per bump from the branch currents that leave each bump's feed points
+$(VIEWS_DIR)/bump_current.txt: $(INTEGRATION_WORK)/views.stamp $(INTEGRATION_WORK)/ir.stamp $(VIEWS_CONFIG) \
+  scripts/checks/power_sources.py scripts/views/bump_current.py
+	@python3 scripts/checks/power_sources.py $(VIEWS_CONFIG) $(INTEGRATION_WORK)/sources.txt
+	@python3 scripts/views/bump_current.py --sources $(INTEGRATION_WORK)/sources.txt --lef $(VIEWS_DIR)/wallaby_tlb.lef \
+	  --currents $(foreach net,VDD VSS,$(net)=$(INTEGRATION_SIGNOFF)/ir/$(net).current.csv) --pitch $(INTEGRATION_PITCH) \
+	  --output $@.part > $(INTEGRATION_WORK)/bump_current.log 2>&1; \
+	  s=$$?; $(call verdict,$(INTEGRATION_WORK)/bump_current.log,$$s) || { cat $(INTEGRATION_WORK)/bump_current.log; exit 1; }
+	@mv $@.part $@
+
+INTEGRATION_FIGURES = $(VIEWS_DIR)/insertion_delay.txt $(VIEWS_DIR)/pins_by_edge.txt $(VIEWS_DIR)/bump_current.txt
+
+.PHONY: integration-figures
+integration-figures:
+	$(MAKE) --no-print-directory -j 3 $(INTEGRATION_FIGURES)
+	@cat $(INTEGRATION_FIGURES)
+
+# The current per bump must fail without a sign-off IR solution and on a branch it cannot read
+.PHONY: integration-figures-bad
+integration-figures-bad:
+	@mkdir -p $(VIEWS_BAD)/signoff/ir
+	@echo "sign-off run without its IR check:"; \
+	  rm -f $(VIEWS_BAD)/signoff/ir/*; \
+	  $(MAKE) --no-print-directory $(VIEWS_DIR)/bump_current.txt INTEGRATION_SIGNOFF=$(VIEWS_BAD)/signoff > $(VIEWS_BAD)/bump_missing.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/bump_missing.log,$$s,FAIL: cannot run: no $(VIEWS_BAD)/signoff/ir/VDD.current.csv)
+	@echo "branch current that is not a number:"; \
+	  python3 scripts/checks/power_sources.py $(VIEWS_CONFIG) $(VIEWS_BAD)/sources.txt > /dev/null; \
+	  printf 'Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current\nM9,42.6000,84.7200,M8,42.7710,84.7290,nan?\n' \
+	    > $(VIEWS_BAD)/signoff/ir/VDD.current.csv; \
+	  python3 scripts/views/bump_current.py --sources $(VIEWS_BAD)/sources.txt --lef $(VIEWS_DIR)/wallaby_tlb.lef \
+	    --currents VDD=$(VIEWS_BAD)/signoff/ir/VDD.current.csv --pitch $(INTEGRATION_PITCH) --output $(VIEWS_BAD)/bump_current.txt \
+	    > $(VIEWS_BAD)/bump_unparsed.log 2>&1; \
+	  s=$$?; $(call expect_fail,$(VIEWS_BAD)/bump_unparsed.log,$$s,FAIL: cannot run: unparsed line 2)
