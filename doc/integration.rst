@@ -31,7 +31,8 @@ pin layers                 M4 on the west edge, M5 on the north and south edges
 The abstract blocks M1 to M7 over the whole die. It shows VDD and VSS only as the pieces of the M9 straps under the
 bumps, so the rule that no chip wire crosses the block on M8 or M9 must be kept by the chip's own routing settings.
 
-Pins stand on three edges, and positions are given from the die's south-west corner.
+Pins stand on three edges, and positions are given from the die's south-west corner. ``make integration-figures``
+lists them by edge from the abstract in ``pins_by_edge.txt`` of the views.
 
 =====  ==============================================  =====  ===============================================
 Edge   Ports                                           Pins   Position
@@ -135,13 +136,14 @@ TT      245.5 / 261.9 / 288.0     259.5 / 286.2 / 300.2              133.2 / 142
 FF      198.6 / 211.3 / 237.2     208.8 / 231.3 / 242.3              106.5 / 113.6 / 118.9
 ======  ========================  =================================  ========================
 
-We measured these in OpenSTA on the hand-off netlist with its SPEF, one corner a session, under the functional
-constraints with propagated clocks and the derates removed, as the own skew check does. The pin is driven by the
-constraints' driving cell (``BUFx4_ASAP7_75t_R``). The registers are the 15,948 flops and lockup latches on
-clk_core, and the macros are the ten SRAMs, whose pin loads come from their typical-only views, so their figures are
-estimates. The victim buffer's macro is the earliest of them and a way macro of bank 1 the latest. The figures are
-late arrivals. The early ones are 23 ps lower at SS and 11 ps lower at FF, because the timer takes the low end of
-the Liberty's pin capacitance ranges for them.
+``make integration-figures`` measures these in OpenSTA on the hand-off netlist with its SPEF, one corner a session,
+and writes them to ``insertion_delay.txt`` of the views. It times under the functional constraints with propagated
+clocks and the derates removed, as the own skew check does. The pin is driven by the constraints' driving cell
+(``BUFx4_ASAP7_75t_R``). The registers are the 15,948 flops and lockup latches on clk_core, and the macros are the ten
+SRAMs, whose pin loads come from their typical-only views, so their figures are estimates. The victim buffer's macro
+is the earliest of them and a way macro of bank 1 the latest. The figures are late arrivals. The early ones are 23 ps
+lower at SS and 11 ps lower at FF, because the timer takes the low end of the Liberty's pin capacitance ranges for
+them.
 
 Over the registers and macros together this gives 76.7 ps of skew at SS and 43.7 ps at FF. The own skew check of
 run 015, on the final DEF with its own extraction, found 78.5 ps and 45.8 ps (limit 80 ps). The spread stays inside
@@ -277,10 +279,12 @@ carry straps between the signal tracks, and M1 and M2 the cell rails. The M9 str
 straps lie under each VDD pad and two VSS straps under each VSS pad. The supply is 0.70 V.
 
 The table gives each bump's current in the worst functional window, from sign-off's IR check of run 015 (the whole
-run of commit 8cfaaee). We summed the branch currents of its solution that leave each bump's feed points, and each
-rail's bumps add up to its 106.4 mA, which is the 74.5 mW of that check at 0.70 V. The own IR check writes no figure
-per bump. Sign-off takes the macros' power from their typical-only views and adds the plan's figures, so the currents
-are estimates. Positions are the pads' centres from the die's south-west corner.
+run of commit 8cfaaee). ``make integration-figures`` sums the branch currents of its solution that leave each bump's
+feed points and writes them to ``bump_current.txt`` of the views. The sign-off folder is named by
+``INTEGRATION_SIGNOFF``, and the feed points are those of the sign-off configuration. Each rail's bumps add up to its
+106.4 mA, which is the 74.5 mW of that check at 0.70 V. The own IR check writes no figure per bump. Sign-off takes the
+macros' power from their typical-only views and adds the plan's figures, so the currents are estimates. Positions are
+the pads' centres from the die's south-west corner.
 
 ====  ======  ======  =========  ==============  ===============
 Rail  x (um)  y (um)  M9 straps  1.0 times (mA)  1.25 times (mA)
@@ -288,9 +292,9 @@ Rail  x (um)  y (um)  M9 straps  1.0 times (mA)  1.25 times (mA)
 VSS   36.08   140.72  2          10.13           12.66
 VDD   86.08   140.72  3          14.91           18.64
 VSS   136.08  140.72  2          15.37           19.21
-VDD   186.08  140.72  3          14.83           18.54
+VDD   186.08  140.72  3          14.83           18.53
 VSS   236.08  140.72  2          10.10           12.62
-VDD   36.08   90.72   3          14.95           18.69
+VDD   36.08   90.72   3          14.95           18.68
 VSS   86.08   90.72   2          14.93           18.66
 VDD   136.08  90.72   3          15.17           18.96
 VSS   186.08  90.72   2          15.54           19.42
