@@ -58,7 +58,7 @@ $(VIEWS_WORK)/ir_%.stamp: FORCE
 
 # LAYOUT SESSION
 # Netlists, parasitics and the abstract from the ECO round's database
-$(VIEWS_WORK)/layout.done: $(VIEWS_WORK)/db.stamp scripts/views/layout.tcl
+$(VIEWS_WORK)/layout.done: $(VIEWS_WORK)/db.stamp scripts/views/layout.tcl scripts/views/common.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(VIEWS_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_RC_CORNERS="$(VIEWS_RC_CORNERS)" \
 	  $(VIEWS_LAYOUT_RUN) scripts/views/layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 || (tail -20 $(VIEWS_WORK)/layout.log; exit 1)
@@ -74,7 +74,7 @@ $(VIEWS_WORK)/sdc.done: $(VIEWS_CONFIG) $(wildcard constraints/*.sdc) scripts/vi
 
 # TIMING MODELS
 # One session for each mode and corner
-$(VIEWS_DIR)/wallaby_tlb.%.lib: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/model.tcl
+$(VIEWS_DIR)/wallaby_tlb.%.lib: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/model.tcl scripts/views/common.tcl
 	$(VIEWS_ENV) VIEWS_DB=$(VIEWS_DB) VIEWS_LIBS="$(call corner_libs,$(call case_corner,$*))" \
 	  VIEWS_SDC=$(VIEWS_WORK)/$(call case_mode,$*).model.sdc VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_MODEL=$@.part \
 	  VIEWS_LIBRARY=wallaby_tlb_$(subst .,_,$*) $(VIEWS_LAYOUT_RUN) scripts/views/model.tcl \
@@ -109,7 +109,7 @@ VIEWS_SITE_LEFS = $(filter %asap7_tech_1x_201209.lef %asap7sc7p5t_28_R_1x_220121
 $(VIEWS_WORK)/wrapper.v: $(VIEWS_WORK)/layout.done scripts/views/wrapper.py
 	python3 scripts/views/wrapper.py $(VIEWS_DIR)/wallaby_tlb.v $@
 
-$(VIEWS_READ)/macro.%.ok: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v $(VIEWS_WORK)/layout.done scripts/views/macro.tcl
+$(VIEWS_READ)/macro.%.ok: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v $(VIEWS_WORK)/layout.done scripts/views/macro.tcl scripts/views/common.tcl
 	@mkdir -p $(@D)
 	@$(VIEWS_ENV) VIEWS_TECH_LEFS="$(VIEWS_SITE_LEFS)" VIEWS_LEF=$(VIEWS_DIR)/wallaby_tlb.lef VIEWS_MODEL=$< \
 	  VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v VIEWS_PINS=$(VIEWS_WORK)/pins.tsv \
@@ -117,7 +117,7 @@ $(VIEWS_READ)/macro.%.ok: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v
 	  s=$$?; $(call verdict,$(@D)/macro.$*.log,$$s)
 	@touch $@
 
-$(VIEWS_READ)/netlist.%.ok: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/netlist.tcl
+$(VIEWS_READ)/netlist.%.ok: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/netlist.tcl scripts/views/common.tcl
 	@mkdir -p $(@D)
 	@VIEWS_LIBS="$(call corner_libs,TT)" VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_SDC=$(VIEWS_DIR)/sdc/$*.sdc $(VIEWS_STA) scripts/views/netlist.tcl > $(@D)/netlist.$*.log 2>&1; \
@@ -125,7 +125,7 @@ $(VIEWS_READ)/netlist.%.ok: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scr
 	  $(call verdict,$(@D)/netlist.$*.log,$$s)
 	@touch $@
 
-$(VIEWS_READ)/physical.ok: $(VIEWS_WORK)/layout.done scripts/views/physical.tcl
+$(VIEWS_READ)/physical.ok: $(VIEWS_WORK)/layout.done scripts/views/physical.tcl scripts/views/common.tcl
 	@mkdir -p $(@D)
 	@LAYOUT_LEFS="$(LAYOUT_LEFS)" VIEWS_LIBS="$(call corner_libs,TT)" VIEWS_PHYSICAL=$(VIEWS_DIR)/wallaby_tlb.physical.v \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v $(VIEWS_OPENROAD) scripts/views/physical.tcl > $(@D)/physical.log 2>&1; \
@@ -152,14 +152,14 @@ $(VIEWS_DIR)/readback.txt: $(VIEWS_CHECKS)
 
 # MODELS AGAINST THE BLOCK
 # The worst slack of each port in the block's own netlist and in the model, as one instance of the wrapper
-$(VIEWS_WORK)/timing/%.flat.tsv: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/port_timing.tcl
+$(VIEWS_WORK)/timing/%.flat.tsv: $(VIEWS_WORK)/layout.done $(VIEWS_WORK)/sdc.done scripts/views/port_timing.tcl scripts/views/common.tcl
 	mkdir -p $(@D)
 	VIEWS_SIDE=flat VIEWS_MODE=$(call case_mode,$*) VIEWS_LIBS="$(call corner_libs,$(call case_corner,$*))" \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_WORK)/$(call case_mode,$*).model.sdc \
 	  VIEWS_TABLE=$@.part $(VIEWS_STA) scripts/views/port_timing.tcl > $(@D)/$*.flat.log 2>&1 || (tail -20 $(@D)/$*.flat.log; exit 1)
 	mv $@.part $@
 
-$(VIEWS_WORK)/timing/%.model.tsv: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v scripts/views/port_timing.tcl
+$(VIEWS_WORK)/timing/%.model.tsv: $(VIEWS_DIR)/wallaby_tlb.%.lib $(VIEWS_WORK)/wrapper.v scripts/views/port_timing.tcl scripts/views/common.tcl
 	mkdir -p $(@D)
 	VIEWS_SIDE=model VIEWS_MODE=$(call case_mode,$*) VIEWS_MODEL=$< VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper.v \
 	  VIEWS_SDC=$(VIEWS_WORK)/$(call case_mode,$*).model.sdc VIEWS_TABLE=$@.part VIEWS_ARCS=$(@D)/$*.arcs.tsv \
@@ -258,7 +258,7 @@ $(INTEGRATION_WORK)/ir.stamp: FORCE
 	done
 
 # Clock arrival at each corner under the functional constraints, one session a corner
-$(INTEGRATION_WORK)/insertion.%.log: $(INTEGRATION_WORK)/views.stamp scripts/views/insertion.tcl
+$(INTEGRATION_WORK)/insertion.%.log: $(INTEGRATION_WORK)/views.stamp scripts/views/insertion.tcl scripts/views/common.tcl
 	@VIEWS_CORNER=$* VIEWS_LIBS="$(call corner_libs,$*)" VIEWS_NETLIST=$(VIEWS_DIR)/wallaby_tlb.v VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_SDC=$(VIEWS_DIR)/sdc/func.sdc $(VIEWS_STA) scripts/views/insertion.tcl > $@.part 2>&1; \
 	  s=$$?; if grep -E "^Error" $@.part; then s=1; fi; $(call verdict,$@.part,$$s) || { tail -5 $@.part; exit 1; }

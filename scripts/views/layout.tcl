@@ -1,11 +1,5 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
-
-foreach name {VIEWS_DB VIEWS_DIR VIEWS_WORK VIEWS_RC_CORNERS PLATFORM_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
+source [file join [file dirname [info script]] common.tcl]
+require_env {VIEWS_DB VIEWS_DIR VIEWS_WORK VIEWS_RC_CORNERS PLATFORM_DIR}
 if {![file exists $::env(VIEWS_DB)]} { cannot_run "no $::env(VIEWS_DB)" }
 set out $::env(VIEWS_DIR)
 read_db $::env(VIEWS_DB)

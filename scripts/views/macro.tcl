@@ -1,16 +1,5 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
-
-foreach name {VIEWS_TECH_LEFS VIEWS_LEF VIEWS_MODEL VIEWS_WRAPPER VIEWS_PINS PLATFORM_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
-set misses 0
-proc miss {text} {
-  incr ::misses
-  if {$::misses <= 40} { puts "MISS $text" }
-}
+source [file join [file dirname [info script]] common.tcl]
+require_env {VIEWS_TECH_LEFS VIEWS_LEF VIEWS_MODEL VIEWS_WRAPPER VIEWS_PINS PLATFORM_DIR}
 
 # WRAPPER
 # The block as one macro, linked from its abstract and its timing model

@@ -65,6 +65,10 @@ origins = [
     ("ir/shift/*", [args.layout_def], pathlib.Path(args.ir) / "ir_shift.log"),
     ("timing_models.rst", [args.db], work / "compare.log"),
     ("readback.txt", [args.db], work / "readback"),
+    ("insertion_delay.txt", [views / "wallaby_tlb.v", views / "wallaby_tlb.nominal.spef"],
+     work / "integration" / "insertion.SS.log"),
+    ("pins_by_edge.txt", [views / "wallaby_tlb.lef"], work / "integration" / "pins_by_edge.log"),
+    ("bump_current.txt", [work / "integration" / "sources.txt"], work / "integration" / "bump_current.log"),
 ]
 
 try:

@@ -1,11 +1,5 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
-
-foreach name {VIEWS_DB VIEWS_LIBS VIEWS_SDC VIEWS_SPEF VIEWS_MODEL VIEWS_LIBRARY} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
+source [file join [file dirname [info script]] common.tcl]
+require_env {VIEWS_DB VIEWS_LIBS VIEWS_SDC VIEWS_SPEF VIEWS_MODEL VIEWS_LIBRARY}
 foreach file [concat $::env(VIEWS_LIBS) $::env(VIEWS_DB) $::env(VIEWS_SDC) $::env(VIEWS_SPEF)] {
   if {![file exists $file]} { cannot_run "no $file" }
 }

@@ -1,16 +1,5 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
-
-foreach name {VIEWS_LIBS VIEWS_NETLIST VIEWS_SPEF VIEWS_SDC} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
-set misses 0
-proc miss {text} {
-  incr ::misses
-  if {$::misses <= 40} { puts "MISS $text" }
-}
+source [file join [file dirname [info script]] common.tcl]
+require_env {VIEWS_LIBS VIEWS_NETLIST VIEWS_SPEF VIEWS_SDC}
 
 # NETLIST
 foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }

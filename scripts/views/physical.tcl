@@ -1,16 +1,5 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
-
-foreach name {LAYOUT_LEFS VIEWS_LIBS VIEWS_PHYSICAL VIEWS_NETLIST} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
-set misses 0
-proc miss {text} {
-  incr ::misses
-  if {$::misses <= 40} { puts "MISS $text" }
-}
+source [file join [file dirname [info script]] common.tcl]
+require_env {LAYOUT_LEFS VIEWS_LIBS VIEWS_PHYSICAL VIEWS_NETLIST}
 
 # PHYSICAL NETLIST
 # Fill, decap and tap cells have a layout and no timing, so every cell is resolved from its LEF

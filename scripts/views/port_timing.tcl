@@ -1,17 +1,7 @@
-proc cannot_run {message} {
-  puts "FAIL: cannot run: $message"
-  exit 1
-}
-
-foreach name {VIEWS_SIDE VIEWS_MODE VIEWS_SDC VIEWS_TABLE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
-}
+source [file join [file dirname [info script]] common.tcl]
+require_env {VIEWS_SIDE VIEWS_MODE VIEWS_SDC VIEWS_TABLE}
+set miss_limit 20
 set side $::env(VIEWS_SIDE)
-set misses 0
-proc miss {text} {
-  incr ::misses
-  if {$::misses <= 20} { puts "MISS $text" }
-}
 
 # DESIGN
 # The block's own netlist with its parasitics, or the model as one instance in the wrapper
