@@ -147,3 +147,23 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 92,234 placed
      - 13,751
+   * - `014 <014_worst_window.rst>`_
+     - 2501b20 to 7e691ca
+     - sign-off power and IR over the worst window; grid trial to ECO; whole run stopped at a crossings failure
+     - +43.6
+     - 0
+     - +1.8 (shift FF)
+     - -
+     - 0 router violations
+     - -
+     - -
+   * - `015 <015_closure_attempt.rst>`_
+     - 8cfaaee
+     - clean checkout to ECO, whole run stopped at a mutation-check error; own scripts and views on its layout
+     - see 016
+     - 0
+     - see 016
+     - -
+     - 0 router violations
+     - -
+     - -
