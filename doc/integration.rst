@@ -6,7 +6,8 @@ Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the 
 registers is given in the interface specification. These notes give what the chip must provide around it, and what
 it needs to place, clock, power and test it.
 
-Every measured figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round. Its views were
+Every measured figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round, which the
+closure run 016 (commit fc5dac5) rebuilt with the same final DEF and netlist, byte for byte. Its views were
 written by ``make views``, and the figures credited to the own checks come from ``make own-checks OWN_STAGE=final`` on
 the same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as
 an estimate.
