@@ -202,7 +202,8 @@ check-phase-balance: $(OWN_DEF_DEP) $(OWN_DIR)/chains.stamp scripts/checks/phase
 	  > $(OWN_DIR)/phase_balance.log 2>&1; s=$$?; $(call verdict,$(OWN_DIR)/phase_balance.log,$$s)
 
 # ALL
-OWN_CHECKS = skew utilization slvt hold-buffers idle-power idle-gates ir chains scan-sim bist-sim reset-sim phase-balance
+OWN_CHECKS = skew utilization slvt hold-buffers idle-power idle-gates ir chains scan-sim bist-sim reset-sim phase-balance \
+  equivalence
 
 .PHONY: own-checks
 own-checks:
@@ -215,9 +216,37 @@ own-checks:
 	done; \
 	echo "own checks on the $(OWN_STAGE) design: $$failed of $(words $(OWN_CHECKS)) failed"; test $$failed -eq 0
 
+# EQUIVALENCE
+# The stage's netlist proved equal to the synthesized one register by register, with scan off (the synthesized
+# netlist is proved equal to the RTL unit by unit by make equivalence-synth). It stands beside sign-off's rtl check.
+.PHONY: check-equivalence
+check-equivalence: $(OWN_NETLIST_DEP)
+	@mkdir -p $(OWN_DIR)
+	@if $(MAKE) --no-print-directory equivalence-placed LAYOUT_NETLIST=$(abspath $(OWN_NETLIST)) \
+	  EQ_DIR=$(abspath $(OWN_DIR))/equivalence > $(OWN_DIR)/equivalence.log 2>&1; then \
+	  grep -E "^eq_placed_netlist:" $(OWN_DIR)/equivalence.log; \
+	  echo "PASS: the $(OWN_STAGE) netlist is proved equal to the synthesized netlist, register by register"; \
+	else \
+	  tail -5 $(OWN_DIR)/equivalence.log; \
+	  echo "FAIL: the $(OWN_STAGE) netlist is not proved equal to the synthesized netlist"; exit 1; \
+	fi
+
 # BAD INPUTS
 # Each check is run once on a damaged copy of its input and must fail there, printing the given text
 BAD_DIR     = $(OWN_DIR)/bad
+
+# One two-input AND of the netlist made an OR
+.PHONY: check-equivalence-bad
+check-equivalence-bad: $(OWN_NETLIST_DEP)
+	@mkdir -p $(BAD_DIR)
+	@sed -e '0,/^ *AND2x2_ASAP7_75t_R /s//  OR2x2_ASAP7_75t_R /' $(OWN_NETLIST) > $(BAD_DIR)/and_to_or.v
+	@! cmp -s $(OWN_NETLIST) $(BAD_DIR)/and_to_or.v || { echo "FAIL: cannot run: no AND2x2 to change"; exit 1; }
+	@if $(MAKE) --no-print-directory check-equivalence OWN_NETLIST=$(abspath $(BAD_DIR))/and_to_or.v \
+	  OWN_DIR=$(BAD_DIR)/equivalence_run > $(BAD_DIR)/equivalence.log 2>&1; then \
+	  echo "FAIL: a netlist with one AND made an OR passed"; exit 1; \
+	else \
+	  grep "^FAIL" $(BAD_DIR)/equivalence.log; echo "seen to fail on a bad input"; \
+	fi
 expect_fail = grep -E "^(MISS|FAIL)" $(1) | head -3; test $(2) -ne 0 && grep -qF -- "$(3)" $(1) && echo "seen to fail on a bad input"
 BAD_ENV     = LAYOUT_LEFS="$(LAYOUT_LEFS)" PLATFORM_DIR=$(KIT_DIR) CHECK_SPEF=$(OWN_SPEF)
 
