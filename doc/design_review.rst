@@ -174,7 +174,9 @@ say.
        The 32x46 macros get their own M5 straps every 1.08 um (84 to 90 cuts a rail in place of 14). The own scripts
        take the kit's resistances and sign-off's feed points, and report every window's power.
      - sign-off power and ir checks over the worst window (runs 014 and 015); own power and IR checks
-     - @C1@
+     - run 016: sign-off over the worst window 74.5 mW, 1.73% VDD and 2.07% VSS at 1.0 times (run 014 on the old
+       grid: 2.77% and 2.71%); own check 1.57% VDD and 2.55% VSS at 1.25 times, shift 0.58%; the worst window
+       draws the most (49.19 mW against 48.83 mW bank-balanced, macros at the plan's figures)
    * - C2
      - A bank kept busy with walk fills dropped a level-2 pointer that left the walk cache, so a later walk in that
        2 MB region read four PTEs in place of one (bench case ``test=walk_type_traffic``, seeds 1 and 3).
@@ -183,7 +185,9 @@ say.
        before walk fills and promotions at the next free slot, and the walk cache evicts no further level-2 pointer
        until both banks have the one before. The pipeline model carries the hold and the turn.
      - ``test=walks`` (now runs the case), ``make bench-extra`` at seeds 1 to 8, ``make model``
-     - @C2@
+     - the case fails on the RTL before commit c0a65cc at every seed from 1 to 16 and passes at each since;
+       ``test=walks`` and ``make bench-extra`` pass; the pipeline model passes with 1,905,425 states, and fails
+       within a second with the turn, the eviction hold or the drop switched off
    * - C3
      - The core was 3:2 but the die, which chip integration reserves, was 272.16 x 183.06 um (1.487), with its
        2.16 um margin all round.
@@ -192,7 +196,8 @@ say.
        with the core and its utilization unchanged. The layout check holds the die's aspect.
      - layout check (``make check-layout``; ``make check-layout-old-die`` shows it refusing the old die); sign-off
        goal on the die area
-     - @C3@
+     - the layout check passes on run 016's layout and refuses the old die (aspect 1.4867); sign-off's die-area
+       goal still to be judged in run 016
    * - C4
      - A lookup that hit a victim-buffer write slot in the cycle in which the slot drained to the macro waited in
        the read queue, and read the next victim written to that slot, so it was answered with another page's
@@ -200,11 +205,11 @@ say.
      - serious
      - A write slot that a waiting read-queue entry points at takes no new victim until that entry has been read.
      - ``test=victim_churn`` at seeds 1 to 12 (``make bench-extra`` runs 1 to 8)
-     - @C4@
+     - the case failed at seven of eight seeds before commit f57f7e9 and passes at seeds 1 to 12 since
    * - C5
      - The layout's SDC timed the functional ports only against their own clocks, so no repair saw their hold in
        shift mode. A layout missed it at the fast corner by 2.1 ps (``ahb_haddr[8]`` into the AHB slave).
      - moderate
      - The functional ports' shift budgets stand in one file that the shift mode and the layout's SDC both read.
      - sign-off slack check, shift mode at FF (runs 014 and 015)
-     - @C5@
+     - run 016: hold in shift mode +9.3 ps at worst (FF), slack check passes
