@@ -197,7 +197,7 @@ say.
      - layout check (``make check-layout``; ``make check-layout-old-die`` shows it refusing the old die); sign-off
        goal on the die area
      - the layout check passes on run 016's layout and refuses the old die (aspect 1.4867); sign-off's die-area
-       goal still to be judged in run 016
+       goal passes in run 016
    * - C4
      - A lookup that hit a victim-buffer write slot in the cycle in which the slot drained to the macro waited in
        the read queue, and read the next victim written to that slot, so it was answered with another page's

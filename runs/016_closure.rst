@@ -7,14 +7,15 @@ held for each bank (c0a65cc), the victim-buffer write slot kept for a waiting hi
 specification's worst workload with sign-off's power and IR read over it, the M5 straps over the 32x46 macros, the 3:2
 die, the functional ports' shift budgets in the layout's SDC, the synchronizer pairing of the scan script and the SRAM
 models' package call. The flow took 10 minutes on eight threads and repeated run 015's layout: the final DEF and
-netlist are byte for byte run 015's. When this record was written, 1 hour 50 minutes into the sign-off run, every
-check had reported but the four constraint audits (clocks, sdc, constrained, exceptions), goals and record, and all
-had passed but rtl, lock included.
+netlist are byte for byte run 015's. The sign-off run took 2 hours 25 minutes::
+
+    FAIL  rtl          4 of 6 items passed, 3931 s
+    SIGNOFF FAIL wallaby_tlb (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The rtl check
 -------------
 
-Every check that had reported passed but rtl::
+Every check passed but rtl::
 
     FAIL  rtl          4 of 6 items passed, 3931 s
           error registers: 45 of 16049 registers' next states are undecided, with differences elsewhere: ...
@@ -54,15 +55,16 @@ shift       +112.5 / +31.6          +289.0 / +16.6          +385.4 /  +9.3
 capture      +39.0 / +31.6          +198.9 / +16.6          +276.0 /  +9.3
 =========  ======================  ======================  ======================
 
-These are the worst slacks of the slack check's own timing runs (its sta.tsv), and TNS is 0 in every mode and corner.
-Static drop over the worst window (the ir check's logs): 1.73% VDD (12.1 mV) and 2.07% VSS (14.5 mV) at 1.0 times,
-against 2.4%. The power check passed; run 015's equal layout drew 74.5 mW there. Synthesis gave 81,817 cells with the
-macros, 16,049 of them registers. The mutation check caught 27 of 30 over all modules (25 failing runs, 2 hung;
-survivors 10, 20 and 23, as before) and 20 of 20 in control logic; coverage passed with eight lines and branches
-unreached. Routing, drc, lvs, gatesim, equiv, crossings and the rest passed. The die is 272.16 x 181.44 um
-(49,381 um2); sign-off's goal on it is judged at the end of the run.
+TNS is 0 in every mode and corner. Power over the worst window 74.5 mW, static drop 1.73% VDD and 2.07% VSS
+at 1.0 times (limit 2.4%). Cells 81,807 (sign-off's count after synthesis), 93,434 placed, 13,793.2 um2 of cell area,
+utilization 53.00%, die 272.16 x 181.44 um (49,381 um2, goal 49,300 to 50,300), router violations 0, DRC
+violations 0. Coverage 99.6% of lines, 98.8% of branches. Mutants: 27 of 30 caught over all modules (survivors 10,
+20 and 23, as before) and 20 of 20 in control logic. The four constraint audits passed in every mode (the shift audit
+took 2 hours 5 minutes), port registers within 21.0 ps of the clock's mean arrival, clock slew 24.6 ps. The locked
+goals passed, and the record check wrote the run's 42 figures to ``runs/signoff.csv``.
 
-The own scripts ran on the same layout (on run 015's copy; make signoff runs them again at the end of this run):
+The own scripts ran on the same layout (on run 015's copy, and again at the end of this run, where 0 of 12 failed; the equivalence check was added
+afterwards):
 
 =====================================  ====================================================  ==========
 Own check                              Figure                                                Verdict
@@ -93,10 +95,10 @@ setup, func SS              +23.7 ps              +39.0 ps
 hold, func FF               +8.7 ps               +9.3 ps
 hold, shift FF              +6.3 ps               +9.3 ps
 skew SS / FF                73.4 / 47.7 ps        78.5 / 45.8 ps
-power (sign-off)            62.5 mW, whole run    74.5 mW, worst window (015)
+power (sign-off)            62.5 mW, whole run    74.5 mW, worst window
 IR VDD / VSS (sign-off)     2.32 / 2.27%          1.73 / 2.07%
 die                         272.16 x 183.06 um    272.16 x 181.44 um
-cells after synthesis       81,356                81,817
+cells (sign-off)            81,346                81,807
 ==========================  ====================  ====================
 
 What moved the margins: the layout is new (new RTL, a new die and a new grid over the small macros, and hold repair

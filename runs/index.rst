@@ -169,11 +169,11 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - -
    * - `016 <016_closure.rst>`_
      - fc5dac5
-     - clean checkout to ECO beside the locked limits, whole sign-off run: all passed but rtl (audits still running when recorded), own scripts
+     - clean checkout to ECO beside the locked limits, whole sign-off run (SIGNOFF FAIL: rtl, two tool rows), own scripts
      - +39.0
      - 0
      - +9.3 (func FF)
      - -
      - 0 router violations, drc clean
-     - -
-     - -
+     - 93,434 placed
+     - 13,793
