@@ -44,6 +44,25 @@ items in ``signoff/pending`` as rows of the sign-off command. Standing in for th
 Moving the macros onto their gates' own trees would change the layout to suit the check, at a cost in clock
 latency (a macro 145 um from its leaf was 100 ps late at SS), so it was not done.
 
+The rtl check run again
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the next session the same sign-off command (version 1.6d) ran the rtl check alone on run 016's build, unchanged
+(``signoff run signoff/wallaby_tlb.toml --only rtl -j 4``; the final DEF's SHA-256 begins 51240586, as in run 016's
+report), and it passed in 842 s::
+
+    PASS  rtl          7 of 7 items passed, 842 s
+          note: compared only with scan_en = 0
+          note: not a full proof: 30 of 49683 compare points rest on 20000 random cycles (g_bank[0].u_bank.fill_parity[1], ...)
+
+Its items: 288 of 288 outputs, 16,045 of 16,075 registers' next states, every register's clock, reset and set, and
+1,220 of 1,220 macro inputs proved equal to the RTL, and 0 differences in 64 random runs of 20,000 cycles for the 30
+points that the proof leaves. The layout was not changed, so the two rows came from the command and not from the
+design; they were taken out of ``signoff/pending`` (commit d015479), and the release run (run 017) judges the check
+again in a whole run. While that run was not yet known, a trial hung the macros on their gates' own trees instead of
+the phase copies' (built to the ECO round: the flow's own timing read func SS setup +31.4 ps and shift FF hold
++1.5 ps); it was dropped once the check had passed on the unchanged layout, and no commit carries it.
+
 Figures of the run
 ------------------
 
