@@ -38,12 +38,13 @@ signoff:
 	$(MAKE) own-checks OWN_STAGE=final || status=1; exit $$status
 
 # RELEASE
-# The whole sign-off run under the release bars on a clean checkout of the release commit, recording its figures in
-# runs/signoff.csv, then the hand-off views of the same layout, whatever the verdict. The own checks of make signoff
-# include the BIST and shift simulations of the final netlist.
+# The whole sign-off run under the release bars on a clean checkout of the release commit, then the hand-off views
+# of the same layout, whatever the verdict. The release run compares its figures with runs/signoff.csv, which an
+# earlier run on the same sources wrote. The own checks of make signoff include the BIST and shift simulations of the
+# final netlist.
 .PHONY: release
 release:
-	status=0; $(MAKE) signoff SIGNOFF_ARGS="--release --record" || status=1; \
+	status=0; $(MAKE) signoff SIGNOFF_ARGS=--release || status=1; \
 	$(MAKE) views || status=1; exit $$status
 
 # The README's picture, made from the routed layout's
