@@ -177,3 +177,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 93,434 placed
      - 13,793
+   * - `017 <017_release.rst>`_
+     - ff9aca1
+     - release run: clean checkout to ECO beside the locked limits, whole sign-off run under the release bars (SIGNOFF FAIL: rtl, two tool rows), own scripts, views
+     - +39.0
+     - 0
+     - +9.3 (func FF)
+     - -
+     - 0 router violations, drc clean
+     - 93,434 placed
+     - 13,793
