@@ -26,7 +26,7 @@ The rtl check failed as in run 016, with the same items on the same layout::
     fail macros: 9 of 1220 macro inputs differ from the RTL: u_walk_cache.u_ram.u_macro/clk, ... and 4 more
     note: 57 registers of the final netlist have no partner: scan_lockup10_0, ... and 52 more
 
-In the same session, the same command (version 1.6d) ran the check with ``--only`` on the same inputs four times,
+In the same session, the same command (version 1.6d) ran the check with ``--only`` on the same inputs seven times,
 and it passed each time, with every macro input proved and the points that the proof leaves settled by random
 runs:
 
@@ -39,11 +39,16 @@ Run (``signoff run ... --only``)                    Build         rtl
 ``rtl -j 8``                                        run 017's     PASS, 823 s
 ``equiv,rtl -j 4``                                  run 017's     PASS, 922 s (equiv passed too)
 ``mutants,rtl -j 4``                                run 017's     PASS, 871 s (mutants passed too)
+``structure,rtl -j 4``                              run 017's     PASS, 908 s (structure passed too)
+``gatesim,rtl -j 4``                                run 017's     PASS, 1,542 s (gatesim passed too)
+``design,size,rtl -j 4``                            run 017's     PASS, 866 s (design and size passed too)
 =================================================  ============  ======================================================
 
 The runs that pass count 16,075 registers and partner the phase copies of the root clock gates; the whole runs
 count 16,049 and leave nine such copies without a partner, and the nine macro clock pins hang on exactly their
-trees. The inputs are the same files, so the result depends on how the command is run and not on the design.
+trees. The inputs are the same files, so the result depends on how the command is run and not on the design. The whole
+runs ran the check at -j 8 beside the other checks of the run; the runs with ``--only`` ran it alone or beside one
+or two others, and which part of the difference matters was not found.
 Both items stand again in ``signoff/pending`` as rows of the sign-off command (``tool:``), with the own equivalence
 check (``make check-equivalence OWN_STAGE=final``: the final netlist proved equal to the synthesized one, macros
 compared at their pins), ``make equivalence-synth`` (the synthesized netlist equal to the RTL, unit by unit) and
