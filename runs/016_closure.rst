@@ -47,7 +47,7 @@ latency (a macro 145 um from its leaf was 100 ps late at SS), so it was not done
 The rtl check run again
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In the next session the same sign-off command (version 1.6d) ran the rtl check alone on run 016's build, unchanged
+Later the same sign-off command (version 1.6d) ran the rtl check alone on run 016's build, unchanged
 (``signoff run signoff/wallaby_tlb.toml --only rtl -j 4``; the final DEF's SHA-256 begins 51240586, as in run 016's
 report), and it passed in 842 s::
 

@@ -26,7 +26,7 @@ The rtl check failed as in run 016, with the same items on the same layout::
     fail macros: 9 of 1220 macro inputs differ from the RTL: u_walk_cache.u_ram.u_macro/clk, ... and 4 more
     note: 57 registers of the final netlist have no partner: scan_lockup10_0, ... and 52 more
 
-In the same session, the same command (version 1.6d) ran the check with ``--only`` on the same inputs seven times,
+Around the release run, the same command (version 1.6d) ran the check with ``--only`` on the same inputs seven times,
 and it passed each time, with every macro input proved and the points that the proof leaves settled by random
 runs:
 
