@@ -187,3 +187,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 93,434 placed
      - 13,793
+   * - `018 <018_release.rst>`_
+     - 4148e17
+     - second release run, patience 16: clean checkout to ECO, whole sign-off run ended by a machine restart before its verdict, rtl failed as in 017, the 22 checks that reported before then passed
+     - see 017
+     - see 017
+     - see 017
+     - -
+     - 0 router violations, drc clean
+     - 93,434 placed
+     - 13,793

@@ -2,12 +2,10 @@ include = "signoff/wallaby_tlb.limits.toml"
 design = "design.json"
 
 # The constraint audits walk 722 ports one at a time: in run 010 the shift audit needed about two hours, and the
-# default time-out stopped all three modes after 60 minutes. In whole runs 016 and 017 the rtl check, run beside
-# the other checks, read the RTL a second time about 55 minutes after its first read (a read_slang-optimised step
-# that its 14-minute runs alone never reach), then proved with a lower conflict limit and failed on the macros'
-# clock pins; 55 minutes is what patience 8 makes of a 7-minute time-out. Patience 16 doubles every time-out and
-# is tested by release run 018; it changes no limit.
-patience = 16
+# default time-out stopped all three modes after 60 minutes. Release run 018 tried patience 16 (every time-out
+# doubled) against the rtl check's failure in whole runs, and the check failed there exactly as at 8: that failure
+# is not a time-out, so patience is back at 8.
+patience = 8
 
 [[macro]]
 name = "fakeram_256x128"
