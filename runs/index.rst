@@ -197,3 +197,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 93,434 placed
      - 13,793
+   * - `019 <019_rtl_check_runs.rst>`_
+     - 516efb7
+     - rebuild of the layout of 015 to 018 (byte for byte), nine runs of the rtl check beside other checks: one failed as the whole runs do, the same command line again passed
+     - see 017
+     - see 017
+     - see 017
+     - -
+     - 0 router violations, drc clean
+     - 93,434 placed
+     - 13,793
