@@ -207,3 +207,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 93,434 placed
      - 13,793
+   * - `020 <020_whole_signoff.rst>`_
+     - 516efb7
+     - whole sign-off run on run 019's build with the rtl rows pending (SIGNOFF OPEN: rtl failed as in every whole run, 28 passed), own scripts
+     - +39.0
+     - 0
+     - +9.3 (func FF)
+     - -
+     - 0 router violations, drc clean
+     - 93,434 placed
+     - 13,793
