@@ -9,9 +9,9 @@ configuration's ``patience`` (back to 8) and records, so nothing was rebuilt. Ea
 ``signoff run signoff/wallaby_tlb.toml --only CHECKS -j 4`` of sign-off command version 1.6d into its own folder,
 several side by side.
 
-=====  ==================================  ===========================================  ======================
-Run    Checks                              Load beside it                               rtl
-=====  ==================================  ===========================================  ======================
+=====  ==================================  ============================================  ======================
+Run    Checks                              Load beside it                                rtl
+=====  ==================================  ============================================  ======================
 a      rtl, lvs, drc, routing              runs b and c and the CI test (load 16 to 18)  failed, 3,676 s
 b      rtl, corners, parasitics, slack,    runs a and c and the CI test                  PASS, 2,539 s
        electrical
@@ -23,7 +23,7 @@ f      rtl                                 30 busy loops (load about 31)        
 g      rtl, lvs, drc, routing              runs h and i                                  PASS, 2,796 s
 h      rtl, drc, routing                   runs g and i                                  PASS, 2,631 s
 i      rtl, drc, lvs                       runs g and h                                  PASS, 1,816 s
-=====  ==================================  ===========================================  ======================
+=====  ==================================  ============================================  ======================
 
 Every other check in these runs passed. Runs c and d were stopped once their rtl check had passed (the constraint
 audits take about two hours, and drc had passed in runs a, g, h and i), so they have no verdict line.
