@@ -7,9 +7,9 @@ registers is given in the interface specification. These notes give what the chi
 it needs to place, clock, power and test it.
 
 Every measured figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round, which the
-closure run 016 (commit fc5dac5) and the release runs 017 (commit ff9aca1) and 021 (commit 0b28538) rebuilt with
-the same final DEF and netlist, byte for byte. Its views were written by ``make views`` (runs 017 and 021 wrote them
-again on their own layouts, with the same differences between models and block), and the figures credited to the
+closure run 016 (commit fc5dac5) and the release runs 017 (commit ff9aca1), 021 (commit 0b28538) and 022 (commit
+496c8c2) rebuilt with the same final DEF and netlist, byte for byte. Its views were written by ``make views`` (runs
+017, 021 and 022 wrote them again on their own layouts, with the same differences between models and block), and the figures credited to the
 own checks come from ``make own-checks OWN_STAGE=final`` on the same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as
 an estimate.
 

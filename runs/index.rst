@@ -227,3 +227,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 93,434 placed
      - 13,793
+   * - `022 <022_release.rst>`_
+     - 496c8c2
+     - fourth release run: clean checkout to ECO (byte for byte 015 to 021), whole sign-off run SIGNOFF FAIL on rtl alone (28 passed), own scripts 0 of 13 failed, views written and read back; rtl alone passed twice beside it
+     - +39.0
+     - 0
+     - +9.3 (func FF)
+     - -
+     - 0 router violations, drc clean
+     - 93,434 placed
+     - 13,793
