@@ -119,9 +119,10 @@ Clock                           Frequency                                     Us
                                 and 3750 ps, high for half the period
 ==============================  ============================================  ==============================================
 
-Either functional clock may run slower than its figure, at any ratio to the other (``clk_core`` lowered for power,
-for instance). The register crossing waits for its acknowledge however long that takes, and a transfer ends in ERROR
-only when it meets a core reset, as the interface specification states.
+Either functional clock may run slower than its figure (``clk_core`` lowered for power, for instance), but
+``clk_core`` must not run slower than ``clk_fabric``. The register crossing counts its quiet time (four cycles) and
+its closed time-out (six cycles) in fabric cycles, and a slower core can still serve a request after the fabric has
+abandoned it. Within that bound the crossing waits for its acknowledge however long that takes.
 
 Every clock enters at the west edge. ``clk_core`` runs on a buffered trunk to four phase roots at the centre, and from
 them through root and unit clock gates to the registers and the macros' clock pins. The chip's clock tree treats the

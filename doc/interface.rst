@@ -148,8 +148,8 @@ Misses are answered as their walks hand their fills on. The walker has one fill 
 ends (and its answer is sent) only while that register is empty. A bank takes a fill from it in the cycle in which the
 bank writes the fill before (or at once if it has none), reads the set two or more cycles later and writes three cycles
 after that read. While no lookup, invalidation or clear takes the bank's slots and the bank takes no walk-type entry
-(see `Bank replacement`_), the fills of one bank, and so the answers of misses whose walks all end in that bank,
-therefore follow each other every five cycles.
+(see `Bank replacement`_), the fills of one bank therefore follow each other every five cycles, and the answers of
+misses whose walks all end in that bank at most five cycles apart.
 
 Translation
 -----------
@@ -234,9 +234,13 @@ context read, with these sources:
 * level-2 pointers evicted from the walk cache, kept in the banks as walk-type entries.
 
 The victim buffer holds bank victims, each with a 4-bit hotness count that rises on each hit answered from it, halves every
-2^(8+``HALVING_SHIFT``) victim-buffer lookups, and chooses the entry replaced (the coldest). An entry whose hotness
-reaches ``PROMOTE_THRESHOLD`` is moved back into its bank (counted in the promotions counter). A threshold of 0 turns
-promotion off. While the walk cache's
+2^(8+``HALVING_SHIFT``) victim-buffer lookups, and chooses the entry replaced. The hit of the lookup that completes an
+interval counts after the halving. An insertion takes the entry of least hotness, invalid entries first, and the lowest
+index among equals. An invalidated entry keeps its hotness, halved with the others, until it is written. An entry that
+an answered hit leaves at or above ``PROMOTE_THRESHOLD`` is moved back into its bank (counted in the promotions
+counter). A threshold of 0 turns promotion off. A new pointer goes into the lowest free entry of the walk cache, or
+else replaces entries in turn, by a round-robin pointer that advances with each replacement. A pointer that is already
+cached is not written again. While the walk cache's
 share of walks that miss at level 2 over a window of 64 walk-cache lookups is above ``PRESSURE_THRESHOLD``, walk-type
 entries in the banks are protected from replacement.
 
@@ -248,7 +252,8 @@ translation can be placed in any of the four ways, and a 2 MB translation or a w
 A level-2 pointer that leaves the walk cache is offered to both banks as a walk-type entry, tagged with its ASID and
 ``VPN[35:9]``, and is held for each bank until that bank takes it. While it stays in a bank, a walk of a request of
 that bank in its 2 MB region starts from it and reads only the level-1 PTE. Pointers of levels 3 and 4 that leave the
-walk cache are dropped.
+walk cache are dropped. A walk fills only the bank of the request that started it, so the other bank's pages of a 2 MB
+translation walk again.
 
 A bank's fill port takes one fill whenever it is free: a walker fill first, then a promotion, then the walk-type entry.
 A walk-type entry that the bank has passed over once, by taking a walker fill or a promotion while it was held, goes
@@ -362,7 +367,8 @@ answer is then one of those that the shootdown waits for (last point below). Fro
 shootdown's completion:
 
 * requests in its scope (for scope all, every request) are held in the block and looked up after completion;
-  other requests run as usual, and their latency does not change for a page shootdown;
+  other requests run as usual, and a page shootdown delays them only while its invalidation holds the banks (six
+  cycles);
 * walks in flight whose ASID is in scope (every walk, for scope all) may still answer their requests but cache nothing,
   and the shootdown completes only after they end;
 * nothing in its scope is cached, by any walk, eviction or promotion;
@@ -475,8 +481,9 @@ Register map
      - RO
      - reads zero
 
-The contexts reset to invalid, and their ASID and root fields read undefined until written. Every other register returns
-to its reset value on a core reset.
+The contexts reset to invalid, and their ASID and root fields read undefined until written. ``FAULT_INFO`` and
+``FAULT_VPN`` reset to 0. Every other register returns to its reset value on a core reset. Bits that the map does not
+list read zero and ignore writes.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -490,7 +497,7 @@ to its reset value on a core reset.
    * - 0x028
      - victim-buffer hits
    * - 0x02C
-     - walks started
+     - walks started (each page that continues a region's walk from its level-2 table counts as one walk)
    * - 0x030
      - faulting walks
    * - 0x034
@@ -564,6 +571,9 @@ Where requests meet
        answered with the new victim's translation
    * - a lookup hits a bank victim that is still on its way into the victim buffer
      - the lookup is answered with that victim's translation, whatever victims follow it
+   * - a lookup of a page that is being promoted, after it has left the victim buffer and before the bank has written
+       it (a few cycles)
+     - the lookup misses both and walks; no walk exists for it to join
    * - a fill against a shootdown
      - a fill in the shootdown's scope is dropped while the shootdown runs
    * - a shootdown against walks in flight

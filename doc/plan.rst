@@ -84,9 +84,10 @@ Victim buffer
 
 The victim buffer keeps valid bank victims with a 4-bit hotness count, as the thesis describes in sections 3.2 to 3.5.
 Both banks' keys are searched in cycle 2, together with the two-entry write buffer that holds victims on their way in. A
-hit adds one to the hotness (saturating at 15), and an insertion takes an invalid entry, else the entry of least hotness
-(lowest index among equals). A hit that brings the hotness to ``PROMOTE_THRESHOLD`` sends the entry back to the bank of
-the lookup as a fill and invalidates it at once. Only macro hits that are answered change the hotness or promote, and a
+hit adds one to the hotness (saturating at 15). An insertion takes the entry of least hotness, invalid entries first, and
+the lowest index among equals. An invalidated entry keeps its hotness, halved with the others, until it is written. A
+hit that leaves the hotness at or above ``PROMOTE_THRESHOLD`` sends the entry back to the bank of the lookup as a fill
+and invalidates it at once. Only macro hits that are answered change the hotness or promote, and a
 threshold of 0 turns promotion off. One held promotion serves both banks, and a hit that finds it busy leaves its entry
 for a later hit.
 

@@ -230,7 +230,7 @@ reason = "level that rises once the banks are cleared after reset. A two-flop sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.reg_addr", "u_ahb_slave.reg_write", "u_ahb_slave.reg_wdata"]
-reason = "held by the fabric from before the request rises until the acknowledge is seen. The register file reads them only while the synchronised request is up"
+reason = "held by the fabric from before the request rises until the acknowledge is seen. The register file reads them only while the synchronised request is up. This holds while clk_core runs no slower than clk_fabric, because the fabric counts its quiet time and its time-out in its own cycles"
 
 [[crossing]]
 scheme = "qualified"
