@@ -376,7 +376,7 @@ Gate                Root  Units                               Enable, registered
                                                               ``axi_rvalid``, any unit busy, BIST busy
 ``u_gate_bank1``    1     bank 1                              ``core_active``
 ``u_gate_lookup``   2     victim buffer, walk cache           ``core_active``
-``u_gate_walk``     3     miss queue, walker, shootdown unit  ``core_active``
+``u_gate_walk``     3     miss queue, walker                  ``core_active``
 ``u_gate_answer``   0     response queues                     ``answer_active``: the terms of ``core_active``, any push
                                                               into a response queue, any occupancy
 ``u_gate_control``  3     register file, BIST                 ``control_active`` (the terms of ``core_active``, the
@@ -385,8 +385,10 @@ Gate                Root  Units                               Enable, registered
 ==================  ====  ==================================  ============================================================
 
 The AHB request synchronizer (``u_request_sync``) sits at the top on the ungated root 3. Its output opens the control
-gate directly as well, so an access does not lose a cycle to the enable register. Only the front end's capture flops
-and ``l1_req_ready`` stay on an ungated root. Synthesis adds clock gates below the root gates for groups of held bits.
+gate directly as well, so an access does not lose a cycle to the enable register. The front end's capture flops with
+``l1_req_ready`` (root 0) and the shootdown unit (root 3) stay ungated, because each must act on an input in the cycle
+in which it first appears. The shootdown unit marks the requests of the cycle after an offer as held, and a gate that
+the offer wakes opens a cycle too late for that. Synthesis adds clock gates below the root gates for groups of held bits.
 
 Once every term of an enable is low, its gate passes no further edge from the second cycle on. In an idle window (ports
 quiet, no walk, shootdown, BIST or register access) all six root gates are therefore closed, and only the ungated root

@@ -618,8 +618,10 @@ module wallaby_tlb
   );
 
   // SHOOTDOWN
+  // On the ungated root, because a shootdown must hold the requests of the cycle after its first offer, and the
+  // walk gate opens only a cycle after the offer wakes it
   shootdown_unit u_shootdown (
-    .clk                (clk_walk),
+    .clk                (clk_phase[3]),
     .reset              (core_reset),
     .ports_open         (ports_open),
     .shootdown_valid    (shootdown_valid),

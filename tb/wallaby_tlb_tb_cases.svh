@@ -909,6 +909,112 @@
     end
   endtask
 
+  // The block has been idle long enough for its root gates to close when the shootdown is offered. A request of the
+  // next cycle is inside the shootdown, so in scope it waits for completion and walks the new tables, whether its page
+  // was a bank hit or was never cached. The uncached page is outside a page shootdown and only its answer is judged.
+  task shootdown_after_idle();
+    string scope_names [3];
+    scope_names = '{"page", "ASID", "all"};
+
+    for (int scope = 0; scope < 3; scope++) begin
+      begin_case($sformatf("shootdown of %s scope right after an idle spell", scope_names[scope]));
+      for (int trial = 0; trial < 2; trial++) begin
+        logic [35:0] cached;
+        logic [35:0] missing;
+        logic [35:0] page;
+        answer_t     old_answer;
+        answer_t     new_answer;
+        walk_t       w;
+        string       what;
+        bit          in_scope;
+        bit          seen;
+        int          where;
+        int          latency;
+        int          first_log;
+        int          first_read;
+        longint      offered;
+        longint      done;
+
+        cached = vpn_at(170 + scope, trial, 3, 2);
+        missing = vpn_at(170 + scope, trial, 3, 5);
+        map_page(root_a, cached);
+        map_page(root_a, missing);
+        touch(ASID_A, '{cached});
+        probe(trial, ASID_A, cached, where, latency);
+        if (where != 1) fail($sformatf("page %h is not a bank hit before the shootdown (%0d)", cached, where));
+
+        // new leaf PTEs for both pages
+        old_answer = model.translate(ASID_A, cached);
+        model.keep_old(ASID_A, cached);
+        do begin
+          map_page(root_a, cached);
+          new_answer = model.translate(ASID_A, cached);
+        end while (new_answer.ppn == old_answer.ppn);
+        map_page(root_a, missing);
+
+        page = trial == 0 ? cached : missing;
+        what = trial == 0 ? $sformatf("hit of %h", page) : $sformatf("miss of %h", page);
+        in_scope = scope != 0 || trial == 0;
+        new_answer = model.translate(ASID_A, page);
+        w = model.walk(ASID_A, page);
+        keep_answer_log = 1'b1;
+        first_log = answer_log.size();
+        first_read = axi_log.size();
+
+        // idle spell, then the offer in cycle X and the request in X+1
+        core_cycles(30);
+        #0.1;
+        fork
+          shootdown(scope, ASID_A, scope == 0 ? cached : '0, done);
+          begin
+            @(negedge pins.clk_core);
+            #0.1;
+            send(trial, ASID_A, page);
+          end
+        join
+        offered = shootdown_log[shootdown_log.size() - 1].offered;
+        drain();
+
+        seen = 1'b0;
+        for (int i = first_log; i < answer_log.size(); i++) begin
+          if (answer_log[i].vpn == page && answer_log[i].asid == ASID_A && answer_log[i].port == trial) begin
+            seen = 1'b1;
+            if (answer_log[i].accepted != offered + 1) begin
+              fail($sformatf("%s accepted at %0d, not in the cycle after the offer at %0d", what,
+                             answer_log[i].accepted, offered));
+            end
+            if (in_scope && answer_log[i].answered <= done) begin
+              fail($sformatf("%s accepted at %0d, the cycle after the offer, answered at %0d, before completion at %0d",
+                             what, answer_log[i].accepted, answer_log[i].answered, done));
+            end
+            if (answer_log[i].answer != new_answer) begin
+              fail($sformatf("%s accepted at %0d answered %s, expected the new %s", what, answer_log[i].accepted,
+                             show(answer_log[i].answer), show(new_answer)));
+            end
+          end
+        end
+        if (!seen) fail($sformatf("%s: no answer", what));
+
+        // in scope, the leaf is read only by a walk that starts after completion
+        if (in_scope) begin
+          bit read_after;
+          read_after = 1'b0;
+          for (int i = first_read; i < axi_log.size(); i++) begin
+            if (axi_log[i].address == w.address[1]) begin
+              if (axi_log[i].edge_number <= done) begin
+                fail($sformatf("%s: leaf PTE read at %0d, before completion at %0d (offered at %0d)", what,
+                               axi_log[i].edge_number, done, offered));
+              end else begin
+                read_after = 1'b1;
+              end
+            end
+          end
+          if (!read_after) fail($sformatf("%s: no walk after completion at %0d", what, done));
+        end
+      end
+    end
+  endtask
+
   task test_shootdown();
     logic [35:0] pages [$];
     logic [35:0] others [$];
@@ -1283,6 +1389,7 @@
     shootdown_keeps_other_pointers();
     shootdown_holds_every_entry();
     shootdown_waits_for_every_thread();
+    shootdown_after_idle();
 
     begin_case("shootdown counter and status");
     read_counters(earlier);
