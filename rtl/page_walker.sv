@@ -245,13 +245,13 @@ module page_walker
     read_grant = ar_load ? first_thread(read_request) : '0;
   end
 
-  // The read channel and the flags keep running through a core reset, so a read handed over
-  // in the reset cycle is still flagged and its beat discarded later.
+  // A core reset withdraws the address. The outstanding flags keep running through it, so an address
+  // taken in the reset cycle is still flagged and its beat discarded later.
   always_ff @(posedge clk) begin
-    if (power_on) begin
+    if (reset) begin
       ar_valid <= 1'b0;
     end else if (ar_load) begin
-      ar_valid <= |read_grant && !reset;
+      ar_valid <= |read_grant;
     end
   end
 

@@ -2419,6 +2419,111 @@
     wait_ports_open();
     set_context(0, ASID_B, root_b);
     touch(ASID_B, fresh);
+
+    // A walk's PTE read waits on ARREADY, which stays low through a core reset of 6 to 12 cycles. The address must be
+    // withdrawn from the fourth edge after the fall until the clear ends. The last pass raises ARREADY only on the edge
+    // at which the reset takes effect, so the read counts as issued, and its beat is held back until a new walk runs.
+    begin_case("core reset withdraws a read address waiting on ARREADY");
+    for (int pass = 0; pass < 5; pass++) begin
+      typedef struct {
+        longint      edge_number;
+        logic        valid;
+        logic [47:0] address;
+        logic [2:0]  id;
+      } ar_sample_t;
+      ar_sample_t  samples [$];
+      logic [35:0] page;
+      logic [47:0] address;
+      logic [2:0]  id;
+      walk_t       w;
+      int          low;
+      int          high;
+      bit          held;
+      bit          grant_in_reset;
+      longint      first_high;
+      longint      last_high;
+
+      grant_in_reset = pass == 4;
+      low = grant_in_reset ? 7 : 6 + 2 * pass;
+      set_context(0, ASID_A, root_a);
+      page = vpn_at(86 + pass, 0, 1, 0);
+      map_page(root_a, page);
+      w = model.walk(ASID_A, page);
+
+      // the level-4 read waits on ARREADY
+      set_axi(4, 10, 100);
+      send(0, ASID_A, page);
+      for (int n = 0; n < 60 && !pins.axi_arvalid; n++) core_cycles(1);
+      core_cycles(4);
+      address = pins.axi_araddr;
+      id = pins.axi_arid;
+      if (!pins.axi_arvalid || address != w.address[4]) begin
+        fail($sformatf("reset of %0d cycles: no level-4 read of %h waiting before the reset (arvalid %b, ARADDR %h)",
+                       low, page, pins.axi_arvalid, address));
+      end
+
+      // one sample per edge, taken just after the falling edge that follows it
+      if (grant_in_reset) axi_hold = 1'b1;
+      fork
+        core_reset(low);
+        for (int n = 0; n < low + 300; n++) begin
+          @(negedge pins.clk_core);
+          #0.1;
+          samples.push_back('{cycle, pins.axi_arvalid, pins.axi_araddr, pins.axi_arid});
+          if (cycle == core_fall_edge + 3 && pins.axi_arvalid !== 1'b0) begin
+            fail($sformatf("reset of %0d cycles: axi_arvalid still high on the fourth edge after the fall (%0d), %s%s",
+                           low, cycle, $sformatf("ARADDR %h ARID %0d", pins.axi_araddr, pins.axi_arid),
+                           pins.axi_araddr == address && pins.axi_arid == id ? " as before the reset" : ""));
+          end
+          if (grant_in_reset && cycle == core_fall_edge + 1) axi_ar_stall = 0;
+          if (grant_in_reset && cycle == core_fall_edge + 2) axi_ar_stall = 100;
+        end
+      join
+
+      high = 0;
+      held = 1'b1;
+      first_high = -1;
+      last_high = -1;
+      foreach (samples[i]) begin
+        if (samples[i].edge_number >= core_fall_edge + 3 && samples[i].edge_number < core_rise_edge + 256 &&
+            samples[i].valid !== 1'b0) begin
+          high++;
+          if (first_high < 0) first_high = samples[i].edge_number;
+          last_high = samples[i].edge_number;
+          if (samples[i].address != address || samples[i].id != id) held = 1'b0;
+        end
+      end
+      if (high > 0) begin
+        fail($sformatf("reset of %0d cycles: axi_arvalid high on %0d edges, %0d to %0d, %s%s", low, high, first_high,
+                       last_high, $sformatf("core_rst_n low from edge %0d to %0d and the clear ending at %0d",
+                                            core_fall_edge, core_rise_edge, core_rise_edge + 256),
+                       held ? $sformatf(", ARADDR %h and ARID %0d unchanged", address, id) : ""));
+      end
+      if (grant_in_reset) begin
+        bit taken;
+        taken = 1'b0;
+        foreach (axi_log[i]) begin
+          if (axi_log[i].edge_number == core_fall_edge + 2 && axi_log[i].address == address) taken = 1'b1;
+        end
+        if (!taken) begin
+          fail($sformatf("ARREADY on the edge at which the reset takes effect (%0d) took no address",
+                         core_fall_edge + 2));
+        end
+      end
+
+      // the slave behaves normally again, and a held beat meets the next walk
+      set_axi(4, 10);
+      wait_ports_open();
+      set_context(0, ASID_A, root_a);
+      fork
+        lookup_expect(pass % 4, ASID_A, page, 4, "walk after a withdrawn read address");
+        begin
+          core_cycles(6);
+          axi_hold = 1'b0;
+        end
+      join
+      drain_axi();
+    end
   endtask
 
   // BIST
