@@ -4,6 +4,7 @@ module register_file
 (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    power_on,
   input  logic                    core_open,
   // CROSSING FROM THE AHB SLAVE
   input  logic                    reg_req,        // synchronized on an ungated clock beside the gates
@@ -11,8 +12,8 @@ module register_file
   input  logic                    reg_write,
   input  logic [31:0]             reg_wdata,
   output logic                    reg_ack,
-  output logic [31:0]             reg_rdata,      // stable while reg_ack is high
-  output logic                    reg_error,
+  output logic [31:0]             reg_rdata,      // held from the acknowledge until the next access
+  output logic                    reg_error,      // held from the acknowledge until the next access
   // CONTEXT LOOKUP
   input  logic [15:0]             ctx_asid,
   output logic                    ctx_hit,
@@ -55,11 +56,13 @@ module register_file
   logic access;
   logic write_strobe;
 
-  assign access       = reg_req & ~reg_ack;
+  assign access       = reg_req & ~reg_ack & ~reset;
   assign write_strobe = access & reg_write & core_open;
 
+  // A core reset only delays an access. It leaves the acknowledge and the error flag alone, because the fabric
+  // reads the flag up to three of its cycles after the acknowledge rose.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (power_on) begin
       reg_ack   <= 1'b0;
       reg_error <= 1'b0;
     end else if (access) begin

@@ -662,6 +662,7 @@ module wallaby_tlb
   register_file u_registers (
     .clk                (clk_control),
     .reset              (core_reset),
+    .power_on           (power_on),
     .core_open          (core_open),
     .reg_req            (request_seen),
     .reg_addr           (reg_addr),

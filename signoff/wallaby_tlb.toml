@@ -235,7 +235,7 @@ reason = "held by the fabric from before the request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.reg_rdata", "u_registers.reg_error"]
-reason = "held by the core while the acknowledge is up. The AHB slave takes them only when the synchronised acknowledge is seen"
+reason = "set by the core as its acknowledge rises and held until it takes the next request, which the fabric raises only after it has seen the acknowledge fall. A core reset changes neither them nor the acknowledge. The AHB slave takes them only when the synchronised acknowledge is seen"
 
 [[crossing]]
 scheme = "reset"

@@ -46,6 +46,9 @@ interface wallaby_tlb_pins (input logic clk_core, input logic clk_fabric);
   // Clock periods live here so that a case can slow either clock. A change takes effect at the next clock edge.
   realtime core_period   = 1.111;
   realtime fabric_period = 2.0;
+
+  // While set, core_rst_n reaches the DUT as soon as it changes, so a case can place a reset against clk_fabric
+  bit core_reset_at_once = 1'b0;
 endinterface
 
 import wallaby_tlb_ref_pkg::*;
@@ -1121,6 +1124,7 @@ module wallaby_tlb_tb;
   initial take_inputs();
   always @(negedge clk_core) #0.05 take_inputs();
   always @(negedge clk_fabric) #0.05 take_inputs();
+  always @(pins.core_rst_n) if (pins.core_reset_at_once) in_core_rst_n = pins.core_rst_n;
 
   wallaby_tlb dut (
     .clk_core        (clk_core),

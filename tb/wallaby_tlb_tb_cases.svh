@@ -2257,6 +2257,67 @@
       ahb_expect(REG_CONTEXTS + 12'h34, 32'h3300_0000 + 32'(offset));
       ahb_expect(REG_CONTEXTS + 12'h14, known);
     end
+
+    // A write in the bank clear is refused, and a second core reset falls 2.5 to 8.05 ns after the fabric edge that
+    // takes its address phase, so that it lands before, on and after the acknowledge. Every offset must end with ERROR
+    // and leave CONTROL at its reset value.
+    begin_case("write in the bank clear, second core reset 2.5 to 8.05 ns after its address phase in 150 ps steps");
+    begin
+      string okay_offsets;
+      string changed_offsets;
+      int    okay_count;
+      int    changed_count;
+
+      okay_offsets = "";
+      changed_offsets = "";
+      okay_count = 0;
+      changed_count = 0;
+      for (int step = 0; step < 38; step++) begin
+        realtime offset;
+        logic [31:0] rdata;
+
+        offset = 2.5 + 0.15 * step;
+        core_reset(4);
+        core_cycles(40);
+        fork
+          ahb_transfer(1'b1, REG_CONTROL, 32'h0000_a53c, 3'd2, rdata, error, lost);
+          begin
+            wait (pins.ahb_hsel && pins.ahb_htrans == 2'b10);
+            @(posedge pins.clk_fabric);
+            #(offset);
+            if (trace) $display("[%0d] offset %.2f ns: core_rst_n falls at %t", fabric_cycle, offset, $realtime);
+            pins.core_reset_at_once = 1'b1;
+            pins.core_rst_n = 1'b0;
+            core_fall_edge = cycle;
+            core_rise_edge = -1;
+            core_epoch++;
+            repeat (4) @(negedge pins.clk_core);
+            pins.core_rst_n = 1'b1;
+            core_rise_edge = cycle;
+            pins.core_reset_at_once = 1'b0;
+          end
+        join
+        if (lost || !error) begin
+          okay_offsets = {okay_offsets, $sformatf(" %.2f", offset)};
+          okay_count++;
+        end
+
+        wait_ports_open();
+        fabric_cycles(8);
+        ahb_read(REG_CONTROL, value);
+        if (value[15:0] != 16'h4810) begin
+          changed_offsets = {changed_offsets, $sformatf(" %.2f (%h)", offset, value[15:0])};
+          changed_count++;
+        end
+      end
+      if (okay_count > 0) fail($sformatf("refused write ended without ERROR at %0d of 38 offsets (ns):%s", okay_count,
+                                         okay_offsets));
+      if (changed_count > 0) fail($sformatf("refused write changed CONTROL at %0d of 38 offsets (ns):%s", changed_count,
+                                            changed_offsets));
+    end
+    set_context(0, ASID_A, root_a);
+    set_context(1, ASID_B, root_b);
+    set_context(2, ASID_C, root_c);
   endtask
 
   // CORE RESET
