@@ -9,9 +9,11 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 
 # MODE
-# Shift mode: every root passes its shift clock and every clock gate is held open by scan_en
+# Shift mode: every root passes its shift clock and every clock gate is held open by scan_en. The case is set on the
+# roots' select outputs, not on scan_en, because the timer takes an ICG whose test enable is held at 1 as passing no
+# edge, and every flop below a root gate would go untimed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -hierarchical *u_select/Y]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -47,3 +49,10 @@ set_case_analysis 0 [get_ports {clk_core clk_fabric}]
 set_input_delay {*}$shift 0 [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# scan_en stays at 1 while the chains shift. It changes only while every clock is held low, and the test controller
+# then waits a shift period before the next edge, so its paths to the clock gates and scan flops of every phase are
+# bounded by one period. It has the scan pins' budget against phase 0.
+set_input_delay {*}$shift -max 2000 [get_ports scan_en]
+set_input_delay {*}$shift -min 0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en]

@@ -386,7 +386,8 @@ each phase. The muxes have no glitch protection of their own, so the test contro
 
 1. ``test_mode`` is raised before the first shift and held high for the whole test. It changes only while every clock
    is low.
-2. Every clock (``clk_core``, ``clk_fabric`` and the four shift clocks) is held low while ``scan_en`` changes. With
+2. Every clock (``clk_core``, ``clk_fabric`` and the four shift clocks) is held low while ``scan_en`` changes, and for
+   at least one shift period (5 ns) after, so that ``scan_en`` settles at every clock gate and scan flop. With
    free-running clocks a change of ``scan_en`` would cut a runt pulse on the roots.
 3. Shift runs with ``scan_en`` high and the functional clocks low, on the four shift clocks at 200 MHz. Phase k rises
    at k x 1250 ps of the 5000 ps period and is high for half of it, so each edge switches a quarter of the flops.

@@ -357,7 +357,10 @@ Clock                           Period                                      Unce
 ``scan_clk0`` to ``scan_clk3``  5000 ps, rising at 0, 1250, 2500, 3750 ps   10 / 30 ps    shift
 ==============================  ==========================================  ============  ==============
 
-The modes are set by case analysis: func (``test_mode`` 0, ``scan_en`` 0), shift (1, 1) and capture (1, 0).
+The modes are set by case analysis: func (``test_mode`` 0, ``scan_en`` 0) and capture (1, 0). Shift sets ``test_mode``
+and the roots' select outputs to 1 instead of ``scan_en``, because the timer passes no edge through an ICG whose test
+enable is held at 1. ``scan_en`` then has the scan pins' input budget against phase 0, and its paths to every phase are
+bounded by one shift period.
 
 ``clk_core`` enters at the west edge and runs on a buffered trunk to four phase roots at the centre. Each root is a
 ``clock_mux``, a plain AND-OR that passes clk_core in func and capture and its shift clock in shift. The chip's test

@@ -122,6 +122,27 @@ final-timing: $(FINAL_DEF) flow/backend_timing.tcl
 eco-timing: $(ECO_RESULTS)/6_final.gds flow/backend_timing.tcl
 	$(call stage_timing,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef)
 
+# SCAN PATHS IN SHIFT
+# Chain inputs, lockup latches and scan_out ports timed in shift on the final layout at both corners, by the open
+# timer that sign-off runs. SHIFT_SDC names another shift constraint file to compare with. Nothing is rebuilt here.
+SHIFT_SDC    ?= constraints/shift.sdc
+SHIFT_TIMING ?= $(BACKEND_DIR)/shift_scan
+.PHONY: shift-scan-timing
+shift-scan-timing:
+	@for file in $(FINAL_DEF) $(ECO_RESULTS)/6_final.spef; do \
+	  test -s $$file || { echo "FAIL: no $$file, run make eco"; exit 1; }; done
+	mkdir -p $(SHIFT_TIMING)
+	@for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" TIMING_LIBS="$$libs" SCAN_DEF=$(FINAL_DEF) SCAN_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    SHIFT_SDC=$(SHIFT_SDC) SCAN_DIR=$(SHIFT_TIMING) SCAN_CORNER=$$corner \
+	    openroad -exit -no_init -threads 1 flow/shift_scan_paths.tcl > $(SHIFT_TIMING)/$$corner.log 2>&1 & \
+	done; wait
+	@for corner in slow fast; do \
+	  test -s $(SHIFT_TIMING)/$$corner/summary.txt || { echo "FAIL: no shift summary at $$corner"; tail -5 $(SHIFT_TIMING)/$$corner.log; exit 1; }; \
+	  cat $(SHIFT_TIMING)/$$corner/summary.txt; \
+	done
+
 # CELLS, AREA AND BUMPS BY STAGE
 .PHONY: cells
 cells: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_RESULTS)/6_final.odb flow/backend_cells.tcl

@@ -187,9 +187,9 @@ if {$pads} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
-# scan_en and test_mode change only while the tester holds every clock low, and each sign-off mode holds them
-# constant. Timed against the shift phases behind the tree, they would send repair after thousands of scan
-# enable pins that no mode checks.
+# scan_en and test_mode change only while the tester holds every clock low. Func and capture hold them constant,
+# and shift bounds scan_en by one shift period. Timed against the shift phases behind the tree, they would send
+# repair after thousands of scan enable pins that no mode checks that way.
 set_false_path -from [get_ports {scan_en test_mode}]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/4_cts_setup_before_repair.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(REPORTS_DIR)/4_cts_hold_before_repair.rpt

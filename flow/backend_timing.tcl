@@ -13,13 +13,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# An ICG whose test enable is held at 1 passes no edge in OpenSTA, which would leave every gated flop untimed in
-# shift. Here the roots are switched by their select nets instead, and scan_en stays free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  foreach pin [get_pins -hierarchical *u_select/Y] { set_case_analysis 1 $pin }
-}
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 switch -glob $::env(TIMING_PARASITICS) {

@@ -8,13 +8,6 @@ read_db $::env(LAYOUT_DB)
 set mode $::env(TIMING_MODE)
 read_sdc constraints/$mode.sdc
 
-# An ICG whose test enable is held at 1 passes no edge in OpenSTA, which would leave every gated flop untimed in
-# shift. Here the roots are switched by their select nets instead, and scan_en stays free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  foreach pin [get_pins -hierarchical *u_select/Y] { set_case_analysis 1 $pin }
-}
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

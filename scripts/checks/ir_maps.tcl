@@ -46,12 +46,8 @@ if {$case eq "func"} {
   read_sdc constraints/func.sdc
   set judged 1.25
 } elseif {$case eq "shift"} {
-  # A held test enable stops the clock at every gate in the timer, so the roots are switched by their selects
   read_sdc constraints/shift.sdc
-  unset_case_analysis [get_ports scan_en]
-  set selects [get_pins -hierarchical *u_select/Y]
-  if {[llength $selects] == 0} { cannot_run "no root select on the netlist" }
-  foreach pin $selects { set_case_analysis 1 $pin }
+  if {[llength [get_pins -hierarchical *u_select/Y]] == 0} { cannot_run "no root select on the netlist" }
   set judged 1.0
 } else {
   cannot_run "IR_CASE is $case, not func or shift"

@@ -34,13 +34,7 @@ if {$side eq "flat"} {
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# A held test enable stops the clock at every gate in this timer, so in shift the block's roots are switched by
-# their selects instead, as in the layout's own timing
 if {$side eq "flat"} {
-  if {$::env(VIEWS_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    foreach pin [get_pins -hierarchical *u_select/Y] { set_case_analysis 1 $pin }
-  }
   read_spef $::env(VIEWS_SPEF)
 }
 
