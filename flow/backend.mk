@@ -124,17 +124,22 @@ eco-timing: $(ECO_RESULTS)/6_final.gds flow/backend_timing.tcl
 
 # SCAN PATHS IN SHIFT
 # Chain inputs, lockup latches and scan_out ports timed in shift on the final layout at both corners, by the open
-# timer that sign-off runs. SHIFT_SDC names another shift constraint file to compare with. Nothing is rebuilt here.
-SHIFT_SDC    ?= constraints/shift.sdc
-SHIFT_TIMING ?= $(BACKEND_DIR)/shift_scan
+# timer that sign-off runs, on sign-off's own extraction. The router's SPEF names its hierarchy with the character
+# that the flat instance names hold, so that timer reads it only in part. SHIFT_SDC names another shift constraint
+# file to compare with. Nothing is rebuilt here.
+SHIFT_SDC       ?= constraints/shift.sdc
+SHIFT_TIMING    ?= $(BACKEND_DIR)/shift_scan
+SHIFT_SIGNOFF   ?= build/signoff/wallaby_tlb
+SHIFT_SPEF_SLOW ?= $(SHIFT_SIGNOFF)/parasitics/SS.spef
+SHIFT_SPEF_FAST ?= $(SHIFT_SIGNOFF)/parasitics/FF.spef
 .PHONY: shift-scan-timing
 shift-scan-timing:
-	@for file in $(FINAL_DEF) $(ECO_RESULTS)/6_final.spef; do \
-	  test -s $$file || { echo "FAIL: no $$file, run make eco"; exit 1; }; done
+	@for file in $(FINAL_DEF) $(SHIFT_SPEF_SLOW) $(SHIFT_SPEF_FAST); do \
+	  test -s $$file || { echo "FAIL: no $$file: run make eco and a sign-off run of the layout"; exit 1; }; done
 	mkdir -p $(SHIFT_TIMING)
 	@for corner in slow fast; do \
-	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	  LAYOUT_LEFS="$(LAYOUT_LEFS)" TIMING_LIBS="$$libs" SCAN_DEF=$(FINAL_DEF) SCAN_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  libs="$(SLOW_LIBS)"; spef=$(SHIFT_SPEF_SLOW); [ $$corner = fast ] && { libs="$(FAST_LIBS)"; spef=$(SHIFT_SPEF_FAST); }; \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" TIMING_LIBS="$$libs" SCAN_DEF=$(FINAL_DEF) SCAN_SPEF=$$spef \
 	    SHIFT_SDC=$(SHIFT_SDC) SCAN_DIR=$(SHIFT_TIMING) SCAN_CORNER=$$corner \
 	    openroad -exit -no_init -threads 1 flow/shift_scan_paths.tcl > $(SHIFT_TIMING)/$$corner.log 2>&1 & \
 	done; wait

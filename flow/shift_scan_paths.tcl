@@ -7,7 +7,17 @@ read_def $::env(SCAN_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# A SPEF may name its own hierarchy divider, which the reader must be told
+set header [open $::env(SCAN_SPEF)]
+set divider /
+while {[gets $header line] >= 0 && ![string match "\*NAME_MAP*" $line]} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+}
+close $header
+sta::set_path_divider $divider
 read_spef $::env(SCAN_SPEF)
+sta::set_path_divider /
 
 set out $::env(SCAN_DIR)/$::env(SCAN_CORNER)
 file mkdir $out
