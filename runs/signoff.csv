@@ -28,16 +28,16 @@ wallaby_tlb,bench_worst_reads_in_flight_mean,6.52
 wallaby_tlb,bench_worst_start_ns,7774
 wallaby_tlb,bench_worst_vb_hits,63
 wallaby_tlb,bench_worst_walks,40
-wallaby_tlb,cell_area_um2,13793.2
+wallaby_tlb,cell_area_um2,13707.6
 wallaby_tlb,core_area_um2,47873.7
 wallaby_tlb,die_area_um2,49380.7
-wallaby_tlb,excepted_endpoints,4922
-wallaby_tlb,exceptions,17
-wallaby_tlb,hold_slack_ns,0.009293
-wallaby_tlb,max_delays_ns,2.361
+wallaby_tlb,excepted_endpoints,21635
+wallaby_tlb,exceptions,18
+wallaby_tlb,hold_slack_ns,0.007113
+wallaby_tlb,max_delays_ns,7.361
 wallaby_tlb,period_ns,1.111
-wallaby_tlb,power_mw,74.4642
-wallaby_tlb,setup_slack_ns,0.038984
-wallaby_tlb,synth_cells,81807
-wallaby_tlb,timed_endpoints,103002
-wallaby_tlb,wire_length_um,769209
+wallaby_tlb,power_mw,73.8244
+wallaby_tlb,setup_slack_ns,0.035951
+wallaby_tlb,synth_cells,81539
+wallaby_tlb,timed_endpoints,119702
+wallaby_tlb,wire_length_um,742974
