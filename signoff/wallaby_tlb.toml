@@ -7,6 +7,10 @@ design = "design.json"
 # is not a time-out, so patience is back at 8.
 patience = 8
 
+# The four shift clocks are one tester clock in four phases a quarter period apart, which the shift constraints time
+# together
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/fakeram_path_pkg.sv", "tb/fakeram_256x128.sv"]
