@@ -237,3 +237,33 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 93,434 placed
      - 13,793
+   * - `023 <023_four_mends.rst>`_
+     - 2c1bab7
+     - layout of the four mends from synthesis to ECO (shootdown clock, read address at core reset, register flags through a core reset, shift case on the root selects), the checks its figures come from, own scripts, views, shift scan-path report before and after
+     - +36.0
+     - 0
+     - +7.1 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 81,539 synthesized
+     - 13,708
+   * - `024 <024_release.rst>`_
+     - 14752ad
+     - fifth release run: clean checkout to ECO (byte for byte 023), whole sign-off run SIGNOFF FAIL on crossings alone in shift (rtl passed whole), own scripts 0 of 13 failed, views written and read back
+     - +36.0
+     - 0
+     - +7.1 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 81,539 synthesized
+     - 13,708
+   * - `026 <026_release.rst>`_
+     - b8df2bf
+     - seventh release run (the sixth, 025 on 9938ff0, was ended by a machine replacement before its verdict): byte for byte 023, whole sign-off run SIGNOFF FAIL on rtl alone (28 passed, crossings among them), own scripts 0 of 13 failed, views written and read back
+     - +36.0
+     - 0
+     - +7.1 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 81,539 synthesized
+     - 13,708
