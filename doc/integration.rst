@@ -13,6 +13,15 @@ closure run 016 (commit fc5dac5) and the release runs 017 (commit ff9aca1), 021 
 own checks come from ``make own-checks OWN_STAGE=final`` on the same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as
 an estimate.
 
+The layout handed off now is run 023's (commit 2c1bab7), rebuilt from synthesis after four mends, which the release
+runs 024 and 026 rebuilt byte for byte. The tables below still give run 015's figures and have not been renewed. On
+run 023's views (``make integration-figures`` on run 026's build and sign-off folder) the figures that differ most
+are these: the mean late clk_core arrival at the registers is 349.3 ps at SS, 257.9 ps at TT and 207.6 ps at FF
+(15,941 registers), and clk_fabric's 185.0, 137.8 and 111.5 ps; the largest bump current is 15.60 mA on VDD and
+15.66 mA on VSS; the chains hold 18 lockup latches, not 32; and the shift models are optimistic by up to +33.5 ps at
+``l1_rsp_ready[3]`` (setup, shift SS; +22.3 ps at TT, +15.9 ps at FF), whose cause has not been looked for. The
+pins, die, bump sites and rules are unchanged.
+
 Die, abstract and pins
 ----------------------
 
