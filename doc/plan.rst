@@ -586,7 +586,10 @@ Run                     Checks
                         the scope
 ``test=victim``         insertion, hotness, halving, promotion, double and back-to-back hits, with and without fills
 ``test=registers``      register map, ERROR responses, counters, context changes, a fabric reset at every point of
-                        a transfer, and transfers with either clock about twelve times slower than the other
+                        a transfer, and transfers with clk_fabric about thirteen times slower than clk_core; its
+                        cases with clk_core 4.5 and about twelve times slower than clk_fabric
+                        lie outside the supported range (clk_core no slower than clk_fabric, integration notes,
+                        section Clocks)
 ``test=reset``          core reset alone in mid-traffic with a slow AXI slave, twice in a row, and an access in the
                         first cycle after
 ``test=bist``           BIST under four-port traffic, and a stuck macro bit
@@ -613,7 +616,8 @@ Survivor  Change                                           Answer
 10        bank 0's round-robin mask resets to entry 0      proved equivalent from reset (``make formal``, a miter of
                                                            two front ends); the same miter with entry 1 fails
 17        the AHB slave's copy of the core-open flag       ``test=registers`` at other clock ratios, where an
-          never rises                                      acknowledge takes more than six fabric cycles
+          never rises                                      acknowledge takes more than six fabric cycles (the slow-core
+                                                           cases, outside the supported range)
 20        the fabric root takes its shift clock inverted   the shift, capture and shift simulation of the final netlist
                                                            (``make check-scan-sim-fabric-clock OWN_STAGE=final``),
                                                            since the chains exist only after placement
