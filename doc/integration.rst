@@ -6,21 +6,12 @@ Wallaby-TLB is a hard block, one per compute cluster, placed eight times on the 
 registers is given in the interface specification. These notes give what the chip must provide around it, and what
 it needs to place, clock, power and test it.
 
-Every measured figure below names its run. Run 015 is the layout of commit 8cfaaee after the ECO round, which the
-closure run 016 (commit fc5dac5) and the release runs 017 (commit ff9aca1), 021 (commit 0b28538) and 022 (commit
-496c8c2) rebuilt with the same final DEF and netlist, byte for byte. Its views were written by ``make views`` (runs
-017, 021 and 022 wrote them again on their own layouts, with the same differences between models and block), and the figures credited to the
-own checks come from ``make own-checks OWN_STAGE=final`` on the same layout. The kit's SRAM views are typical only, so a figure that rests on a macro's timing view is marked as
-an estimate.
-
-The layout handed off now is run 023's (commit 2c1bab7), rebuilt from synthesis after four mends, which the release
-runs 024 and 026 rebuilt byte for byte. The tables below still give run 015's figures and have not been renewed. On
-run 023's views (``make integration-figures`` on run 026's build and sign-off folder) the figures that differ most
-are these: the mean late clk_core arrival at the registers is 349.3 ps at SS, 257.9 ps at TT and 207.6 ps at FF
-(15,941 registers), and clk_fabric's 185.0, 137.8 and 111.5 ps; the largest bump current is 15.60 mA on VDD and
-15.66 mA on VSS; the chains hold 18 lockup latches, not 32; and the shift models are optimistic by up to +33.5 ps at
-``l1_rsp_ready[3]`` (setup, shift SS; +22.3 ps at TT, +15.9 ps at FF), whose cause has not been looked for. The
-pins, die, bump sites and rules are unchanged.
+Every measured figure below is of the layout handed off: run 023's (commit 2c1bab7), as the release run 027
+(commit 8783239) rebuilt it from a clean checkout, byte for byte (final DEF SHA-256 beginning a2b8c518, netlist
+bcdcc10e). The figures come from that build: its sign-off report, its views from ``make views`` with their table of
+the timing models against the block, ``make integration-figures`` on those views and on its sign-off folder, and
+``make own-checks OWN_STAGE=final``. The kit's SRAM views are typical only, so a figure that rests on a macro's timing
+view is marked as an estimate.
 
 Die, abstract and pins
 ----------------------
@@ -70,8 +61,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the layout after the ECO round into ``build/views/`` and reads each one back
-with the tool that uses it. It fails on a read error and on a pin that one view has and another lacks. On run 015
-every read-back passed, and the folder held 33 files.
+with the tool that uses it. It fails on a read error and on a pin that one view has and another lacks. Every read-back
+passed, and the folder held 33 files.
 
 =================  ============================  =====================================================================
 View               File                          Contents
@@ -137,28 +128,28 @@ Every clock enters at the west edge. ``clk_core`` runs on a buffered trunk to fo
 them through root and unit clock gates to the registers and the macros' clock pins. The chip's clock tree treats the
 block's ``clk_core`` pin as one sink whose insertion delay is the mean arrival over the block's registers, because the
 port budgets count from that mean. The edge must therefore reach the pin earlier than the neighbours' registers by
-that mean. The table gives the arrival of the rising edge from the pin on run 015.
+that mean. The table gives the arrival of the rising edge from the pin.
 
 ======  ========================  =================================  ========================
 Corner  clk_core registers        clk_core macros' clock pins        clk_fabric registers
         min / mean / max (ps)     min / mean / max (ps, estimate)    min / mean / max (ps)
 ======  ========================  =================================  ========================
-SS      329.1 / 353.8 / 384.0     352.1 / 386.1 / 405.8              181.1 / 194.3 / 200.9
-TT      245.5 / 261.9 / 288.0     259.5 / 286.2 / 300.2              133.2 / 142.3 / 148.1
-FF      198.6 / 211.3 / 237.2     208.8 / 231.3 / 242.3              106.5 / 113.6 / 118.9
+SS      331.8 / 349.3 / 368.9     353.6 / 370.6 / 387.0              173.3 / 185.0 / 196.6
+TT      245.3 / 257.9 / 272.4     261.3 / 272.6 / 282.1              128.6 / 137.8 / 145.5
+FF      194.8 / 207.6 / 220.0     210.3 / 218.5 / 224.7              103.8 / 111.5 / 117.4
 ======  ========================  =================================  ========================
 
 ``make integration-figures`` measures these in OpenSTA on the hand-off netlist with its SPEF, one corner a session,
 and writes them to ``insertion_delay.txt`` of the views. It times under the functional constraints with propagated
 clocks and the derates removed, as the own skew check does. The pin is driven by the constraints' driving cell
-(``BUFx4_ASAP7_75t_R``). The registers are the 15,948 flops and lockup latches on clk_core, and the macros are the ten
-SRAMs, whose pin loads come from their typical-only views, so their figures are estimates. The victim buffer's macro
-is the earliest of them and a way macro of bank 1 the latest. The figures are late arrivals. The early ones are 23 ps
+(``BUFx4_ASAP7_75t_R``). The registers are the 15,941 flops and lockup latches on clk_core (and 103 on clk_fabric),
+and the macros are the ten SRAMs, whose pin loads come from their typical-only views, so their figures are estimates.
+The walk cache's macro is the earliest of them and way 3 of bank 0 the latest. The figures are late arrivals. The early ones are 23 ps
 lower at SS and 11 ps lower at FF, because the timer takes the low end of the Liberty's pin capacitance ranges for
 them.
 
-Over the registers and macros together this gives 76.7 ps of skew at SS and 43.7 ps at FF. The own skew check of
-run 015, on the final DEF with its own extraction, found 78.5 ps and 45.8 ps (limit 80 ps). The spread stays inside
+Over the registers and macros together this gives 55.2 ps of skew at SS and 29.9 ps at FF. The own skew check, on
+the final DEF with its own extraction, found 55.7 ps and 33.2 ps (limit 80 ps). The spread stays inside
 the block and is part of its own timing, so the chip balances to the mean alone. The Liberty models carry the same
 latency in their arcs, so a chip timing run with the models needs no latency of its own for the block.
 
@@ -201,30 +192,38 @@ The resets are asserted asynchronously and pass two-flop synchronizers inside. T
 of their own clock and bounded by a ``set_max_delay`` of one core period (a quarter shift period in shift) that
 ignores clock latency, with no hold check, so the release lands within one cycle of the first synchronizer stage.
 
-The Liberty models follow the block closely everywhere but at the resets. ``timing_models.rst`` compares each
-model's port arcs with the block's own flat timing at the same corner and mode. On run 015 the worst differences
-outside the resets, and the credit that the models give the resets, were these.
+``timing_models.rst`` compares each model's port arcs with the block's own flat timing at the same corner and mode.
+The worst differences outside the resets and ``scan_en``, and the credit that the models give the resets, are
+these.
 
-=====  ======  ==============================  ======================================  ======================
-Mode   Corner  Worst optimism                  Worst pessimism                         Credit to
-                                                                                       ``core_rst_n``,
-                                                                                       ``fabric_rst_n``
-=====  ======  ==============================  ======================================  ======================
-func   SS      +1.2 ps, ``l1_rsp_ppn`` clock   -17.0 ps, hold of ``l1_rsp_ready``      +297.1 ps, +168.4 ps
-               to output
-func   TT      +0.5 ps                         -12.2 ps, hold of ``l1_rsp_ready``      +223.0 ps, +126.8 ps
-func   FF      +0.4 ps                         -8.9 ps, hold of ``l1_rsp_ready``       +180.7 ps, +102.9 ps
-shift  SS      +1.4 ps, ``scan_out`` clock     -15.9 ps, hold of ``shootdown_asid``    +305.9 ps, +302.9 ps
-               to output
-shift  TT      +0.6 ps                         -11.2 ps, hold of ``shootdown_asid``    +229.0 ps, +227.5 ps
-shift  FF      +0.5 ps                         -8.4 ps, hold of ``shootdown_asid``     +185.1 ps, +184.7 ps
-=====  ======  ==============================  ======================================  ======================
+=====  ======  ======================================  ======================================  ======================
+Mode   Corner  Worst optimism                          Worst pessimism                         Credit to
+                                                                                               ``core_rst_n``,
+                                                                                               ``fabric_rst_n``
+=====  ======  ======================================  ======================================  ======================
+func   SS      +1.6 ps, hold of ``scan_in``            -17.1 ps, hold of ``shootdown_asid``    +324.5 ps, +154.9 ps
+func   TT      +0.9 ps, ``l1_rsp_ppn`` clock to        -12.2 ps, hold of ``shootdown_asid``    +244.0 ps, +118.6 ps
+               output
+func   FF      +0.4 ps                                 -9.0 ps, hold of ``shootdown_asid``     +197.6 ps, +97.4 ps
+shift  SS      +33.5 ps, setup of ``l1_rsp_ready``     -17.0 ps, hold of ``shootdown_asid``    +338.8 ps, +319.3 ps
+               against ``scan_clk1``
+shift  TT      +22.3 ps, the same                      -12.1 ps, hold of ``shootdown_asid``    +255.0 ps, +244.7 ps
+shift  FF      +15.9 ps, the same                      -9.0 ps, hold of ``shootdown_asid``     +206.5 ps, +201.2 ps
+=====  ======  ======================================  ======================================  ======================
 
 A positive difference is optimism of the model. Every port check of the block has its arc in the model, and none
 is left untimed. The resets' bound ignores clock latency, which a model cannot carry, so the models credit the
 resets with the block's clock latency. At the chip the resets are therefore judged by the block's own figures in
-that table and not by the models. Against the clock edge at the block's pin, the block needs a setup of 84.8 ps for
-``core_rst_n`` and 82.2 ps for ``fabric_rst_n`` at SS (56.1 and 53.6 ps at TT, 43.7 and 40.4 ps at FF).
+``timing_models.rst`` and not by the models. Against the clock edge at the block's pin, the block needs a setup of 99.8 ps for
+``core_rst_n`` and 101.3 ps for ``fabric_rst_n`` at SS (65.7 and 66.9 ps at TT, 50.0 and 51.5 ps at FF).
+
+The functional models follow the block within 1.6 ps of optimism everywhere but at the resets, and the shift models
+within 1.7 ps everywhere but at the resets, ``scan_en`` and ``l1_rsp_ready``. At ``l1_rsp_ready`` in shift they are
+optimistic by up to 33.5 ps, and the cause has not been found. That arc's worst path ends at the functional data input
+of a request front-end flop on phase 1, with 752.7 ps of slack at SS in the block. In shift the tester holds the
+port and the flop takes its scan input, so the arc carries no test data. ``scan_en`` is bounded in shift by a
+``set_max_delay`` of one shift period that ignores clock latency, and the models credit it with 308.1 ps at SS as
+they credit the resets. The test protocol under Scan test holds it still for a shift period around each change.
 
 What the neighbours must provide
 --------------------------------
@@ -290,59 +289,59 @@ bumps must fall on exactly these sites. M9 and M8 carry the block's VDD and VSS 
 carry straps between the signal tracks, and M1 and M2 the cell rails. The M9 straps are 1.6 um wide, so three VDD
 straps lie under each VDD pad and two VSS straps under each VSS pad. The supply is 0.70 V.
 
-The table gives each bump's current in the worst functional window, from sign-off's IR check of run 015 (the whole
-run of commit 8cfaaee). ``make integration-figures`` sums the branch currents of its solution that leave each bump's
-feed points and writes them to ``bump_current.txt`` of the views. The sign-off folder is named by
+The table gives each bump's current in the worst functional window, from sign-off's IR check.
+``make integration-figures`` sums the branch currents of its solution that leave each bump's feed points and writes
+them to ``bump_current.txt`` of the views. The sign-off folder is named by
 ``INTEGRATION_SIGNOFF``, and the feed points are those of the sign-off configuration. Each rail's bumps add up to its
-106.4 mA, which is the 74.5 mW of that check at 0.70 V. The own IR check writes no figure per bump. Sign-off takes the
+105.5 mA, which is the 73.8 mW of that check at 0.70 V. The own IR check writes no figure per bump. Sign-off takes the
 macros' power from their typical-only views and adds the plan's figures, so the currents are estimates. Positions are
 the pads' centres from the die's south-west corner.
 
 ====  ======  ======  =========  ==============  ===============
 Rail  x (um)  y (um)  M9 straps  1.0 times (mA)  1.25 times (mA)
 ====  ======  ======  =========  ==============  ===============
-VSS   36.08   140.72  2          10.13           12.66
-VDD   86.08   140.72  3          14.91           18.64
-VSS   136.08  140.72  2          15.37           19.21
-VDD   186.08  140.72  3          14.83           18.53
-VSS   236.08  140.72  2          10.10           12.62
-VDD   36.08   90.72   3          14.95           18.68
-VSS   86.08   90.72   2          14.93           18.66
-VDD   136.08  90.72   3          15.17           18.96
-VSS   186.08  90.72   2          15.54           19.42
-VDD   236.08  90.72   3          15.41           19.26
-VSS   36.08   40.72   2          12.40           15.50
-VDD   86.08   40.72   3          14.96           18.70
-VSS   136.08  40.72   2          14.95           18.69
-VDD   186.08  40.72   3          16.15           20.19
-VSS   236.08  40.72   2          12.96           16.20
+VSS   36.08   140.72  2          10.53           13.17
+VDD   86.08   140.72  3          15.60           19.49
+VSS   136.08  140.72  2          15.36           19.20
+VDD   186.08  140.72  3          15.21           19.02
+VSS   236.08  140.72  2          10.03           12.54
+VDD   36.08   90.72   3          14.53           18.17
+VSS   86.08   90.72   2          15.46           19.33
+VDD   136.08  90.72   3          15.42           19.27
+VSS   186.08  90.72   2          15.66           19.57
+VDD   236.08  90.72   3          14.28           17.85
+VSS   36.08   40.72   2          11.72           14.65
+VDD   86.08   40.72   3          14.87           18.59
+VSS   136.08  40.72   2          14.86           18.58
+VDD   186.08  40.72   3          15.56           19.45
+VSS   236.08  40.72   2          11.83           14.79
 ====  ======  ======  =========  ==============  ===============
 
 Sign-off counts the macros at their Liberty power plus the plan's figures (42.5 mW in all), and the own check at the
-plan's figures alone (16.8 mW), so the own check's 49.2 mW draws about 70 mA a rail, two thirds of the above. The
+plan's figures alone (16.8 mW), so the own check's 48.6 mW draws about 69 mA a rail, two thirds of the above. The
 bumps at the die's north-west and north-east corners feed few cells and carry the least.
 
-Our limit is 3% per rail at 1.25 times the worst functional workload (2.4% at the workload itself), and 3% in scan
-shift (half the flops toggling at 200 MHz, every clock gate open). The drop scales with the current. On run 015 the
-block's own static drop from its bumps was this.
+The specification's limit is 3% per rail at 1.25 times the worst functional workload (2.4% at the workload itself), and 3% in scan
+shift (half the flops toggling at 200 MHz, every clock gate open). The drop scales with the current. The
+block's own static drop from its bumps is this.
 
 ==============================================  =======================  =========  ===========  ===========
 Case                                            Check                    Power      VDD          VSS
 ==============================================  =======================  =========  ===========  ===========
-functional, worst window, 1.0 times             sign-off                 74.5 mW    1.73%,       2.07%,
-                                                                                    12.1 mV      14.5 mV
-functional, worst window, 1.25 times            sign-off, scaled         93.1 mW    2.16%        2.59%
-functional, worst window, 1.0 times             own check                49.2 mW    1.25%,       2.04%,
-                                                                                    8.8 mV       14.3 mV
-functional, worst window, 1.25 times            own check                61.5 mW    1.57%        2.55%
-shift                                           own check                29.3 mW    0.49%,       0.58%,
-                                                                                    3.4 mV       4.0 mV
+functional, worst window, 1.0 times             sign-off                 73.8 mW    1.71%,       1.84%,
+                                                                                    12.0 mV      12.9 mV
+functional, worst window, 1.25 times            sign-off, scaled         92.3 mW    2.14%        2.30%
+functional, worst window, 1.0 times             own check                48.6 mW    1.05%,       1.36%,
+                                                                                    7.4 mV       9.5 mV
+functional, worst window, 1.25 times            own check                60.7 mW    1.32%        1.70%
+shift                                           own check                29.1 mW    0.47%,       0.51%,
+                                                                                    3.3 mV       3.6 mV
 ==============================================  =======================  =========  ===========  ===========
 
-Both checks put the worst VSS drop at the same spot, a root clock buffer and its leaf at the east end of a row
-against bank 0's macros (93.3, 59.7 um), some 5 mV above the area around it. The worst VDD drop lies at the
-victim buffer's macro in sign-off and at a macro clock buffer nearby in the own check. The own check's maps in
-``ir/func/`` and ``ir/shift/`` of the views show where the drop falls.
+Sign-off puts the worst drop of both rails at the victim buffer's macro (136.1, 122.9 um), with the walk cache's
+macro next. The own check, which takes the macros' power from the plan's figures alone, puts it on both rails at a
+phase-3 leaf clock buffer at the east end of a row against way 3 of bank 0 (93.3, 64.0 um), which sign-off ranks
+third on VSS. The own check's maps in ``ir/func/`` and ``ir/shift/`` of the views show where the drop falls.
 
 The drop in the package, the bumps and the chip's grid adds to the block's, and all of it must stay within the
 specification's 3% at 1.25 times. Taking the larger figure of each rail, the levels above have this left.
@@ -350,12 +349,12 @@ specification's 3% at 1.25 times. Taking the larger figure of each rail, the lev
 =====  =========================  ==================  ===============================================
 Rail   Block at 1.25 times        Left of 3% (21 mV)  Largest bump current at 1.25 times (estimate)
 =====  =========================  ==================  ===============================================
-VDD    2.16%, 15.1 mV (sign-off)  0.84%, 5.9 mV       20.2 mA
-VSS    2.59%, 18.1 mV (sign-off)  0.41%, 2.9 mV       19.4 mA
+VDD    2.14%, 15.0 mV (sign-off)  0.86%, 6.0 mV       19.5 mA
+VSS    2.30%, 16.1 mV (sign-off)  0.70%, 4.9 mV       19.6 mA
 =====  =========================  ==================  ===============================================
 
-VSS is the tighter rail, where 2.9 mV at 19.4 mA amounts to about 0.15 ohm from the chip's supply to a VSS bump. In
-shift the block leaves 2.42% of 3% on its worse rail.
+VSS is the tighter rail, where 4.9 mV at 19.6 mA amounts to about 0.25 ohm from the chip's supply to a VSS bump. In
+shift the block leaves 2.49% of 3% on its worse rail.
 
 Memory BIST
 -----------
@@ -383,7 +382,7 @@ Software starts BIST, polls ``STATUS`` bit 0 until it reads 0, and reads ``BIST_
 and a fail bit names a macro. Bit 4 b + w is way w of bank b (instance ``g_bank[b].u_bank.g_way[w].u_way_ram.u_macro``),
 bit 8 the victim-buffer macro (``u_victim_buffer.u_ram.u_macro``) and bit 9 the walk-cache macro
 (``u_walk_cache.u_ram.u_macro``). The block has no repair, so the fail bits serve the chip's test program. The
-testbench's BIST run passed on run 015's netlist (own checks).
+testbench's BIST run passed on the final netlist (own checks).
 
 Scan test
 ---------
@@ -413,42 +412,42 @@ functional operation and the chip leaves it unused outside test.
 
 A lockup latch stands wherever a chain passes between clk_core and clk_fabric flops. It is clocked by the launching
 flop's clock and is open while that clock is low, so the bit waits half a shift period for the other domain's tree.
-The fabric flops are spread over all four phases, so chains of every phase hold lockup latches. The chains of run 015
-are these.
+The fabric flops are spread over all four phases, so chains of every phase hold lockup latches. The chains are
+these.
 
 =====  =====  =============  =======  =====  ==============
 Chain  Phase  Shift clock    Rises    Flops  Lockup latches
 =====  =====  =============  =======  =====  ==============
 0      0      ``scan_clk0``  0 ps     1,001  0
-1      0      ``scan_clk0``  0 ps     1,001  0
-2      0      ``scan_clk0``  0 ps     1,001  4
+1      0      ``scan_clk0``  0 ps     1,002  0
+2      0      ``scan_clk0``  0 ps     1,002  2
 3      0      ``scan_clk0``  0 ps     1,002  2
-4      1      ``scan_clk1``  1250 ps  1,002  0
-5      1      ``scan_clk1``  1250 ps  1,002  2
-6      1      ``scan_clk1``  1250 ps  1,003  4
+4      1      ``scan_clk1``  1250 ps  1,001  0
+5      1      ``scan_clk1``  1250 ps  1,001  0
+6      1      ``scan_clk1``  1250 ps  1,001  2
 7      1      ``scan_clk1``  1250 ps  1,002  2
 8      2      ``scan_clk2``  2500 ps  1,001  0
-9      2      ``scan_clk2``  2500 ps  1,001  0
-10     2      ``scan_clk2``  2500 ps  1,001  4
-11     2      ``scan_clk2``  2500 ps  1,002  4
+9      2      ``scan_clk2``  2500 ps  1,002  0
+10     2      ``scan_clk2``  2500 ps  1,002  2
+11     2      ``scan_clk2``  2500 ps  1,002  2
 12     3      ``scan_clk3``  3750 ps  1,001  0
-13     3      ``scan_clk3``  3750 ps  1,002  2
-14     3      ``scan_clk3``  3750 ps  1,002  4
+13     3      ``scan_clk3``  3750 ps  1,002  0
+14     3      ``scan_clk3``  3750 ps  1,002  2
 15     3      ``scan_clk3``  3750 ps  1,002  4
 =====  =====  =============  =======  =====  ==============
 
-That is 16,026 scan flops and 32 lockup latches, with chains 0.2% apart, so one load takes 1,003 shift cycles
-(5.0 us). On run 015 the own checks found every chain as described, with a lockup latch at each of the 32 clock
-changes, and the netlist simulation flushed, loaded, captured once with every clock low around ``scan_en`` and
-unloaded every chain as expected. In each of the 13 bump areas with 50 flops or more, no phase holds more than
-26.4% of the flops (the ideal is 25%, and the other two areas hold 26 flops and none), so the shift current under a
-bump comes in four steps 1250 ps apart.
+That is 16,026 scan flops and 18 lockup latches, with chains 0.10% apart, so one load takes 1,002 shift cycles
+(5.0 us). The own checks found every chain as described, with a lockup latch at each of the 18 clock changes, and the
+netlist simulation flushed, loaded, captured once with every clock low around ``scan_en`` and unloaded every chain as
+expected. In each of the 12 bump areas with 50 flops or more, no phase holds more than 25.8% of the flops (the ideal
+is 25%; of the other three areas, one holds 25 flops and two none), so the shift current under a bump comes in four
+steps 1250 ps apart.
 
 The chain description (``wallaby_tlb.chains``) is plain text, and lines that begin with ``#`` are comments. Each
 chain begins with a line of seven fields after the word ``chain``::
 
     chain C PHASE CLOCK SCAN_IN SCAN_OUT LENGTH LOCKUPS
-    chain 6 1 scan_clk1 scan_in[6] scan_out[6] 1003 4
+    chain 15 3 scan_clk3 scan_in[15] scan_out[15] 1002 4
 
 LENGTH counts the flops and LOCKUPS the latches. The cells of the chain follow, one a line from ``scan_in`` to
 ``scan_out``, each indented by two spaces and given as its instance name in the netlist and its kind, ``flop`` or
