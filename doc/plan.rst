@@ -492,45 +492,45 @@ beats a cycle, 40 walks, 29 bank fills and 16 promotions (seed 1). A beat every 
 had together, because the walks behind the beats take bank slots for their fills. The run fails if the window
 sustains less than 1.9 lookups a cycle, never reaches eight reads in flight, or has no fill or promotion.
 
-The own power check gives every window of the run on the final netlist (run 015), with the macros at the plan's
-figures. The worst window draws the most, which sign-off's power and IR drop, read over it, rely on.
+The own power check gives every window of the run on the final netlist (release run 027), with the macros at the
+plan's figures. The worst window draws the most, which sign-off's power and IR drop, read over it, rely on.
 
 ============================  ===========  ===========  ===========
-Window, run 015 (mW)          cells        total        lookups a cycle
+Window, run 027 (mW)          cells        total        lookups a cycle
 ============================  ===========  ===========  ===========
-bank-balanced hits            32.03        48.83        2.000
-random VPN[0] hits            31.04        47.84        1.835
-worst workload                32.39        49.19        1.935, with walks, fills and promotions
-idle                          1.61         18.41        none (cells 4.96% of full load)
+bank-balanced hits            31.41        48.21        2.000
+random VPN[0] hits            30.44        47.24        1.823
+worst workload                31.76        48.56        1.934, with walks, fills and promotions
+idle                          1.78         18.58        none (cells 5.60% of full load)
 ============================  ===========  ===========  ===========
 
-Sign-off reads 74.4 mW over the worst window (run 014's layout), since it takes the macros at their Liberty power
+Sign-off reads 73.8 mW over the worst window (run 027), since it takes the macros at their Liberty power
 (about 2.5 mW each, the small ones included) where the plan takes 2.0 and 0.4 mW. Its drop is the higher of the two.
 
 ============================================  ===============  ===============
 Static IR drop                                VDD              VSS
 ============================================  ===============  ===============
-sign-off, worst window, 1.0 times (run 015)   @SOVDD@          @SOVSS@
-own check, worst window, 1.0 times (run 015)  1.25%            2.04%
-own check, worst window, 1.25 times           1.57%            2.55%
-own check, shift (run 015)                    0.49%            0.58%
+sign-off, worst window, 1.0 times (run 027)   1.71%            1.84%
+own check, worst window, 1.0 times (run 027)  1.05%            1.36%
+own check, worst window, 1.25 times           1.32%            1.70%
+own check, shift (run 027)                    0.47%            0.51%
 ============================================  ===============  ===============
 
 Our own IR check feeds each rail at the power sources of the sign-off configuration, the M9 points under every
 bump's 16 um pad, and takes the kit's resistances, which give M7, M8 and M9 0.4 ohm a square. The maps below are
-drawn by ``make ir-pictures`` from the check's drop maps of run 015's layout. In both cases the worst drop lies
+drawn by ``make ir-pictures`` from the check's drop maps of release run 027. In both cases the worst drop lies
 between the bumps, over the standard cells beside the way macros. The 32x46 macros in the centre column have their
 own M5 straps every 1.08 um, since with only the core's 5.4 um pitch sign-off's drop peaked there (run 014).
 
 .. figure:: ir_func.png
    :width: 640
 
-   Functional case, 1.25 times the power of the worst window (1.57% VDD, 2.55% VSS), run 015.
+   Functional case, 1.25 times the power of the worst window (1.32% VDD, 1.70% VSS), run 027.
 
 .. figure:: ir_shift.png
    :width: 640
 
-   Shift case (0.49% VDD, 0.58% VSS), run 015.
+   Shift case (0.47% VDD, 0.51% VSS), run 027.
 
 The idle target (standard-cell power at most 15% of full load) rests on the gating. With the ports quiet and no walks,
 only the trunk, the roots and the ungated branches run, and synthesis gates the data flops of the skid and response
