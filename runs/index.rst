@@ -267,3 +267,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 81,539 synthesized
      - 13,708
+   * - `027 <027_release.rst>`_
+     - 8783239
+     - eighth release run: byte for byte 023, whole sign-off run SIGNOFF PASS (29 passed, rtl whole with nothing failing under its two tool rows), own scripts 0 of 13 failed, views written and read back, integration figures
+     - +36.0
+     - 0
+     - +7.1 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 81,539 synthesized
+     - 13,708
