@@ -219,11 +219,14 @@ resets with the block's clock latency. At the chip the resets are therefore judg
 
 The functional models follow the block within 1.6 ps of optimism everywhere but at the resets, and the shift models
 within 1.7 ps everywhere but at the resets, ``scan_en`` and ``l1_rsp_ready``. At ``l1_rsp_ready`` in shift they are
-optimistic by up to 33.5 ps, and the cause has not been found. That arc's worst path ends at the functional data input
-of a request front-end flop on phase 1, with 752.7 ps of slack at SS in the block. In shift the tester holds the
-port and the flop takes its scan input, so the arc carries no test data. ``scan_en`` is bounded in shift by a
-``set_max_delay`` of one shift period that ignores clock latency, and the models credit it with 308.1 ps at SS as
-they credit the resets. The test protocol under Scan test holds it still for a shift period around each change.
+optimistic by up to 33.5 ps. That arc's worst path in the block ends at the functional data input of a request
+front-end flop on phase 1, with 752.7 ps of slack at SS, and passes inside a full adder from its carry output to its
+sum output (the CON to SN arc of ``FAx1_ASAP7_75t_R``). The timing-model writer left that path out: the block's next
+path to the same flop, which enters the adder's sum directly, has 786.2 ps of slack, the model's figure to within 0.1
+ps. In shift the tester holds the port and the flop takes its scan input, so the arc carries no test data. ``scan_en``
+is bounded in shift by a ``set_max_delay`` of one shift period that ignores clock latency, and the models credit it
+with 308.1 ps at SS as they credit the resets. The test protocol under Scan test holds it still for a shift period
+around each change.
 
 What the neighbours must provide
 --------------------------------

@@ -47,5 +47,8 @@ and clk_fabric's at its 103 registers 185.0 / 137.8 / 111.5 ps; the largest bump
 on VSS (105.46 mA a rail). The table of the timing models against the block gives, outside the reset and ``scan_en``
 ports, at most +33.5 ps at ``l1_rsp_ready[3]`` (setup against ``scan_clk1``, shift SS) and -17.1 ps at
 ``shootdown_asid[6]`` (hold, func SS). In the block that port's worst path in shift ends at the functional data input
-of ``u_frontend/owed[9]`` on phase 1, through a hold buffer, with 752.7 ps of slack at SS; the model's slack is 786.2
-ps. The search for the cause went no further than that path and did not find it.
+of ``u_frontend/owed[9]`` on phase 1, with 752.7 ps of slack at SS, and passes from the carry output to the sum output
+of the full adder ``u_frontend/_4156_`` (``FAx1_ASAP7_75t_R``); the model's slack is 786.2 ps. The worst unique paths
+from the port to that flop (OpenSTA on the views' netlist and SPEF with the models' shift constraints) put the first
+path that enters the adder's sum directly, without the carry-to-sum arc, at 786.16 ps, so the timing-model writer
+left out the path through that arc.
