@@ -579,8 +579,9 @@ Run                     Checks
                         ``FIGURE hit_latency_max`` (at most 6), the random-VPN[0] rate, the worst-workload window
                         and the idle window
 ``test=walks``          4 KB and 2 MB walks, walk-type entries (also with each bank flooded by walk fills), many
-                        pages of one 2 MB page from four ports, AXI reads out of order and stalled, and the answers
-                        of misses to one bank at most five cycles apart
+                        pages of one 2 MB page from four ports, followers of one page answered after their leader's
+                        hold while new misses take the free entries, AXI reads out of order and stalled, and the
+                        answers of misses to one bank at most five cycles apart
 ``test=faults``         every fault cause, ``FAULT_INFO`` and ``FAULT_VPN``, AXI error responses
 ``test=shootdown``      all three scopes under traffic and walks, state in transit, answer drain, latency outside
                         the scope
@@ -628,3 +629,11 @@ Survivor  Change                                           Answer
 111       a bank takes its next fill a cycle after a       ``test=walks``, misses of one bank answered five cycles apart
           write
 ========  ===============================================  ==============================================================
+
+One change outside the mutation run's draw also has its test. In the miss queue, a leader whose hold has ended stays
+lingering while answered followers still read its result. If the lingering flag is cleared every cycle (its condition
+inverted), the leader's entry is freed at the end of its hold, and a new miss can take it before the last followers
+have answered. Those followers then read the new entry's fields and answer with a wrong PPN. ``test=walks`` catches this in the case
+"followers answered after their leader's hold". Each of its eight rounds sends twelve requests for one fresh page,
+followed by eight fresh pages per port, with 20-cycle AXI reads. ``make bench-lingering-bad`` builds the bench on a
+copy of the RTL with that one line changed and requires the case to fail; CI runs it.

@@ -175,10 +175,11 @@ check-layout-old-die: $(PLACED_DB) scripts/checks/old_die.tcl
 
 # CI
 # From a clean build folder of its own. The sign-off checks on the sources, mostly one long compile of the
-# testbench, run beside synthesis and layout. The proof of the synthesized netlist runs during placement, and the
-# early sign-off beside the proof of the placed netlist and the placement and layout checks. Threads are pinned
-# so that no more than 15 cores are busy at once: 2 for the sign-off checks, 8 for synthesis and then placement,
-# 4 for the proofs and 9 for the early sign-off, one for each mode and corner.
+# testbench, and then the bench on a miss queue that must fail, run beside synthesis and layout. The proof of the
+# synthesized netlist runs during placement, and the early sign-off beside the proof of the placed netlist and the
+# placement and layout checks. Threads are pinned so that no more than 15 cores are busy at once: 2 for the sign-off
+# checks and the bench after them, 8 for synthesis and then placement, 4 for the proofs and 9 for the early
+# sign-off, one for each mode and corner.
 CI_BUILD = $(CURDIR)/build/ci
 CI_LOGS  = $(CI_BUILD)/logs
 CI_SYNTH = $(MAKE) --no-print-directory LAYOUT_BUILD=$(CI_BUILD) SYNTH_DIR=$(CI_BUILD)/synth
@@ -198,7 +199,10 @@ ci:
 	@$(call ci_step,tools,tools,$(MAKE) --no-print-directory tools-check)
 	@$(call ci_step,front-end reset proof,formal,$(MAKE) --no-print-directory formal FORMAL_DIR=$(CI_BUILD)/formal)
 	@start=$$(date +%s); \
-	$(call ci_step,sign-off checks,signoff_checks,signoff run signoff/wallaby_tlb.toml -j 2 --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_checks) & checks=$$!; \
+	( status=0; \
+	  $(call ci_step,sign-off checks,signoff_checks,signoff run signoff/wallaby_tlb.toml -j 2 --only $(CI_CHECKS) --out $(CI_BUILD)/signoff_checks) || status=1; \
+	  $(call ci_step,bench on a miss queue that frees leaders at the end of the hold,bench_lingering_bad,$(MAKE) --no-print-directory bench-lingering-bad BENCH_BAD_DIR=$(CI_BUILD)/bench_lingering_bad BENCH_JOBS=2) || status=1; \
+	  exit $$status ) & checks=$$!; \
 	( $(call ci_step,synthesis,synthesis,$(CI_SYNTH) synth) || exit 1; \
 	  $(call ci_step,equivalence of synthesis,equivalence_synth,$(CI_MAKE) equivalence-synth EQ_THREADS=4) & proof=$$!; \
 	  if ! $(call ci_step,floorplan and placement,place,$(CI_MAKE) place TOOL_THREADS=8); then wait $$proof; exit 1; fi; \

@@ -12,13 +12,18 @@ BENCH_RUNS   := test=workload test=walks test=faults test=shootdown test=victim 
 BENCH_EXTRA_RUNS  := test=walk_type_traffic test=victim_churn
 BENCH_EXTRA_SEEDS := 1 2 3 4 5 6 7 8
 
-.PHONY: bench bench-build bench-extra bench-four-state bench-worst-bad
+.PHONY: bench bench-build bench-extra bench-four-state bench-worst-bad bench-lingering-bad
+
+# $(call bench_compile,folder,RTL files): the bench binary folder/Vwallaby_tlb_tb
+define bench_compile
+mkdir -p $(1)
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module wallaby_tlb_tb -Itb \
+  --Mdir $(1)/obj -o ../Vwallaby_tlb_tb -j $(BENCH_JOBS) $(2) $(CELL_MODELS) $(BENCH_FILES) \
+  > $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; false)
+endef
 
 $(BENCH_DIR)/Vwallaby_tlb_tb: $(RTL_FILES) $(BENCH_FILES) tb/wallaby_tlb_tb_cases.svh tb/bench.mk
-	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module wallaby_tlb_tb -Itb \
-	  --Mdir $(BENCH_DIR)/obj -o ../Vwallaby_tlb_tb -j $(BENCH_JOBS) $(RTL_FILES) $(CELL_MODELS) $(BENCH_FILES) \
-	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; false)
+	$(call bench_compile,$(BENCH_DIR),$(RTL_FILES))
 
 bench-build: $(BENCH_DIR)/Vwallaby_tlb_tb
 
@@ -66,3 +71,26 @@ bench-worst-bad: $(BENCH_DIR)/Vwallaby_tlb_tb
 	    echo "at most $$limit misses per port: seen to fail"; \
 	  else echo "at most $$limit misses per port: the bad window passed"; exit 1; fi; \
 	done
+
+# The case "followers answered after their leader's hold" of test=walks must fail on a copy of the RTL whose miss
+# queue ends a leader's lingering at once, which frees the leader's entry at the end of its hold while answered
+# followers still read its result. The copy must differ from the RTL in that one line.
+BENCH_BAD_DIR := build/bench_lingering_bad
+LINGER_LINE   := if (lingering_q[i] \&\& !followers_left[i]) begin
+LINGER_BAD    := if (!(lingering_q[i] \&\& !followers_left[i])) begin
+
+bench-lingering-bad: $(RTL_FILES) $(BENCH_FILES) tb/wallaby_tlb_tb_cases.svh tb/bench.mk
+	rm -rf $(BENCH_BAD_DIR)
+	mkdir -p $(BENCH_BAD_DIR)/rtl
+	cp $(RTL_FILES) $(BENCH_BAD_DIR)/rtl/
+	sed -i 's/$(subst [,\[,$(subst ],\],$(LINGER_LINE)))/$(LINGER_BAD)/' $(BENCH_BAD_DIR)/rtl/miss_queue.sv
+	@changed=$$(diff rtl/miss_queue.sv $(BENCH_BAD_DIR)/rtl/miss_queue.sv | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "the miss queue copy differs in $$changed lines, not 1"; exit 1; fi
+	$(call bench_compile,$(BENCH_BAD_DIR),$(addprefix $(BENCH_BAD_DIR)/,$(RTL_FILES)))
+	@log=$(BENCH_BAD_DIR)/run.log; \
+	$(BENCH_BAD_DIR)/Vwallaby_tlb_tb +test=walks +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	grep -m 3 "ERROR (followers answered after their leader's hold)" $$log; \
+	if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH FAIL" ] && \
+	   grep -q "ERROR (followers answered after their leader's hold)" $$log; then \
+	  echo "leader freed at the end of its hold: seen to fail"; \
+	else echo "leader freed at the end of its hold: the case passed"; exit 1; fi

@@ -408,6 +408,25 @@
     end
   endtask
 
+  // A leader's entry stays in use after its hold while answered followers still read its result, one answer a cycle,
+  // and misses queued behind them wait for entries meanwhile. Each round sends twelve requests for one fresh page and
+  // then eight fresh pages per port, so that new misses take entries while the page's answers leave.
+  task followers_after_the_hold();
+    begin_case("followers answered after their leader's hold");
+    set_axi(20, 20);
+    for (int r = 0; r < 8; r++) begin
+      map_page(root_a, vpn_at(12, r, 0, 0));
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 8; k++) map_page(root_a, vpn_at(12, r, 1 + p, 2 * k + p % 2));
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 3; k++) send(p, ASID_A, vpn_at(12, r, 0, 0));
+        for (int k = 0; k < 8; k++) send(p, ASID_A, vpn_at(12, r, 1 + p, 2 * k + p % 2));
+      end
+      drain();
+    end
+  endtask
+
   task test_walks();
     logic [35:0] pages [$];
     logic [31:0] earlier [8];
@@ -519,6 +538,7 @@
     for (int i = 0; i < 16; i++) begin
       if (leaf_reads(ASID_A, vpn_at(7, 1, 2, 32 * i + i % 2)) != 1) fail("a page of the region was not read exactly once");
     end
+    followers_after_the_hold();
     set_axi(4, 12);
 
     // AXI reads returned out of order across IDs, slow and stalled
