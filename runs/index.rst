@@ -277,3 +277,13 @@ standard-cell area in um2 from the stage's own report, and a dash means the stag
      - 0 router violations, drc clean
      - 81,539 synthesized
      - 13,708
+   * - `028 <028_release.rst>`_
+     - 2c16b49
+     - ninth release run, bench with the case of followers answered after their leader's hold: byte for byte 023, whole sign-off run SIGNOFF PASS (29 passed, rtl whole with nothing failing under its two tool rows), own scripts 0 of 13 failed, views written and read back, integration figures unchanged
+     - +36.0
+     - 0
+     - +7.1 (shift FF)
+     - -
+     - 0 router violations, drc clean
+     - 81,539 synthesized
+     - 13,708
